@@ -436,7 +436,7 @@ starts and hands it on at release.
 The pixel-to-gain latency is the number of cycles from the clock edge that
 accepts a pixel beat at s_pix to the edge that first presents its gain beat
 on m_gain with m_gain_tvalid high. Without back-pressure and with no pixel gap
-it is at most 16 cycles.
+it is 14 cycles, and it must never exceed 16 cycles.
 
 Reset
 -----

@@ -6,16 +6,16 @@ module ltm_blend #(
   input  logic [7:0]       fraction,
   input  logic [WIDTH-1:0] near,
   input  logic [WIDTH-1:0] far,
-  output logic [WIDTH+7:0] value
+  output logic [WIDTH+7:0] value_sum,
+  output logic [WIDTH+7:0] value_carry
 );
 
   localparam int VALUE_W = WIDTH + 8;
 
   // (256 - f) near + f far is near plus, for each bit k of f, 2^k times
-  // far where the bit is set and near where it is clear
+  // far where the bit is set and near where it is clear. The value is left
+  // in carry-save form for the next stage to add.
   logic [8:0][VALUE_W-1:0] rows;
-  logic [VALUE_W-1:0]      sum;
-  logic [VALUE_W-1:0]      carry;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
@@ -29,10 +29,8 @@ module ltm_blend #(
     .WIDTH (VALUE_W)
   ) u_tree (
     .rows  (rows),
-    .sum   (sum),
-    .carry (carry)
+    .sum   (value_sum),
+    .carry (value_carry)
   );
-
-  assign value = sum + carry;
 
 endmodule

@@ -38,8 +38,8 @@ module ltm_curve
   output logic                      out_last
 );
 
-  // Stages 1 to 4 are here, 5 to 9 in the pixel units
-  localparam int DEPTH = 9;
+  // Stages 1 to 5 are here, 6 to 12 in the pixel units
+  localparam int DEPTH = 12;
   localparam int POS_W = 23;
   localparam logic signed [POS_W-1:0] LIMIT_X = 23'sd2555904;
   localparam logic signed [POS_W-1:0] LIMIT_Y = 23'sd1900544;
@@ -53,6 +53,17 @@ module ltm_curve
     logic signed [POS_W-1:0] sum;
     sum = position + $signed({6'd0, step});
     return (sum >= limit) ? limit : sum;
+  endfunction
+
+  // Step a position from a register, clamping where it already lies at or
+  // beyond the limit less the step, so that the compare runs beside the add
+  function automatic logic signed [POS_W-1:0] advance_early(
+    input logic signed [POS_W-1:0] position,
+    input logic [16:0]             step,
+    input logic signed [POS_W-1:0] threshold,
+    input logic signed [POS_W-1:0] limit
+  );
+    return (position >= threshold) ? limit : position + $signed({6'd0, step});
   endfunction
 
   function automatic logic [ADDR_W-1:0] row_address(input logic [3:0] half, input logic [3:0] word);
@@ -79,8 +90,6 @@ module ltm_curve
 
   // frame and line count
   logic        frame_active;
-  logic        first_line;
-  logic        first_column;
   logic [11:0] column_count;
   logic [12:0] line_count;
   logic        line_end;
@@ -91,10 +100,47 @@ module ltm_curve
   assign frame_end = line_end & ((line_count + 13'd1) == image_height);
   assign want_next = (frame_active | pop) & ~(pop & frame_end);
 
+  // Keep one copy of each first flag per group of loads, so that no flag
+  // bit drives the whole stage; keep stops synthesis from merging them.
+  localparam int STEP_A = 0;
+  localparam int STEP_B = 1;
+  localparam int NODE_A = 2;
+  localparam int NODE_B = 3;
+  localparam int STEP_Y = 0;
+  localparam int NODE_Y = 1;
+
+  (* keep *) logic [3:0] first_column;
+  (* keep *) logic [1:0] first_line;
+
+  for (genvar i = 0; i < 4; i++) begin : g_first_column
+    (* keep *) always_ff @(posedge pop_clk) begin
+      if (rst) begin
+        first_column[i] <= 1'b1;
+      end else begin
+        first_column[i] <= line_end;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_first_line
+    (* keep *) always_ff @(posedge pop_clk) begin
+      if (rst) begin
+        first_line[i] <= 1'b1;
+      end else if (line_end) begin
+        first_line[i] <= frame_end;
+      end
+    end
+  end
+
   // positions of this beat's two pixels and of its line
   logic signed [POS_W-1:0] start_a;
   logic signed [POS_W-1:0] start_b;
   logic signed [POS_W-1:0] start_y;
+  logic signed [POS_W-1:0] second_a;
+  logic signed [POS_W-1:0] second_b;
+  logic signed [POS_W-1:0] second_y;
+  logic signed [POS_W-1:0] threshold_x;
+  logic signed [POS_W-1:0] threshold_y;
   logic signed [POS_W-1:0] position_a;
   logic signed [POS_W-1:0] position_b;
   logic signed [POS_W-1:0] position_y;
@@ -106,15 +152,22 @@ module ltm_curve
   assign start_a = POS_W'($signed({1'b1, step_x[15:1]}));
   assign start_y = POS_W'($signed({1'b1, step_y[15:1]}));
 
-  // Keep this register outside the stall, so that it is current at the
+  // Keep these registers outside the stall, so that they are current at the
   // first pop after a swap even when the swap is followed by stall cycles.
+  // They hold the second position of each line and frame, and the clamp
+  // thresholds of a step.
   always_ff @(posedge clk) begin
     start_b <= start_a + $signed({7'd0, step_x});
+    second_a <= advance(start_a, {step_x, 1'b0}, LIMIT_X);
+    second_b <= advance(start_a + $signed({7'd0, step_x}), {step_x, 1'b0}, LIMIT_X);
+    second_y <= advance(start_y, {1'b0, step_y}, LIMIT_Y);
+    threshold_x <= LIMIT_X - $signed({6'd0, step_x, 1'b0});
+    threshold_y <= LIMIT_Y - $signed({7'd0, step_y});
   end
 
-  assign now_a = first_column ? start_a : position_a;
-  assign now_b = first_column ? start_b : position_b;
-  assign now_y = first_line ? start_y : position_y;
+  assign now_a = first_column[NODE_A] ? start_a : position_a;
+  assign now_b = first_column[NODE_B] ? start_b : position_b;
+  assign now_y = first_line[NODE_Y] ? start_y : position_y;
 
   // Decode nodes and fractions; left of node 0 both are zero
   logic [5:0] near_a;
@@ -144,10 +197,10 @@ module ltm_curve
   logic [3:0] half_odd;
 
   assign column = (near_b == 6'd39) ? 6'd39 : near_b + 6'd1;
-  assign new_columns = first_column ? 2'd2 : 2'(column - column_last);
+  assign new_columns = first_column[NODE_B] ? 2'd2 : 2'(column - column_last);
   assign offset_a = 2'(column - near_a);
   assign offset_b = 2'(column - near_b);
-  assign fetch = first_column | (column[5:2] != column_last[5:2]);
+  assign fetch = first_column[NODE_B] | (column[5:2] != column_last[5:2]);
   assign bottom_used = fraction_y != 8'd0;
   assign half_even = 4'((5'(row_top) + 5'd1) >> 1);
   assign half_odd = row_top[4:1];
@@ -155,27 +208,24 @@ module ltm_curve
   always_ff @(posedge pop_clk) begin
     if (rst) begin
       frame_active <= 1'b0;
-      first_line <= 1'b1;
-      first_column <= 1'b1;
       column_count <= '0;
       line_count <= '0;
     end else begin
       frame_active <= ~frame_end;
-      first_column <= line_end;
       column_count <= line_end ? 12'd0 : column_count + 12'd1;
       if (line_end) begin
-        first_line <= frame_end;
         line_count <= frame_end ? 13'd0 : line_count + 13'd1;
       end
     end
   end
 
+  // Step the positions, taking the precomputed second position after a first
   always_ff @(posedge pop_clk) begin
-    position_a <= advance(now_a, {step_x, 1'b0}, LIMIT_X);
-    position_b <= advance(now_b, {step_x, 1'b0}, LIMIT_X);
+    position_a <= first_column[STEP_A] ? second_a : advance_early(position_a, {step_x, 1'b0}, threshold_x, LIMIT_X);
+    position_b <= first_column[STEP_B] ? second_b : advance_early(position_b, {step_x, 1'b0}, threshold_x, LIMIT_X);
     column_last <= column;
     if (line_end) begin
-      position_y <= advance(now_y, {1'b0, step_y}, LIMIT_Y);
+      position_y <= first_line[STEP_Y] ? second_y : advance_early(position_y, {1'b0, step_y}, threshold_y, LIMIT_Y);
     end
   end
 
@@ -330,57 +380,91 @@ module ltm_curve
     offset_b_3 <= offset_b_pair[1];
   end
 
-  // Stage 4 blends both new columns vertically, in offset binary so that
-  // the blend is unsigned
-  logic [23:0] column_near;
-  logic [23:0] column_far;
+  // Stage 4 blends both new columns vertically in carry-save form, in
+  // offset binary so that the blend is unsigned
+  logic [23:0] near_sum;
+  logic [23:0] near_carry;
+  logic [23:0] far_sum;
+  logic [23:0] far_carry;
 
   ltm_blend #(
     .WIDTH (16)
   ) u_column_near (
-    .fraction (fraction_y_3),
-    .near     (top_near_3 ^ 16'h8000),
-    .far      (bottom_near_3 ^ 16'h8000),
-    .value    (column_near)
+    .fraction    (fraction_y_3),
+    .near        (top_near_3 ^ 16'h8000),
+    .far         (bottom_near_3 ^ 16'h8000),
+    .value_sum   (near_sum),
+    .value_carry (near_carry)
   );
 
   ltm_blend #(
     .WIDTH (16)
   ) u_column_far (
-    .fraction (fraction_y_3),
-    .near     (top_far_3 ^ 16'h8000),
-    .far      (bottom_far_3 ^ 16'h8000),
-    .value    (column_far)
+    .fraction    (fraction_y_3),
+    .near        (top_far_3 ^ 16'h8000),
+    .far         (bottom_far_3 ^ 16'h8000),
+    .value_sum   (far_sum),
+    .value_carry (far_carry)
   );
 
-  // Shift one or two new columns into the three-column window
+  logic [23:0] near_sum_4;
+  logic [23:0] near_carry_4;
+  logic [23:0] far_sum_4;
+  logic [23:0] far_carry_4;
+  logic [31:0] luminance_4;
+  logic [7:0]  fraction_a_4;
+  logic [7:0]  fraction_b_4;
+  logic [1:0]  new_columns_4;
+  logic [1:0]  offset_a_4;
+  logic [1:0]  offset_b_4;
+
+  always_ff @(posedge gclk) begin
+    near_sum_4 <= near_sum;
+    near_carry_4 <= near_carry;
+    far_sum_4 <= far_sum;
+    far_carry_4 <= far_carry;
+    luminance_4 <= luminance_3;
+    fraction_a_4 <= fraction_a_3;
+    fraction_b_4 <= fraction_b_3;
+    new_columns_4 <= new_columns_3;
+    offset_a_4 <= offset_a_3;
+    offset_b_4 <= offset_b_3;
+  end
+
+  // Stage 5 adds the blends and shifts one or two new columns into the
+  // three-column window
+  logic [23:0]      column_near;
+  logic [23:0]      column_far;
   logic [2:0][23:0] columns;
-  logic [31:0]      luminance_4;
-  logic [8:0][2:0]  pick_a_4;
-  logic [8:0][2:0]  pick_b_4;
+  logic [31:0]      luminance_5;
+  logic [8:0][2:0]  pick_a_5;
+  logic [8:0][2:0]  pick_b_5;
 
   logic columns_clk;
 
+  assign column_near = near_sum_4 + near_carry_4;
+  assign column_far = far_sum_4 + far_carry_4;
+
   ltm_clock_gate u_columns_gate (
     .clk     (clk),
-    .enable  (~stall & stage_valid[3] & (new_columns_3 != 2'd0)),
+    .enable  (~stall & stage_valid[4] & (new_columns_4 != 2'd0)),
     .scan_en (scan_en),
     .gclk    (columns_clk)
   );
 
   always_ff @(posedge columns_clk) begin
     columns[2] <= column_far;
-    columns[1] <= new_columns_3[1] ? column_near : columns[2];
-    columns[0] <= new_columns_3[1] ? columns[2] : columns[1];
+    columns[1] <= new_columns_4[1] ? column_near : columns[2];
+    columns[0] <= new_columns_4[1] ? columns[2] : columns[1];
   end
 
   always_ff @(posedge gclk) begin
-    luminance_4 <= luminance_3;
-    pick_a_4 <= blend_picks(fraction_a_3, offset_a_3);
-    pick_b_4 <= blend_picks(fraction_b_3, offset_b_3);
+    luminance_5 <= luminance_4;
+    pick_a_5 <= blend_picks(fraction_a_4, offset_a_4);
+    pick_b_5 <= blend_picks(fraction_b_4, offset_b_4);
   end
 
-  // stages 5 to 9, one unit per pixel
+  // stages 6 to 12, one unit per pixel
   logic [15:0] gain_a;
   logic [15:0] gain_b;
 
@@ -390,8 +474,8 @@ module ltm_curve
     .stall       (stall),
     .scan_en     (scan_en),
     .columns     (columns),
-    .pick        (pick_a_4),
-    .luminance   (luminance_4[15:0]),
+    .pick        (pick_a_5),
+    .luminance   (luminance_5[15:0]),
     .breakpoint  (breakpoint),
     .offset      (offset),
     .slope       (slope),
@@ -405,8 +489,8 @@ module ltm_curve
     .stall       (stall),
     .scan_en     (scan_en),
     .columns     (columns),
-    .pick        (pick_b_4),
-    .luminance   (luminance_4[31:16]),
+    .pick        (pick_b_5),
+    .luminance   (luminance_5[31:16]),
     .breakpoint  (breakpoint),
     .offset      (offset),
     .slope       (slope),

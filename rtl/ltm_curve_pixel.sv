@@ -40,6 +40,18 @@ module ltm_curve_pixel
 
   localparam logic [TOTAL_W-1:0] TOTAL_CONSTANT = total_constant();
 
+  // Add in two halves and form the upper half for both carries, because
+  // synthesis otherwise builds one long ripple chain
+  function automatic logic [TOTAL_W-1:0] split_add(input logic [TOTAL_W-1:0] a, input logic [TOTAL_W-1:0] b);
+    logic [17:0] low;
+    logic [16:0] high;
+    logic [17:0] high_carry;
+    low = {1'b0, a[16:0]} + {1'b0, b[16:0]};
+    high = a[33:17] + b[33:17];
+    high_carry = {a[33:17], 1'b1} + {b[33:17], 1'b1};
+    return {low[17] ? high_carry[17:1] : high, low[16:0]};
+  endfunction
+
   logic gclk;
 
   ltm_clock_gate u_gate (
@@ -49,15 +61,15 @@ module ltm_curve_pixel
     .gclk    (gclk)
   );
 
-  // Stage 5 blends horizontally: (256 - fx) near + fx far as nine rows of
-  // picked columns. The result holds v + 2^31 for the blend v of the signed nodes.
+  // Stage 6 blends horizontally: (256 - fx) near + fx far as nine rows of
+  // picked columns, reduced to a sum and a carry row. The rows add up to
+  // v + 2^31 for the blend v of the signed nodes.
   logic [8:0][31:0]   blend_rows;
   logic [31:0]        blend_sum;
   logic [31:0]        blend_carry;
-  logic [31:0]        blend;
-  logic [16:0]        blend_high_5;
-  logic               blend_sticky_5;
-  logic signed [15:0] luminance_5;
+  logic [31:0]        blend_sum_6;
+  logic [31:0]        blend_carry_6;
+  logic signed [15:0] luminance_6;
 
   for (genvar k = 0; k < 9; k++) begin : g_blend_row
     logic [23:0] picked;
@@ -77,31 +89,58 @@ module ltm_curve_pixel
     .carry (blend_carry)
   );
 
-  assign blend = blend_sum + blend_carry;
-
   always_ff @(posedge gclk) begin
-    blend_high_5 <= blend[31:15];
-    blend_sticky_5 <= |blend[14:0];
-    luminance_5 <= $signed(luminance);
+    blend_sum_6 <= blend_sum;
+    blend_carry_6 <= blend_carry;
+    luminance_6 <= $signed(luminance);
   end
 
-  // Stage 6 rounds the base to nearest, ties away from zero, and finds its
-  // segment, the highest breakpoint at or below it, else 0. The blend is a
-  // weighted mean of Q4.11 values, so the base needs no saturation.
-  logic                base_round;
-  logic signed [15:0]  base;
+  // Stage 7 adds the blend and rounds the base to nearest, ties away from
+  // zero. The blend is a weighted mean of Q4.11 values, so the base needs no
+  // saturation. The blend plus one base step is added beside the blend, so
+  // that rounding up is a select.
+  logic [2:0][31:0]   step_rows;
+  logic [31:0]        step_sum;
+  logic [31:0]        step_carry;
+  logic [31:0]        blend;
+  logic [31:0]        blend_up;
+  logic               base_round;
+  logic signed [15:0] base;
+  logic signed [15:0] base_7;
+  logic signed [15:0] luminance_7;
+
+  assign step_rows = {blend_sum_6, blend_carry_6, 32'h0001_0000};
+
+  ltm_csa_tree #(
+    .ROWS  (3),
+    .WIDTH (32)
+  ) u_step_tree (
+    .rows  (step_rows),
+    .sum   (step_sum),
+    .carry (step_carry)
+  );
+
+  assign blend = 32'(split_add(34'(blend_sum_6), 34'(blend_carry_6)));
+  assign blend_up = 32'(split_add(34'(step_sum), 34'(step_carry)));
+  assign base_round = blend[15] & (blend[31] | (|blend[14:0]));
+  assign base = base_round ? $signed({~blend_up[31], blend_up[30:16]}) : $signed({~blend[31], blend[30:16]});
+
+  always_ff @(posedge gclk) begin
+    base_7 <= base;
+    luminance_7 <= luminance_6;
+  end
+
+  // Stage 8 finds the segment, the highest breakpoint at or below the base,
+  // else 0
   logic [SEGMENTS-1:1] above;
   logic [SEGMENTS-1:0] segment;
-  logic signed [15:0]  base_6;
-  logic [SEGMENTS-1:0] segment_6;
-  logic signed [15:0]  luminance_6;
-
-  assign base_round = blend_high_5[0] & (blend_high_5[16] | blend_sticky_5);
-  assign base = $signed({~blend_high_5[16], blend_high_5[15:1]}) + $signed({15'd0, base_round});
+  logic signed [15:0]  base_8;
+  logic [SEGMENTS-1:0] segment_8;
+  logic signed [15:0]  luminance_8;
 
   for (genvar i = 0; i < SEGMENTS; i++) begin : g_segment
     if (i > 0) begin : g_compare
-      assign above[i] = base >= $signed(breakpoint[i]);
+      assign above[i] = base_7 >= $signed(breakpoint[i]);
     end
     if (i == SEGMENTS - 1) begin : g_top
       assign segment[i] = above[i];
@@ -114,41 +153,41 @@ module ltm_curve_pixel
   end
 
   always_ff @(posedge gclk) begin
-    base_6 <= base;
-    segment_6 <= segment;
-    luminance_6 <= luminance_5;
+    base_8 <= base_7;
+    segment_8 <= segment;
+    luminance_8 <= luminance_7;
   end
 
-  // stage 7: segment settings and the two multiplicands
+  // stage 9: segment settings and the two multiplicands
   logic [15:0]        breakpoint_chosen;
   logic [15:0]        offset_chosen;
   logic [15:0]        slope_chosen;
-  logic [15:0]        slope_7;
-  logic [15:0]        offset_7;
-  logic [15:0]        luminance_7;
-  logic signed [16:0] base_delta_7;
-  logic signed [16:0] luminance_delta_7;
+  logic [15:0]        slope_9;
+  logic [15:0]        offset_9;
+  logic [15:0]        luminance_9;
+  logic signed [16:0] base_delta_9;
+  logic signed [16:0] luminance_delta_9;
 
   always_comb begin
     breakpoint_chosen = '0;
     offset_chosen = '0;
     slope_chosen = '0;
     for (int i = 0; i < SEGMENTS; i++) begin
-      breakpoint_chosen |= segment_6[i] ? breakpoint[i] : 16'd0;
-      offset_chosen |= segment_6[i] ? offset[i] : 16'd0;
-      slope_chosen |= segment_6[i] ? slope[i] : 16'd0;
+      breakpoint_chosen |= segment_8[i] ? breakpoint[i] : 16'd0;
+      offset_chosen |= segment_8[i] ? offset[i] : 16'd0;
+      slope_chosen |= segment_8[i] ? slope[i] : 16'd0;
     end
   end
 
   always_ff @(posedge gclk) begin
-    slope_7 <= slope_chosen;
-    offset_7 <= offset_chosen;
-    luminance_7 <= luminance_6;
-    base_delta_7 <= 17'(base_6) - 17'($signed(breakpoint_chosen));
-    luminance_delta_7 <= 17'(luminance_6) - 17'(base_6);
+    slope_9 <= slope_chosen;
+    offset_9 <= offset_chosen;
+    luminance_9 <= luminance_8;
+    base_delta_9 <= 17'(base_8) - 17'($signed(breakpoint_chosen));
+    luminance_delta_9 <= 17'(luminance_8) - 17'(base_8);
   end
 
-  // Stage 8 sums the gain in carry-save form, using
+  // Stage 10 sums the gain in carry-save form, using
   // g = ((offset - L) << 14) + slope (b - breakpoint) + ((k (L - b)) << 8)
   // which equals the curve term plus (k - 1)(L - b) with k in Q2.6.
   // The slope takes nine radix-4 digits; a negative digit enters as the
@@ -156,12 +195,12 @@ module ltm_curve_pixel
   logic [TERMS-1:0][TOTAL_W-1:0] terms;
   logic [TOTAL_W-1:0]            total_sum;
   logic [TOTAL_W-1:0]            total_carry;
-  logic [TOTAL_W-1:0]            total_sum_8;
-  logic [TOTAL_W-1:0]            total_carry_8;
+  logic [TOTAL_W-1:0]            total_sum_10;
+  logic [TOTAL_W-1:0]            total_carry_10;
   logic [17:0]                   slope_bits;
   logic [TOTAL_W-1:0]            negate;
 
-  assign slope_bits = {1'b0, slope_7, 1'b0};
+  assign slope_bits = {1'b0, slope_9, 1'b0};
 
   for (genvar i = 0; i < 9; i++) begin : g_slope_digit
     logic        high;
@@ -179,7 +218,7 @@ module ltm_curve_pixel
     assign one = middle ^ low;
     assign two = (high & ~middle & ~low) | (~high & middle & low);
     assign minus = high & ~(middle & low);
-    assign magnitude = one ? 18'($signed(base_delta_7)) : two ? {base_delta_7, 1'b0} : 18'd0;
+    assign magnitude = one ? 18'($signed(base_delta_9)) : two ? {base_delta_9, 1'b0} : 18'd0;
     assign multiple = minus ? ~magnitude : magnitude;
     assign terms[i] = TOTAL_W'({~multiple[17], multiple[16:0]}) << (2 * i);
     assign negate[2*i] = minus;
@@ -192,12 +231,12 @@ module ltm_curve_pixel
   for (genvar j = 0; j < 8; j++) begin : g_detail_row
     logic [16:0] row;
 
-    assign row = detail_gain[j] ? {~luminance_delta_7[16], luminance_delta_7[15:0]} : 17'h10000;
+    assign row = detail_gain[j] ? {~luminance_delta_9[16], luminance_delta_9[15:0]} : 17'h10000;
     assign terms[10+j] = TOTAL_W'(row) << (8 + j);
   end
 
-  assign terms[18] = TOTAL_W'({~offset_7[15], offset_7[14:0]}) << 14;
-  assign terms[19] = TOTAL_W'({luminance_7[15], ~luminance_7[14:0]}) << 14;
+  assign terms[18] = TOTAL_W'({~offset_9[15], offset_9[14:0]}) << 14;
+  assign terms[19] = TOTAL_W'({luminance_9[15], ~luminance_9[14:0]}) << 14;
   assign terms[20] = TOTAL_CONSTANT;
 
   ltm_csa_tree #(
@@ -210,21 +249,30 @@ module ltm_curve_pixel
   );
 
   always_ff @(posedge gclk) begin
-    total_sum_8 <= total_sum;
-    total_carry_8 <= total_carry;
+    total_sum_10 <= total_sum;
+    total_carry_10 <= total_carry;
   end
 
-  // Stage 9 adds, rounds and saturates. The sum already holds the rounding
-  // half, so only a tie below zero needs one taken off.
+  // Stage 11 adds the gain sum and keeps its whole part and whether the
+  // fraction is zero
   logic [TOTAL_W-1:0] total;
-  logic signed [19:0] whole;
+  logic signed [19:0] whole_11;
+  logic               fraction_zero_11;
+
+  assign total = split_add(total_sum_10, total_carry_10);
+
+  always_ff @(posedge gclk) begin
+    whole_11 <= $signed(total[33:14]);
+    fraction_zero_11 <= total[13:0] == 14'd0;
+  end
+
+  // Stage 12 rounds and saturates. The sum already holds the rounding half,
+  // so only a tie below zero needs one taken off.
   logic               tie_below;
   logic signed [19:0] rounded;
 
-  assign total = total_sum_8 + total_carry_8;
-  assign whole = $signed(total[33:14]);
-  assign tie_below = (total[13:0] == 14'd0) & (total[33] | (whole == 20'sd0));
-  assign rounded = whole - $signed({19'd0, tie_below});
+  assign tie_below = fraction_zero_11 & (whole_11[19] | (whole_11 == 20'sd0));
+  assign rounded = whole_11 - $signed({19'd0, tie_below});
 
   always_ff @(posedge gclk) begin
     if (rounded > 20'sd32767) begin

@@ -31,6 +31,9 @@ module ltm_grid_in
   logic [64:0]           head_entry;
   logic [1:0]            write_ptr;
   logic [1:0]            read_ptr;
+  logic [1:0]            read_ptr_step;
+  logic [1:0]            head_ptr;
+  logic                  head_user_q;
   logic [1:0]            count;
   logic [1:0]            count_next;
   logic                  room_next;
@@ -90,17 +93,34 @@ module ltm_grid_in
         write_ptr <= (write_ptr == 2'(DEPTH - 1)) ? 2'd0 : write_ptr + 2'd1;
       end
       if (pop) begin
-        read_ptr <= (read_ptr == 2'(DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
+        read_ptr <= read_ptr_step;
       end
       count <= count_next;
     end
   end
 
+  assign read_ptr_step = (read_ptr == 2'(DEPTH - 1)) ? 2'd0 : read_ptr + 2'd1;
+
+  // Hold the head's tuser in its own register, loaded from the entry that
+  // becomes the head, because the setup unit's want and the stall depend on
+  // it. It follows the head from the first cycle after reset, before any
+  // beat can arrive.
+  assign head_ptr = pop ? read_ptr_step : read_ptr;
+
+  always_ff @(posedge clk) begin
+    if (pin_valid && write_ptr == head_ptr) begin
+      head_user_q <= pin_user;
+    end else begin
+      head_user_q <= entry[head_ptr][64];
+    end
+  end
+
   assign head_valid = (count != 2'd0);
   assign head_entry = entry[read_ptr];
-  assign head_user = head_entry[64];
+  assign head_user = head_user_q;
   assign head_data = head_entry[63:0];
-  assign avail_next = (count_next != 2'd0);
+  // A pop needs a head, so the pop enters the last gate here
+  assign avail_next = pin_valid | count[1] | (count[0] & ~pop);
 
   // Open tready only if a beat taken in the next cycle still fits when the
   // beat now in flight to the pin register lands as well

@@ -21,6 +21,7 @@ module ltm_reciprocal #(
 
   logic [STAGES:0]             valid;
   logic [STAGES:0][12:0]       divisor;
+  logic [STAGES-1:1][14:0]     triple;
   logic [STAGES:0][TAG_W-1:0]  tag;
   logic [STAGES:1][13:0]       remainder;
   logic [STAGES:1][15:0]       quotient;
@@ -50,6 +51,7 @@ module ltm_reciprocal #(
     localparam int HIGH = 17 - 2 * s;
     logic [13:0] partial;
     logic [15:0] quotient_in;
+    logic [14:0] triple_in;
     logic [15:0] shifted;
     logic [16:0] minus_one;
     logic [16:0] minus_two;
@@ -57,13 +59,16 @@ module ltm_reciprocal #(
     logic [1:0]  digit;
     logic [12:0] rest;
 
-    // The numerator's upper bits give a starting remainder of 128
+    // The numerator's upper bits give a starting remainder of 128. The first
+    // stage also forms 3d, which the later stages take from a register.
     if (s == 1) begin : g_first
       assign partial = 14'd128;
       assign quotient_in = '0;
+      assign triple_in = {2'd0, divisor[0]} + {1'b0, divisor[0], 1'b0};
     end else begin : g_next
       assign partial = remainder[s-1];
       assign quotient_in = quotient[s-1];
+      assign triple_in = triple[s-1];
     end
 
     // Restoring radix-4 step on (2^23 + d) / 2d. The remainder stays below
@@ -72,7 +77,7 @@ module ltm_reciprocal #(
     assign shifted = {1'b0, partial, numerator(divisor[s-1], HIGH)};
     assign minus_one = {1'b0, shifted} - {4'd0, divisor[s-1]};
     assign minus_two = {1'b0, shifted} - {3'd0, divisor[s-1], 1'b0};
-    assign minus_three = {1'b0, shifted} - {4'd0, divisor[s-1]} - {3'd0, divisor[s-1], 1'b0};
+    assign minus_three = {1'b0, shifted} - {2'd0, triple_in};
 
     always_comb begin
       digit = 2'd0;
@@ -94,6 +99,12 @@ module ltm_reciprocal #(
       quotient[s] <= {quotient_in[13:0], digit};
       divisor[s] <= divisor[s-1];
       tag[s] <= tag[s-1];
+    end
+
+    if (s < STAGES) begin : g_triple
+      always_ff @(posedge clk) begin
+        triple[s] <= triple_in;
+      end
     end
   end
 

@@ -41,8 +41,24 @@ module ltm_restrict (
   logic       color_r;
   logic [4:0] row_r;
   logic [2:0] word_r;
-  logic       first_r;
-  logic [4:0] pick_r;
+
+  // Keep one copy of the pick and of the first-row flag per coarse column,
+  // so that each bit drives one 18-bit select; keep stops synthesis from
+  // merging the copies.
+  (* keep *) logic [3:0][4:0] pick_r;
+  (* keep *) logic [3:0]      first_r;
+
+  for (genvar i = 0; i < 4; i++) begin : g_pick
+    for (genvar g = 0; g < 5; g++) begin : g_group
+      (* keep *) always_ff @(posedge gclk) begin
+        pick_r[i][g] <= (g == 4) ? (word >= 3'd4) : (word == 3'(g));
+      end
+    end
+
+    (* keep *) always_ff @(posedge gclk) begin
+      first_r[i] <= !color && !row[0];
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -54,11 +70,6 @@ module ltm_restrict (
     color_r <= color;
     row_r <= row;
     word_r <= word;
-    first_r <= !color && !row[0];
-    for (int g = 0; g < 4; g++) begin
-      pick_r[g] <= word == 3'(g);
-    end
-    pick_r[4] <= word >= 3'd4;
   end
 
   // fine geometry
@@ -93,11 +104,11 @@ module ltm_restrict (
 
   always_comb begin
     current = '0;
-    for (int g = 0; g < 5; g++) begin
-      current = current | ({72{pick_r[g]}} & partial[g]);
-    end
     for (int i = 0; i < 4; i++) begin
-      updated[i] = first_r ? 18'($signed(residual[i])) : current[i] + 18'($signed(residual[i]));
+      for (int g = 0; g < 5; g++) begin
+        current[i] = current[i] | ({18{pick_r[i][g]}} & partial[g][i]);
+      end
+      updated[i] = first_r[i] ? 18'($signed(residual[i])) : current[i] + 18'($signed(residual[i]));
     end
   end
 

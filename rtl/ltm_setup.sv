@@ -129,6 +129,7 @@ module ltm_setup
   logic [31:0]         node_weights_q;
   logic [TAG_W-1:0]    node_tag_q;
   logic [12:0]         divisor;
+  logic [8:0]          east_full;
   logic [8:0]          east_sum;
   logic [8:0]          south_sum;
   logic [WEIGHT_W-1:0] east_push;
@@ -182,7 +183,7 @@ module ltm_setup
 
   // Predict the pop of the next enabled cycle
   assign count_after = pop_grid ? (consume ? 3'd3 : 3'd4) : (beat_count - {2'b00, consume});
-  assign open_after = (frame_active | take) & ((grid_popped + {8'd0, pop_grid}) != 9'(GRID_BEATS));
+  assign open_after = (frame_active | take) & (pop_grid ? (grid_popped != 9'(GRID_BEATS - 1)) : (grid_popped != 9'(GRID_BEATS)));
   assign want_d = open_after & (count_after == '0);
   assign want_next = stall ? want_q : want_d;
 
@@ -387,8 +388,10 @@ module ltm_setup
     end
   end
 
-  // Average fine edges into the next level, rounding down
-  assign east_sum = {1'b0, coarse_partial} + {1'b0, east};
+  // Average fine edges into the next level, rounding down. The row end
+  // selects after the add, which keeps the level decode off the carry chain.
+  assign east_full = {1'b0, coarse_partial} + {1'b0, raw_east};
+  assign east_sum = row_end ? {1'b0, coarse_partial} : east_full;
   assign south_sum = {1'b0, south_pair_q} + {1'b0, south};
   assign east_push = y[0] ? east_sum[8:1] : east;
   assign south_push = south_sum[8:1];
