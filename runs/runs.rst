@@ -78,3 +78,14 @@ exist yet.
      - 78,388 / 92,985
      - 51.9%
      - reset and stall copies in the layout; stall slack +31.7 ps (place-3.rst)
+   * - place-6
+     - 13ecc91
+     - global placement
+     - -5.6
+     - -34.6
+     - -9.1
+     - n/a
+     - n/a
+     - 79,435 / 94,462
+     - 52.6%
+     - curve path, reciprocal and restrict inside the period (place-6.rst)

@@ -23,18 +23,18 @@ to come. The table below gives what is measured so far.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off; within 50 ps at placement | -98.4 ps worst (-41.9 in place-3, ae4c28a), -1,868 ps total, with placement-estimated wires (estimate, ideal clock) | place-5, a39f7e7 |
-| Hold at FF, 8 ps uncertainty | slack 0 or more | -9.4 ps before any hold repair (estimate) | place-5, a39f7e7 |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off; within 50 ps at placement | -5.6 ps worst, -34.6 ps total, with placement-estimated wires (estimate, ideal clock) | place-6, 13ecc91 |
+| Hold at FF, 8 ps uncertainty | slack 0 or more | -9.1 ps before any hold repair (estimate) | place-6, 13ecc91 |
 | Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | constraints pass `signoff --early` (lock, sdc, constrained, exceptions, taps) | early run on place-2's database, 4e4f206 |
 | Stall path | positive slack at SS to every enable | +31.7 ps over 1,676 endpoints, 10 macro enables (own script, estimate) | place-5, a39f7e7 |
 | Skew | 80 ps | not measured: no clock tree yet | |
-| SLVT share | 28% of cells at most | 1.8% | place-5, a39f7e7 |
-| Utilization | 53% at RTL freeze | 51.9% placed (core sized for 53%) | place-5, a39f7e7 |
+| SLVT share | 28% of cells at most | 0.7% | place-6, 13ecc91 |
+| Utilization | 53% at RTL freeze | 52.6% placed (core sized for 53%) | place-6, 13ecc91 |
 | Static IR drop | 2% per rail, 1.8 mW per macro | not run | |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 78,388 synthesized, 92,985 placed, with LANES = 2; LANES = 4 was 77,827 against 66,175 for LANES = 2 before the flow (Yosys and ABC alone) | place-5, a39f7e7 |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 79,435 synthesized, 94,462 placed, with LANES = 2 (place-6, 13ecc91); LANES = 4 was 77,827 against 66,175 for LANES = 2 before the flow (Yosys and ABC alone) | place-5, a39f7e7 |
 | Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench workload, a39f7e7 |
 | Level-0 sweep | 1,200 / LANES cycles | 600 (steady state; the first post-correction sweep takes 668) | tb/ltm_sweep_tb.sv, a39f7e7 |
-| Pixel-to-gain latency | 16 cycles at most | 11 | bench workload, a39f7e7 |
+| Pixel-to-gain latency | 16 cycles at most | 14 | bench workload, 13ecc91 |
 | Function | bit-exact to the model, also under back-pressure | 12 of 12 bench runs pass | signoff bench, 3516fab |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | signoff coverage, 3516fab |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (missed, listed in signoff/pending); 18 of 20 in control | signoff mutants, 3516fab |
