@@ -22,7 +22,7 @@ Ports
      - in
      - 1
      - west
-     - clock, 1.0 GHz (10 MHz in scan shift)
+     - clock, 1.0 GHz (100 MHz in scan shift)
    * - rst_n
      - in
      - 1
@@ -237,3 +237,27 @@ With scan_en high, every flop except the reset synchronizer's first stage
 shifts along one of twelve chains from scan_in[i] to scan_out[i], the clock
 gates pass the clock, and the macro enables are held low. The chains are
 stitched after placement; until then scan_out is low.
+
+Power feed
+----------
+
+The block has one supply pair, VDD and VSS, with no level shifters or power
+switches. Its pins are the vertical M9 straps, 1.6 um wide, one VSS and one
+VDD strap in every 43.2 um of width, eleven of each, over the whole core
+height. M8 is horizontal below them; the block routes no signal above M7.
+
+The SoC feeds the straps from its flip-chip bumps through its own upper
+metal. The block's drop figures assume a fine-pitch copper-pillar bump array
+of 43.2 um by 44.3 um over the block, the pitch class of a mobile
+application processor's core supply array, with one column on every strap
+pair and two rows across the 92.9 um height. The rails alternate along every
+row and every column, so each rail has eleven bumps, one in each column, and
+each bump lands on its own rail's strap. A bump feeds its strap over the
+width of its 16 um pad, five points 4 um apart. An integration that places
+the block off this grid, or with a coarser bump pitch over it, has to
+recompute the drop; the strap pitch allows the array to shift by whole strap
+pairs.
+
+The feed points are generated from the floorplan's straps by
+scripts/bump_sources.tcl into signoff/barinas_ltm.bumps.toml. Static drop is
+judged at 2% of the supply on each rail, with 1.8 mW for each SRAM.

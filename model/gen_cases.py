@@ -191,6 +191,15 @@ def extremes_case():
     frames.append(frame(config, grid))
     grids.append(grid)
 
+    # Large blocks at both ends with maximum weights, which four V-cycles
+    # leave above the rounding floor, so the coarse levels reach the base;
+    # a curve of slope 0.5 carries every base step into the gain
+    grid = np.where(((u // 10) + (v // 8)) % 2 == 0, 32767, -32768)
+    config = table_beats([255] * 64) + [config_beat(STRENGTH, 255), config_beat(GRADIENT_SHIFT, 10)]
+    config += curve_beats(*compression_curve(2.0, [0.5] * 8)) + [config_beat(DETAIL_GAIN, 64)]
+    frames.append(frame(config, grid))
+    grids.append(grid)
+
     pixels = []
     for index, grid in enumerate(grids):
         image = natural_pixels(rng, grid, 64, 32, detail=2.0, noise=1.0)
@@ -207,6 +216,22 @@ def single_size_case(seed, width, height):
     config += curve_beats(*compression_curve(3.0, np.linspace(1.0, 0.35, 8)))
     config += [config_beat(DETAIL_GAIN, 80)] + size_beats(width, height)
     return [frame(config, grid)], [(natural_pixels(rng, grid, width, height), 0)]
+
+
+def wide_case():
+    frames, pixels = single_size_case(1004, 4096, 32)
+
+    # At width 1486 one pixel of each line lands two 2^-16 node short
+    # of node 39, next to the clamp; a step edge between nodes 38 and 39 with
+    # zero weights carries any error there into the gain
+    v, u = np.mgrid[0:GRID_HEIGHT, 0:GRID_WIDTH]
+    grid = np.where(u < 39, -16384 + 256 * v, 16384 - 256 * v)
+    config = table_beats([0] * 64)
+    config += curve_beats(*compression_curve(2.0, [0.5] * 8)) + [config_beat(DETAIL_GAIN, 64)]
+    config += size_beats(1486, 32)
+    frames.append(frame(config, grid))
+    pixels.append((np.zeros((32, 1486), dtype=np.int64), 1))
+    return frames, pixels
 
 
 def random_case():
@@ -252,7 +277,7 @@ CASES = {
     "workload": workload_case,
     "config": config_case,
     "extremes": extremes_case,
-    "size_wide": lambda: single_size_case(1004, 4096, 32),
+    "size_wide": wide_case,
     "size_tall": lambda: single_size_case(1005, 64, 3072),
     "random": random_case,
     "reset": reset_case,

@@ -36,6 +36,15 @@ module barinas_ltm_tb;
   localparam int LATE_MARGIN = 2000;
   localparam int WAIT_WINDOW = 400;
 
+  // Long source pauses inside a frame. Setup may finish coarse rows before
+  // it wants the next grid beat, so the freeze is judged only after the
+  // settle time; the pin registers and input buffers may still take a few
+  // beats of the other stream by then.
+  localparam int PAUSE_MIN = 150;
+  localparam int PAUSE_MAX = 250;
+  localparam int PAUSE_SETTLE = 100;
+  localparam int FROZEN_BEATS = 3;
+
   typedef enum int {
     START_AFTER_DONE,
     START_ON_HOLD,
@@ -100,6 +109,7 @@ module barinas_ltm_tb;
   bit          grid_gaps;
   bit          grid_slow;
   bit          pixel_gaps;
+  bit          long_pauses;
   bit          gain_random;
   bit          gain_drain;
   bit          align_grid;
@@ -134,6 +144,9 @@ module barinas_ltm_tb;
   bit grid_closed;
   int grids_done;
   int grid_done_cycle [FRAME_DEPTH];
+  int grid_pause_beat [FRAME_DEPTH];
+  int grid_pause_start;
+  int grid_pause_end;
   int grid_start_cycle;
   int grid_load_cycles;
   int solve_count;
@@ -149,6 +162,13 @@ module barinas_ltm_tb;
   bit pixel_started [FRAME_DEPTH];
   int pixel_start_cycle [FRAME_DEPTH];
   int accept_cycle [LATENCY_DEPTH];
+  int pixel_pause_early [FRAME_DEPTH];
+  int pixel_pause_late [FRAME_DEPTH];
+  int pixel_pause_start;
+  int pixel_pause_end;
+  int frozen_pixels;
+  int frozen_grids;
+  int pauses_checked;
 
   // gain sink and checker
   int          gain_index;
@@ -240,6 +260,8 @@ module barinas_ltm_tb;
              cycle, reason, solve_count, gain_frame, pixel_used, beats_checked, resets_applied, errors);
     $display("gain beats held by m_gain_tready for %0d cycles, grid source gaps %0d cycles, pixel source gaps %0d cycles",
              gain_held_cycles, grid_gap_cycles, pixel_gap_cycles);
+    if (long_pauses)
+      $display("%0d long pixel pauses checked for a frozen block", pauses_checked);
     $display("gain stream checked against tests/cases/%s/gain.hex", case_name);
     if (unstalled_run != "")
       $display("this is the expected file of the %s run, which has no back-pressure, so the two gain streams are identical bit for bit",
@@ -269,6 +291,7 @@ module barinas_ltm_tb;
     grid_gaps = 0;
     grid_slow = 0;
     pixel_gaps = 0;
+    long_pauses = 0;
     gain_random = 0;
     gain_drain = 0;
     align_grid = 0;
@@ -293,6 +316,7 @@ module barinas_ltm_tb;
         case_name = "random";
         grid_gaps = 1;
         pixel_gaps = 1;
+        long_pauses = 1;
       end
       "drain": begin
         case_name = "config";
@@ -330,6 +354,7 @@ module barinas_ltm_tb;
         case_name = "config";
         grid_gaps = 1;
         pixel_gaps = 1;
+        long_pauses = 1;
         gain_random = 1;
         unstalled_run = "config";
       end
@@ -456,6 +481,30 @@ module barinas_ltm_tb;
     end
     for (int i = 0; i < LATENCY_DEPTH; i++)
       accept_cycle[i] = 0;
+
+    // Place one long pause in each grid frame, and one early and one in
+    // the last line of each pixel frame. Random back-pressure would also
+    // stretch the coarse rows that setup finishes before it wants the next
+    // grid beat, so grid pauses need a free gain sink.
+    grid_pause_start = -1000000;
+    grid_pause_end = -1000000;
+    pixel_pause_start = -1000000;
+    pixel_pause_end = -1000000;
+    frozen_pixels = 0;
+    frozen_grids = 0;
+    for (int i = 0; i < FRAME_DEPTH; i++) begin
+      grid_pause_beat[i] = -1;
+      pixel_pause_early[i] = -1;
+      pixel_pause_late[i] = -1;
+    end
+    if (long_pauses) begin
+      for (int f = 0; f < grid_used && !gain_random; f++)
+        grid_pause_beat[f] = random_range(20, GRID_BEATS - 20);
+      for (int j = 0; j < pixel_used; j++) begin
+        pixel_pause_early[j] = random_range(1, pixel_length[j] / 4);
+        pixel_pause_late[j] = random_range(pixel_length[j] - pixel_length[j] / pixel_line_beats(j), pixel_length[j] - 1);
+      end
+    end
 
     // pick the next reset of the reset run
     case (reset_stage)
@@ -591,6 +640,16 @@ module barinas_ltm_tb;
       grid_gap = random_range(1, 8);
     else if (grid_gaps && random_chance(25))
       grid_gap = 1;
+
+    // long pause inside the grid frame
+    if (grid_frame < grid_used && grid_count > 0 && grid_count == grid_pause_beat[grid_frame]) begin
+      grid_gap = random_range(PAUSE_MIN, PAUSE_MAX);
+      grid_pause_start = cycle;
+      grid_pause_end = cycle + grid_gap;
+      frozen_pixels = 0;
+      $display("[cycle %0d] grid source pauses %0d cycles after grid beat %0d of grid frame %0d",
+               cycle, grid_gap, grid_count, grid_frame);
+    end
   endtask
 
   function automatic bit grid_may_send();
@@ -693,6 +752,17 @@ module barinas_ltm_tb;
     // gap before the next beat
     if (pixel_gaps && random_chance(25))
       pixel_gap = 1;
+
+    // long pause inside the pixel frame
+    if (pixel_frame == j && (pixel_pointer - pixel_first[j] == pixel_pause_early[j]
+                             || pixel_pointer - pixel_first[j] == pixel_pause_late[j])) begin
+      pixel_gap = random_range(PAUSE_MIN, PAUSE_MAX);
+      pixel_pause_start = cycle;
+      pixel_pause_end = cycle + pixel_gap;
+      frozen_grids = 0;
+      $display("[cycle %0d] pixel source pauses %0d cycles before beat %0d of pixel frame %0d",
+               cycle, pixel_gap, pixel_pointer - pixel_first[j], j);
+    end
   endtask
 
   function automatic bit pixel_may_send();
@@ -871,6 +941,31 @@ module barinas_ltm_tb;
       reset_target = cycle + random_range(0, 300);
   endtask
 
+  // A gap inside a frame on either input freezes the whole block
+
+  task automatic check_freeze(bit grid_transfer, bit pixel_transfer);
+    if (grid_transfer && cycle > pixel_pause_start + PAUSE_SETTLE && cycle < pixel_pause_end) begin
+      frozen_grids = frozen_grids + 1;
+      if (frozen_grids > FROZEN_BEATS)
+        fail($sformatf("grid beat %0d accepted %0d cycles into a pixel gap inside pixel frame %0d; the gap freezes grid loading",
+                       grid_pointer - 1, cycle - pixel_pause_start, pixel_frame));
+    end
+    if (pixel_transfer && cycle > grid_pause_start + PAUSE_SETTLE && cycle < grid_pause_end) begin
+      frozen_pixels = frozen_pixels + 1;
+      if (frozen_pixels > FROZEN_BEATS)
+        fail($sformatf("pixel beat %0d accepted %0d cycles into a grid gap inside grid frame %0d; the gap freezes the curve path",
+                       pixel_pointer - 1, cycle - grid_pause_start, grid_frame));
+    end
+
+    // The last gains stay in the frozen curve path until the next pixel beat.
+    if (cycle == pixel_pause_end) begin
+      pauses_checked = pauses_checked + 1;
+      if (gain_index >= pixel_pointer)
+        fail($sformatf("every gain beat up to pixel beat %0d left the block during a %0d-cycle pixel gap inside pixel frame %0d; the gap freezes the curve path",
+                       pixel_pointer - 1, pixel_pause_end - pixel_pause_start, pixel_frame));
+    end
+  endtask
+
   // Observation at each rising edge
 
   task automatic observe();
@@ -911,6 +1006,7 @@ module barinas_ltm_tb;
       present_gain();
     if (gain_transfer)
       check_gain();
+    check_freeze(grid_transfer, pixel_transfer);
 
     // cycles of the pixel input held off between frames during a solve
     if (grid_closed && !s_pix_tready && pixel_pointer < pixel_total_used && pixel_pointer == pixel_first[pixel_frame])
@@ -1008,6 +1104,7 @@ module barinas_ltm_tb;
     gain_held_cycles = 0;
     grid_gap_cycles = 0;
     pixel_gap_cycles = 0;
+    pauses_checked = 0;
     solve_figure = 0;
     solve_figure_valid = 0;
     configured = 0;
