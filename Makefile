@@ -4,7 +4,7 @@ include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 
-.PHONY: all check-floorplan test-check-floorplan early stall-slack test-stall-slack
+.PHONY: all check-floorplan test-check-floorplan early stall-slack test-stall-slack clock-skew test-clock-skew scan-shift test-scan-shift signoff
 
 all: place
 
@@ -38,3 +38,33 @@ test-stall-slack: $(BUILD)/3_place.odb
 	  echo "test-stall-slack: the check passed a 300 ps clock"; exit 1; fi
 	@grep -E '^stall_slack' $(BUILD)/reports/stall_slack_bad.txt
 	@echo "test-stall-slack: the check rejects the tightened clock"
+
+# skew and port register arrivals after the tree
+clock-skew: $(BUILD)/4_cts.odb
+	CHECK_STAGE=4_cts $(OPENROAD) scripts/clock_skew.tcl 2>&1 | tee $(BUILD)/reports/clock_skew.txt | grep -E '^(clock_|port_|sram_)'
+
+# Tighten the skew limit to 1 ps and require the check to fail.
+test-clock-skew: $(BUILD)/4_cts.odb
+	@if CHECK_STAGE=4_cts CHECK_SKEW_LIMIT_PS=1 $(OPENROAD) scripts/clock_skew.tcl > $(BUILD)/reports/clock_skew_bad.txt 2>&1; then \
+	  echo "test-clock-skew: the check passed a 1 ps limit"; exit 1; fi
+	@grep -E '^clock_skew' $(BUILD)/reports/clock_skew_bad.txt
+	@echo "test-clock-skew: the check rejects the tightened limit"
+
+# Whole sign-off: every stage to GDS, the sign-off run in both modes at every corner, and the
+# project's own checks. The verdict of each stays in its report; the target fails if either fails.
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(BUILD)/reports/signoff.txt || status=1; \
+	BUILD=$(BUILD) CHECK_STAGE=6_final bash scripts/own_checks.sh || status=1; \
+	exit $$status
+
+# scan shift through every chain of the placed netlist
+scan-shift: $(BUILD)/3_place.odb
+	BUILD_DIR=$(BUILD)/scan_shift bash scripts/scan_shift.sh $<
+
+# Swap two chains' inputs in a copy of the netlist and require the check to fail.
+test-scan-shift: $(BUILD)/3_place.odb
+	@if BUILD_DIR=$(BUILD)/scan_shift bash scripts/scan_shift.sh --bad $< > $(BUILD)/reports/scan_shift_bad.txt 2>&1; then \
+	  echo "test-scan-shift: the check passed two swapped chains"; exit 1; fi
+	@grep -E '^scan_shift: FAIL' $(BUILD)/reports/scan_shift_bad.txt
+	@echo "test-scan-shift: the check rejects the swapped chains"

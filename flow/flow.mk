@@ -18,19 +18,24 @@ export FLOW_RTL = $(call design_field,files)
 export FLOW_INCLUDE = $(call design_field,inc)
 
 OPENROAD := openroad -exit -no_init -threads 4
-PROGRESS := ^(==|floorplan:|scan:|check:|setup_|hold_|cells|slvt_|utilization_|FLOW FAIL)
+PROGRESS := ^(==|floorplan:|scan:|check:|clock:|eco:|setup_|hold_|cells|slvt_|utilization_|overflow_|route_markers|FLOW FAIL)
 logged = 2>&1 | tee $(BUILD)/logs/$(1).log | { grep --line-buffered -E '$(PROGRESS)' || true; }
 TOOLS = $(shell openroad -version) $(shell yosys -V)
 STAMP = python3 flow/stamp.py $@ --text "$(TOOLS)" --text "$(BLOCK)"
 
 LIBRARY := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/$(BLOCK)/stages.tcl
 CONSTRAINTS := $(FLOW_FUNC_SDC) $(FLOW_SHIFT_SDC)
+ROUTING := flow/lib/routing.tcl flow/$(BLOCK)/route.tcl
 
-.PHONY: synth floorplan place cts FORCE
+.PHONY: synth floorplan place cts grt route final gds FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 FORCE:
 
 $(BUILD)/logs $(BUILD)/reports:
@@ -66,11 +71,56 @@ $(BUILD)/3_place.odb: $(BUILD)/3_place.key
 	FLOW_MODE=func $(OPENROAD) flow/lib/check_mode.tcl $(call logged,3_place_func) || { mv $@ $(BUILD)/3_place.rejected.odb; exit 1; }
 	FLOW_MODE=shift $(OPENROAD) flow/lib/check_mode.tcl $(call logged,3_place_shift) || { mv $@ $(BUILD)/3_place.rejected.odb; exit 1; }
 
-# clock tree with timing and hold repair
-$(BUILD)/4_cts.key: $(BUILD)/3_place.odb FORCE
+# clock gate copies and clock tree
+$(BUILD)/4_1_tree.key: $(BUILD)/3_place.odb FORCE
 	@$(STAMP) $(BUILD)/3_place.odb $(LIBRARY) flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl $(FLOW_SETUP) $(CONSTRAINTS)
 
-$(BUILD)/4_cts.odb: $(BUILD)/4_cts.key
+$(BUILD)/4_1_tree.odb: $(BUILD)/4_1_tree.key
 	@echo "flow: clock tree of $(BLOCK)"
 	rm -f $@
-	$(OPENROAD) flow/lib/cts.tcl $(call logged,4_cts)
+	$(OPENROAD) flow/lib/cts.tcl $(call logged,4_1_tree)
+
+# timing and hold repair with the tree, in a session of its own
+$(BUILD)/4_cts.key: $(BUILD)/4_1_tree.odb FORCE
+	@$(STAMP) $(BUILD)/4_1_tree.odb $(LIBRARY) flow/lib/cts_repair.tcl $(FLOW_SETUP) $(CONSTRAINTS)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.key
+	@echo "flow: timing repair with the tree of $(BLOCK)"
+	rm -f $@
+	$(OPENROAD) flow/lib/cts_repair.tcl $(call logged,4_cts)
+
+# global routing with repair
+$(BUILD)/5_1_grt.key: $(BUILD)/4_cts.odb FORCE
+	@$(STAMP) $(BUILD)/4_cts.odb $(LIBRARY) flow/lib/global_route.tcl $(ROUTING) $(FLOW_SETUP) $(CONSTRAINTS)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.key
+	@echo "flow: global routing of $(BLOCK)"
+	rm -f $@
+	$(OPENROAD) flow/lib/global_route.tcl $(call logged,5_1_grt)
+
+# detailed routing
+$(BUILD)/5_2_route.key: $(BUILD)/5_1_grt.odb FORCE
+	@$(STAMP) $(BUILD)/5_1_grt.odb $(LIBRARY) flow/lib/detail_route.tcl $(ROUTING) $(FLOW_SETUP)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.key
+	@echo "flow: detailed routing of $(BLOCK)"
+	rm -f $@
+	$(OPENROAD) flow/lib/detail_route.tcl $(call logged,5_2_route)
+
+# timing ECO on the routed database, fill, DEF and netlist
+$(BUILD)/6_final.key: $(BUILD)/5_2_route.odb FORCE
+	@$(STAMP) $(BUILD)/5_2_route.odb $(LIBRARY) flow/lib/final.tcl $(ROUTING) flow/$(BLOCK)/eco.tcl $(FLOW_SETUP) $(CONSTRAINTS)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.key
+	@echo "flow: timing ECO and fill of $(BLOCK)"
+	rm -f $@ $(BUILD)/6_final.def $(BUILD)/6_final.v
+	$(OPENROAD) flow/lib/final.tcl $(call logged,6_final)
+
+# GDS
+$(BUILD)/6_final_gds.key: $(BUILD)/6_final.odb FORCE
+	@$(STAMP) $(BUILD)/6_final.def flow/lib/gds.sh
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final_gds.key
+	@echo "flow: GDS of $(BLOCK)"
+	rm -f $@
+	bash flow/lib/gds.sh $(BUILD) 2>&1 | tee $(BUILD)/logs/6_gds.log | { grep -E '^\[(ERROR|WARNING)' || true; }

@@ -13,6 +13,7 @@ set utilization_tolerance 2.0
 set min_sram_channel 8.0
 set sram_orientations {R0 MY}
 set chain_count 12
+set max_slvt_share 28.0
 set signal_layers {M1 M7}
 set power_layers {M8 M9}
 set pin_edges {
@@ -357,6 +358,26 @@ foreach net [$block getNets] {
   }
 }
 result routing-layers $faults "(signals $min_routing_layer to $max_routing_layer, supplies on [join $supply_layers { and }])"
+
+# Check the SLVT share of the standard cells, taps and fill left out.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER" || [string match TAPCELL* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set faults {}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+if {$share > $max_slvt_share} {
+  lappend faults [format "%.1f%% of %d cells are SLVT, more than %.0f%%" $share $cells $max_slvt_share]
+}
+result slvt-share $faults [format "(%.1f%% of %d cells, %.0f%% at most)" $share $cells $max_slvt_share]
 
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed > 0}]

@@ -2,9 +2,12 @@
 
 source flow/lib/common.tcl
 set stage $::env(CHECK_STAGE)
+if {![string match {[123]_*} $stage]} {
+  set ::clock_tree_built 1
+}
 load_stage $stage
 set_case_analysis 0 [get_ports $scan_enable_port]
-estimate_parasitics -placement
+stage_parasitics $stage
 
 # Tighten the clock for the bad-input run, so that the check is seen to fail.
 if {[info exists ::env(CHECK_PERIOD_PS)]} {

@@ -1,5 +1,5 @@
 # Barinas-LTM sign-off configuration
-include = "signoff/barinas_ltm.limits.toml"
+include = ["signoff/barinas_ltm.limits.toml", "signoff/barinas_ltm.bumps.toml"]
 design = "design.json"
 
 [files]

@@ -1,7 +1,17 @@
 # Barinas-LTM clock tree
 
-# The tree is built on M5, whose resistance is a third of the platform's estimate for clocks.
-set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set sram_clock_pin clk
+
+# Clock gate copies: each drives one cluster of registers, small enough for its drive.
+set gate_copy_master ICGx2_ASAP7_75t_L
+set gate_cluster_size 20
+
+# Repeat long tree wires, so that the leaves at the die's ends keep a sharp edge.
+set clock_buffer_distance 60
+
+# Leaf balancing: one buffer delays a cluster of registers by about this much at SS.
+set balance_buffer BUFx2_ASAP7_75t_L
+set balance_step_ps 28
+set balance_offset_ps 10

@@ -41,3 +41,8 @@ set scan_swap {
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
+
+# The tree is built on M5, whose resistance is a third of the platform's estimate for clocks.
+set clock_wire_layer M5
+
+set extraction_rules $platform_dir/rcx_patterns.rules

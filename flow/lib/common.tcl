@@ -56,12 +56,14 @@ proc read_libs {} {
   }
 }
 
-# Wire parasitics per layer; the platform leaves M8 and M9 without resistance.
+# Wire parasitics per layer; the platform leaves M8 and M9 without resistance. Clock nets
+# take the tree's layer, since the platform's clock estimate is three times M5's resistance.
 proc set_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  set_wire_rc -clock -layer $::clock_wire_layer
 }
 
 proc set_dont_use_cells {} {
@@ -146,7 +148,7 @@ proc report_slow_slack {file} {
   close $out
 }
 
-# Report cell count, SLVT share and utilization of cells, taps and SRAMs over the core.
+# Report cell count, SLVT share and utilization of cells, taps and SRAMs over the core, fill left out.
 proc report_cells {file} {
   set block [ord::get_db_block]
   set cells 0
@@ -154,6 +156,9 @@ proc report_cells {file} {
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set used [expr {$used + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
       continue
@@ -172,4 +177,14 @@ proc report_cells {file} {
     puts $line
   }
   close $out
+}
+
+# Parasitics of a stage: extracted once routed, estimated from placement before.
+proc stage_parasitics {stage} {
+  global extraction_rules
+  if {[string match 5_2_* $stage] || [string match 6_* $stage]} {
+    extract_parasitics -ext_model_file $extraction_rules
+  } else {
+    estimate_parasitics -placement
+  }
 }

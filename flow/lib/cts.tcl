@@ -3,10 +3,71 @@
 set flow_lib [file dirname [info script]]
 source $flow_lib/common.tcl
 source $flow_lib/checks.tcl
+source $block_dir/clock.tcl
 
 step "loading the placement"
 load_stage 3_place
-source $block_dir/clock.tcl
+
+# Split each clock gate's load into clusters by location, and give every cluster a copy of the
+# gate beside it. The gates then sit at the leaves of one tree, so that gated and free registers
+# see the same insertion delay and each gate's clock arrives with its registers' own.
+step "clock gate copies"
+proc split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] [split_sinks [lrange $sorted $half end] $size]]
+}
+set block [ord::get_db_block]
+set gate_master [[ord::get_db] findMaster $gate_copy_master]
+set gates [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+set copies 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      set box [$iterm getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set clusters [split_sinks $sinks $gate_cluster_size]
+  set number 0
+  foreach cluster $clusters {
+    set xs [lmap sink $cluster {lindex $sink 1}]
+    set ys [lmap sink $cluster {lindex $sink 2}]
+    set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    if {$number == 0} {
+      set copy $gate
+      $gate swapMaster $gate_master
+    } else {
+      set copy [odb::dbInst_create $block $gate_master "[$gate getName]_copy$number"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_copy$number"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $cluster {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr number
+  }
+}
+puts "clock: [llength $gates] clock gates, $copies copies added, clusters of $gate_cluster_size sinks at most"
+detailed_placement
 
 # Take the SRAM clock pins off the clock net while the tree is built, so that the builder
 # makes no separate macro tree, and hang each on the leaf net nearest its pin afterwards.
@@ -18,7 +79,8 @@ foreach inst [sram_instances] {
   $pin disconnect
 }
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+  -distance_between_buffers $clock_buffer_distance -apply_ndr none
 
 # Leaf nets of the ungated tree: those that reach the clock port through buffers alone.
 proc ungated {net} {
@@ -31,10 +93,19 @@ proc ungated {net} {
   }
   return 1
 }
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] eq "CLK" && [$master findMTerm QN] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
 set leaves {}
 foreach net [[ord::get_db_block] getNets] {
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match clkbuf* [[$driver getInst] getName]] && [ungated $net]} {
+  if {$driver ne "NULL" && [string match clkbuf* [[$driver getInst] getName]] && [drives_registers $net] && [ungated $net]} {
     lappend leaves [list $net {*}[[$driver getInst] getLocation]]
   }
 }
@@ -63,25 +134,46 @@ dict for {inst net} $sram_clocks {
   puts "clock: [$inst getName] on [$leaf getName]"
 }
 
-# Read the constraints again with the tree built, so that port budgets count from the mean arrival.
-step "timing repair with the tree"
+# Delay each leaf cluster whose registers see the clock well before the median arrival, by
+# delay buffers in front of its registers, so that the early tail of the tree closes up. The
+# target lies a little after the median, since the late tail cannot be moved this way.
+step "leaf balancing"
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
-report_clock_skew -digits 1
-repair_timing -setup -setup_margin $setup_slack_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
-repair_timing -hold -hold_margin $hold_slack_margin -max_buffer_percent 20
+set groups {}
+dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_port] {
+  dict lappend groups [get_full_name [$pin net]] [list $pin [expr {[dict get $times slow] * 1e12}]]
+}
+set all_times [lsort -real [concat {*}[lmap {net members} $groups {lmap member $members {lindex $member 1}}]]]
+set median [lindex $all_times [expr {[llength $all_times] / 2}]]
+set inserted 0
+dict for {net members} $groups {
+  set times [lmap member $members {lindex $member 1}]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set count [expr {int(($median + $balance_offset_ps - $mean) / $balance_step_ps + 0.5)}]
+  if {$count <= 0} {
+    continue
+  }
+  set pins [lmap member $members {lindex $member 0}]
+  set xs {}
+  set ys {}
+  foreach member $members {
+    set iterm [sta::sta_to_db_pin [lindex $member 0]]
+    set box [$iterm getBBox]
+    lappend xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    lappend ys [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  for {set step 0} {$step < $count} {incr step} {
+    insert_buffer -buffer_cell $balance_buffer -load_pins $pins -location $location \
+      -buffer_name clkbalance_$inserted -net_name clkbalance_net_$inserted
+    incr inserted
+  }
+}
+puts [format "clock: median arrival %.1f ps, %d balance buffers" $median $inserted]
 
-step "detailed placement"
+step "legalizing the tree"
 detailed_placement
 check_placement -verbose
-global_connect
-
-step "checks"
-estimate_parasitics -placement
-report_slow_slack $build/reports/4_cts_slack.txt
-report_cells $build/reports/4_cts_cells.txt
-check_macros 10 8.0
-check_supplies 0
-check_timing_setup flow
-save_stage 4_cts
+save_stage 4_1_tree

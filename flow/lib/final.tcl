@@ -1,0 +1,81 @@
+# Final stage: timing ECO on the routed database, fill and hand-off views
+
+set flow_lib [file dirname [info script]]
+source $flow_lib/common.tcl
+source $flow_lib/checks.tcl
+source $flow_lib/routing.tcl
+source $block_dir/route.tcl
+source $block_dir/eco.tcl
+
+step "loading the routed database"
+load_stage 5_2_route
+set ::clock_tree_built 1
+read_flow_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+step "extraction"
+extract_parasitics -ext_model_file $extraction_rules
+report_slow_slack $build/reports/6_eco_before_slack.txt
+
+# Pins and places of every signal net, to find the nets that an edit touches.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Repair the last misses with the extracted wires, reroute only the touched nets.
+set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+set hold [sta::worst_slack_scene [sta::find_scene fast] min]
+if {$setup < 0 || $hold < 0} {
+  step "timing ECO"
+  set before [net_signatures]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_slack_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
+  detailed_placement
+  set touched 0
+  dict for {name pins} [net_signatures] {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [[ord::get_db_block] findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr touched
+    }
+  }
+  puts "eco: $touched nets touched"
+  global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
+  set_thread_count $route_threads
+  detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+  puts "route_markers [count_route_markers $build/reports/6_eco_drc.rpt]"
+  set_thread_count $threads
+}
+
+step "fill"
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+step "checks"
+extract_parasitics -ext_model_file $extraction_rules
+report_slow_slack $build/reports/6_final_slack.txt
+report_cells $build/reports/6_final_cells.txt
+check_supplies 0
+check_antennas -report_file $build/reports/6_antenna.txt
+
+step "hand-off views"
+save_stage 6_final
+write_def $build/6_final.def
+write_verilog -remove_cells [list TAPCELL* FILLER* DECAP*] $build/6_final.v
