@@ -14,7 +14,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
 step "global routing"
+set_thread_count $route_threads
 pin_access
+set_thread_count $threads
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt -allow_congestion
 report_overflow $build/reports/5_1_congestion.rpt $build/reports/5_1_overflow.txt
 
