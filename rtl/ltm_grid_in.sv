@@ -34,6 +34,7 @@ module ltm_grid_in
   logic [1:0]            read_ptr_step;
   logic [1:0]            head_ptr;
   logic                  head_user_q;
+  logic [64:0]           next_head;
   logic [1:0]            count;
   logic [1:0]            count_next;
   logic                  room_next;
@@ -106,12 +107,13 @@ module ltm_grid_in
   // it. It follows the head from the first cycle after reset, before any
   // beat can arrive.
   assign head_ptr = pop ? read_ptr_step : read_ptr;
+  assign next_head = entry[head_ptr];
 
   always_ff @(posedge clk) begin
     if (pin_valid && write_ptr == head_ptr) begin
       head_user_q <= pin_user;
     end else begin
-      head_user_q <= entry[head_ptr][64];
+      head_user_q <= next_head[64];
     end
   end
 

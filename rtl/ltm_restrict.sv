@@ -102,11 +102,19 @@ module ltm_restrict (
   logic [3:0][17:0]      current;
   logic [3:0][17:0]      updated;
 
+  logic [4:0]            pick_row;
+  logic [3:0][17:0]      partial_group;
+
+  // Copy each row before the bit select, which Icarus cannot take on two loop indices
   always_comb begin
     current = '0;
+    pick_row = '0;
+    partial_group = '0;
     for (int i = 0; i < 4; i++) begin
+      pick_row = pick_r[i];
       for (int g = 0; g < 5; g++) begin
-        current[i] = current[i] | ({18{pick_r[i][g]}} & partial[g][i]);
+        partial_group = partial[g];
+        current[i] = current[i] | ({18{pick_row[g]}} & partial_group[i]);
       end
       updated[i] = first_r[i] ? 18'($signed(residual[i])) : current[i] + 18'($signed(residual[i]));
     end
