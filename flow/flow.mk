@@ -100,7 +100,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.key
 
 # detailed routing
 $(BUILD)/5_2_route.key: $(BUILD)/5_1_grt.odb FORCE
-	@$(STAMP) $(BUILD)/5_1_grt.odb $(LIBRARY) flow/lib/detail_route.tcl $(ROUTING) $(FLOW_SETUP)
+	@$(STAMP) $(BUILD)/5_1_grt.odb $(LIBRARY) flow/lib/detail_route.tcl $(ROUTING) flow/$(BLOCK)/detail.tcl $(FLOW_SETUP)
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.key
 	@echo "flow: detailed routing of $(BLOCK)"
@@ -109,7 +109,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.key
 
 # timing ECO on the routed database, fill, DEF and netlist
 $(BUILD)/6_final.key: $(BUILD)/5_2_route.odb FORCE
-	@$(STAMP) $(BUILD)/5_2_route.odb $(LIBRARY) flow/lib/final.tcl $(ROUTING) flow/$(BLOCK)/eco.tcl $(FLOW_SETUP) $(CONSTRAINTS)
+	@$(STAMP) $(BUILD)/5_2_route.odb $(LIBRARY) flow/lib/final.tcl $(ROUTING) flow/$(BLOCK)/detail.tcl flow/$(BLOCK)/eco.tcl $(FLOW_SETUP) $(CONSTRAINTS)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.key
 	@echo "flow: timing ECO and fill of $(BLOCK)"

@@ -2,10 +2,14 @@
 include = ["signoff/barinas_ltm.limits.toml", "signoff/barinas_ltm.bumps.toml"]
 design = "design.json"
 
+# build folder of the flow; another with -D build=FOLDER
+[vars]
+build = "build/barinas_ltm"
+
 [files]
-synth = "build/barinas_ltm/1_synth.v"
-odb = "build/barinas_ltm/6_final.odb"
-gds = "build/barinas_ltm/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # functional mode at 1.0 GHz
 [[mode]]

@@ -5,6 +5,7 @@ source $flow_lib/common.tcl
 source $flow_lib/checks.tcl
 source $flow_lib/routing.tcl
 source $block_dir/route.tcl
+source $block_dir/detail.tcl
 
 step "loading the global routes"
 load_stage 5_1_grt
@@ -14,7 +15,7 @@ if {$overflow > 0 && ![info exists ::env(FLOW_ALLOW_OVERFLOW)]} {
 }
 
 step "detailed routing"
-set_thread_count $route_threads
+set_thread_count $detail_route_threads
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 set markers [count_route_markers $build/reports/5_2_route_drc.rpt]
 puts "route_markers $markers"

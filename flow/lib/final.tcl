@@ -5,6 +5,7 @@ source $flow_lib/common.tcl
 source $flow_lib/checks.tcl
 source $flow_lib/routing.tcl
 source $block_dir/route.tcl
+source $block_dir/detail.tcl
 source $block_dir/eco.tcl
 
 step "loading the routed database"
@@ -37,7 +38,10 @@ proc net_signatures {} {
 # Repair the last misses with the extracted wires, reroute only the touched nets.
 set setup [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold [sta::worst_slack_scene [sta::find_scene fast] min]
-if {$setup < 0 || $hold < 0} {
+# FLOW_NO_ECO=1 writes the routed database's own views, for a first look before the ECO.
+if {[info exists ::env(FLOW_NO_ECO)]} {
+  puts "eco: left out for a view of the routed database as it stands"
+} elseif {$setup < 0 || $hold < 0} {
   step "timing ECO"
   set before [net_signatures]
   global_route -start_incremental
@@ -57,7 +61,7 @@ if {$setup < 0 || $hold < 0} {
   }
   puts "eco: $touched nets touched"
   global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
-  set_thread_count $route_threads
+  set_thread_count $detail_route_threads
   detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
   puts "route_markers [count_route_markers $build/reports/6_eco_drc.rpt]"
   set_thread_count $threads

@@ -17,7 +17,7 @@ step "global routing"
 set_thread_count $route_threads
 pin_access
 set_thread_count $threads
-global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt -allow_congestion
+global_route -verbose -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt -allow_congestion
 report_overflow $build/reports/5_1_congestion.rpt $build/reports/5_1_overflow.txt
 
 # Repair with the routed wires, then route the changed nets again.
@@ -29,7 +29,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_slack_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
-repair_timing -hold -hold_margin $hold_slack_margin -max_buffer_percent 20
+
+# Leave hold to the tree stage and the routed ECO: with global-route parasitics, hold repair
+# of 3,451 endpoints ran for over 50 minutes without finishing its first report.
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
