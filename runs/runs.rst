@@ -1,13 +1,13 @@
 Runs
 ====
 
-Every run below is the flow of the named commit through global placement
-with design and timing repair, at 4 threads, with LANES at 2. Slack is the
-slow corner (SS) with placement-estimated wires, the functional constraints
-and scan_en held low; hold is the fast corner before any hold repair. Cells
-count every placed instance, taps and buffers included. No run has reached
-clock tree synthesis or detailed routing, so overflow and DRC counts do not
-exist yet.
+Each run is the flow of the named commit, at 4 threads (pin access 8),
+with LANES at 2. Slack is the slow corner (SS) with the functional
+constraints and scan_en held low; hold is the fast corner. Up to placement
+the wires are estimated, the clock ideal and hold is read before any hold
+repair. Cells count every placed instance, taps and buffers included. No
+run has reached detailed routing yet, so there is no DRC count. The clock
+tree trials are in cts.rst.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +89,25 @@ exist yet.
      - 79,435 / 94,462
      - 52.6%
      - curve path, reciprocal and restrict inside the period (place-6.rst)
+   * - full-1 (tree)
+     - 97f7db0
+     - clock tree and repair
+     - +0.6
+     - 0
+     - +8.5
+     - n/a
+     - n/a
+     - 79,435 / 107,439
+     - 56.5%
+     - skew 62.6 ps; 7,942 hold buffers (full-1.rst)
+   * - full-1 (global route)
+     - 97f7db0
+     - global routing, repair stopped
+     - -90.8
+     - -26,674
+     - -169
+     - 0 tiles
+     - n/a
+     - 79,435 / 107,753
+     - n/a
+     - hold repair with global-route parasitics left out (full-1.rst)

@@ -17,7 +17,8 @@ step "global routing"
 set_thread_count $route_threads
 pin_access
 set_thread_count $threads
-global_route -verbose -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt -allow_congestion
+# Without -allow_congestion the router stops the stage with an error on any overflow left.
+global_route -verbose -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt
 report_overflow $build/reports/5_1_congestion.rpt $build/reports/5_1_overflow.txt
 
 # Repair with the routed wires, then route the changed nets again.
