@@ -8,90 +8,104 @@ every pixel, two pixels per clock, through bilinear upsampling and an
 8-segment compression curve. It is one flat block on ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) with ten fakeram_256x64 macros.
 
-![Placed barinas_ltm](runs/place-5.png)
+![Placed barinas_ltm with its clock tree](runs/full-1-cts.png)
 
-The picture shows the placed block of run place-5 (464.4 x 92.9 um): the
-macros in dark red (red-node solver macros and the even base macro along the
-north edge, black-node solver macros and the odd base macro along the south
-edge), standard cells in blue and the M9 power straps in green.
+The picture shows the block of run full-1 after the clock tree and its
+repair (464.4 x 92.9 um): the macros in dark red (red-node solver macros and
+the even base macro along the north edge, black-node solver macros and the
+odd base macro along the south edge), standard cells in blue and the M9
+power straps in green.
 
-**The block is not signed off.** It has been taken through global placement
-with timing repair; clock tree, routing and the full sign-off run are still
-to come. The table below gives what is measured so far.
+**The block is not signed off.** It has been taken through the clock tree
+and global routing; detailed routing, the GDS and the whole sign-off run
+are still to come. The table gives what is measured so far.
+
+**RTL freeze.** The RTL is frozen at commit 088dae6 (79,435 cells after
+synthesis, LANES = 2). The outline that 53% utilization gives is a die of
+464.4 x 92.9 um (43,133 um2) and a core of 460.1 x 88.6 um (40,745 um2),
+5:1, sized as doc/spec.rst (Outline) states. Later RTL changes need a reason
+from a report, a review or a failing test.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off; within 50 ps at placement | -5.6 ps worst, -34.6 ps total, with placement-estimated wires (estimate, ideal clock) | place-6, 13ecc91 |
-| Hold at FF, 8 ps uncertainty | slack 0 or more | -9.1 ps before any hold repair (estimate) | place-6, 13ecc91 |
-| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | constraints pass `signoff --early` (lock, sdc, constrained, exceptions, taps) | early run on place-2's database, 4e4f206 |
-| Stall path | positive slack at SS to every enable | +31.7 ps over 1,676 endpoints, 10 macro enables (own script, estimate) | place-5, a39f7e7 |
-| Skew | 80 ps | not measured: no clock tree yet | |
-| SLVT share | 28% of cells at most | 0.7% | place-6, 13ecc91 |
-| Utilization | 53% at RTL freeze | 52.6% placed (core sized for 53%) | place-6, 13ecc91 |
-| Static IR drop | 2% per rail, 1.8 mW per macro | not run | |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 79,435 synthesized, 94,462 placed, with LANES = 2 (place-6, 13ecc91); LANES = 4 was 77,827 against 66,175 for LANES = 2 before the flow (Yosys and ABC alone) | place-5, a39f7e7 |
-| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench workload, a39f7e7 |
-| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state; the first post-correction sweep takes 668) | tb/ltm_sweep_tb.sv, a39f7e7 |
-| Pixel-to-gain latency | 16 cycles at most | 14 | bench workload, 13ecc91 |
-| Function | bit-exact to the model, also under back-pressure | 12 of 12 bench runs pass | signoff bench, 3516fab |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | signoff coverage, 3516fab |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (missed, listed in signoff/pending); 18 of 20 in control | signoff mutants, 3516fab |
-| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | scripts/reset_xcheck.sh, 3516fab |
-| Scan | 12 chains balanced within one flop | 12 chains of 1,154 to 1,155 flops, stitched by location | place-5, a39f7e7 |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off; within 50 ps at placement | placement -5.6 ps (TNS -34.6 ps, estimated wires); after the tree +0.6 ps (estimated wires); at global route -90.8 ps, TNS -26.7 ns (global-route parasitics); not yet extracted | place-6 and full-1, 13ecc91 RTL, flow 97f7db0 |
+| Hold at FF, 8 ps uncertainty | slack 0 or more | after the tree +8.5 ps (estimated wires, 7,942 hold buffers); at global route -169 ps before repair | full-1 |
+| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | constraints pass `signoff --early` on the tree's database (lock, sdc, constrained, exceptions, taps) | full-1 |
+| Stall path | positive slack at SS to every enable | +52.3 ps over 2,373 endpoints, 749 clock-gate enables, 10 macro enables (own script, estimated wires, propagated clock) | full-1, 4_cts |
+| Skew | 80 ps | 62.6 ps at SS, 46.0 ps at FF (own script, estimated wires); port registers within 24.7 ps of the mean | full-1, 4_cts |
+| SLVT share | 28% of cells at most | 1.0% | full-1, 4_cts |
+| Utilization | 53% | 52.6% placed; 56.5% after the tree and hold repair (listed miss) | place-6, full-1 |
+| Static IR drop | 2% per rail, 1.8 mW per macro | not run: no routed database | |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 79,435 synthesized, 94,462 placed, 107,439 after the tree, with LANES = 2; LANES = 4 was 77,827 against 66,175 for LANES = 2 before the flow (Yosys and ABC alone) | place-6, full-1 |
+| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench workload, 088dae6 |
+| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-1 own checks |
+| Pixel-to-gain latency | 16 cycles at most | 14 | bench workload, 088dae6 |
+| Function | bit-exact to the model, also under back-pressure | 12 of 12 bench runs pass | signoff bench, 088dae6 |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.7% of branches | signoff coverage, 088dae6 |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (missed, listed in signoff/pending); 18 of 20 in control | signoff mutants, 3382d3b |
+| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | scripts/reset_xcheck.sh, 088dae6 |
+| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,200 to 1,201 flops; a pattern shifts through every chain of the tree's netlist | full-1, 4_cts |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification (doc/spec.rst), port-level behaviour (doc/interface.rst)
-  and design review table (doc/design_review.rst), with both cases of the
-  second review settled in the specification and covered by bench runs.
-- The bit-exact Python model with six generated cases and a reset case, and
-  the full RTL of every unit of the plan.
+- The specification (doc/spec.rst), port-level behaviour and integration
+  notes with the power feed (doc/interface.rst) and the design review table
+  (doc/design_review.rst).
+- The bit-exact Python model with its generated cases, and the full RTL of
+  every unit of the plan, frozen at 088dae6.
 - The self-checking bench of twelve runs, the sweep and macro-wrapper unit
-  tests and coverage, all passing through `signoff`.
-- LANES is 2, the count nearest the 50,000-cell estimate.
-- The flow through global placement with timing repair, scan replacement and
-  twelve stitched chains, which passes the floorplan and scan rules and the
-  early sign-off run, with a positive stall-path slack.
+  tests, coverage and the four-state reset check, all passing.
+- Placement at 1.0 GHz within 5% of the period (-5.6 ps, place-6).
+- The clock tree: clock gates copied to the leaves, one tree on M5 with
+  leaf balancing; skew 62.6 ps at SS with estimated wires; stall path
+  +52.3 ps; scan shifts through all twelve chains of the tree's netlist.
+- Global routing without overflow.
 
 Open, each listed in signoff/pending with its figure:
 
-- Clock tree, routing, GDS and every check that needs them (skew, IR,
-  antennas, DRC, LVS, extracted timing at every corner, gate-level
-  simulation, equivalence). The flow ends at global placement.
-- Setup slack at placement is -98.4 ps on the final commit (place-5), outside
-  the 50 ps that the trial netlist allows; place-3 reached -41.9 ps on a
-  logically equal netlist. Hold has not been repaired.
-- The scan shift simulation through every chain is not written yet.
+- Detailed routing, the timing ECO, fill, GDS and every check that needs
+  them (extracted timing at every corner, IR drop, power, antennas, DRC,
+  LVS, gate-level simulation, equivalence). The first full pass stopped at
+  global routing, where hold repair with global-route parasitics did not
+  finish its first report in 50 minutes; the flow now leaves hold to the
+  tree stage and the routed ECO (c78bce0). No `make signoff` has completed.
+- Setup at global route is -90.8 ps: the configuration write behind the
+  stall and the clock-gate enables, which fan out to every gate copy.
+- Hold at global route is -169 ps on scan shift paths: the clock nets'
+  global routes differ from the M5 estimate the tree was built for.
+- Utilization after the tree is 56.5%, over 53% +/- 2: hold buffers.
 - Mutants: 24 of 30 caught overall against the bar of 26.
-- The cell count is well over the 50,000 estimate even with two lanes (the
-  100,000 ceiling holds). The exact arithmetic of the lanes and the curve
-  path is most of it.
 
 Known weaknesses:
 
-- The mutants check misses its bar: 24 of 30 caught overall against 26
-  (control logic passes, 18 of 20). The solver
-  timing changes redrew the sample. The survivors are an address bit of the
-  red solution macro while idle, and a write-enable reset value in setup,
-  whose writes are always overwritten before use; a reciprocal bit that is
-  zero for every divisor; two write-queue mutants and one queue-forwarding
-  mutant in queues that never hold an entry with two lanes; a reset term of
-  the prolongation buffer load, which the sequencer's own reset already
-  covers; and a product bit below the rounding point that cannot change the
-  weight. None of them changes an output in any bench run; better tests, or
-  proofs where the logic is redundant, are the next work.
-- The bench holds every unstalled solve to its exact length (18,383 cycles),
-  so a schedule change must update that figure in the specification and the
-  bench together.
+- The mutants check misses its bar on the default draw: 24 of 30 caught
+  overall against 26 (control logic passes, 18 of 20). Each survivor was
+  simulated against the unmutated design over the twelve runs and 20 more
+  runs with random mid-run resets, and none changed a port: two are
+  equivalent (a reciprocal bit that is zero for every divisor, a product
+  bit below the rounding point), two sit in write queues that never hold an
+  entry with two lanes, one misplaces setup's red words that every red
+  sweep rewrites before a read, and one loads a prolongation block during
+  reset that is fetched again before use. The tool's proof gives up on the
+  two equivalent ones at this size. On redrawn samples (seeds 2 to 5) the
+  bench catches 27 or 28 of 30.
+- The overflow figure of global routing rests on the router writing its
+  congestion report only when tiles overflow; full-1's report was not
+  written. The main global route now stops on any overflow, so the first
+  route is judged by the router itself; the incremental routes after
+  repair are not.
+- The scan chains carry a buffer on every hop (16,231 buffers, about 17% of
+  the cells), from design repair splitting the flops' outputs; twelve scan
+  flops hold constant zeros.
 - Placement results move by tens of picoseconds between logically equal
-  netlists (-41.9 and -84.3 ps in place-3 and place-4), so one run is no
-  margin.
-- The block is not signed off: no `signoff run` without `--only` has been
-  made.
+  netlists, so one run is no margin.
+- The bench holds every unstalled solve to its exact length (18,383
+  cycles), so a schedule change must update that figure in the
+  specification and the bench together.
 
 ## Test
 
@@ -100,25 +114,37 @@ The test command, which CI runs on every landing:
     signoff run signoff/barinas_ltm.toml --only lock,design,bench,mutants
 
 `bash .ci/run` runs it, then the flow through global placement, `signoff run
---early` on the placed database and the floorplan and scan rule check.
+--early` on the placed database, the floorplan and scan rule check, the
+stall-path slack and the scan shift simulation, each own check with its
+bad-input case.
 
-Other project checks:
+Other project checks. They cover only what `signoff` does not measure;
+`make signoff` runs them all on the final database (scripts/own_checks.sh).
 
 | Command | What it checks |
 |---|---|
 | `python3 -m pytest tests/test_model.py` | the reference model's arithmetic against hand-worked values, and that the cases regenerate |
 | `bash tb/run_unit_tests.sh` | the macro wrapper (overwrite, catch register) and the level-0 sweep time |
 | `bash scripts/reset_xcheck.sh` and `--bad` | the four-state reset simulation in Icarus, and that it fails on a planted bug |
-| `make stall-slack` and `make test-stall-slack` | the stall path's worst setup slack at SS on the placed database, and that a tightened clock fails it |
-| `make check-floorplan` and `make test-check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan chains and routing layers, and that a damaged database fails |
+| `make stall-slack` and `make test-stall-slack` | the stall path's worst setup slack at SS, and that a tightened clock fails it |
+| `make check-floorplan` and `make test-check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan chains, routing layers and SLVT share, and that a damaged database fails |
+| `make clock-skew` and `make test-clock-skew` | register clock skew (80 ps) and port register arrivals against the mean after the tree, and that a 1 ps limit fails |
+| `make scan-shift` and `make test-scan-shift` | a pattern pushed through each of the twelve chains of the netlist to scan_out, and that two swapped chains fail |
+
+The block is flat, so there is no hierarchy to time flat.
 
 ## Build
 
     make place          # synthesis, floorplan, placement (build/barinas_ltm)
+    make gds            # clock tree, routing, timing ECO, fill and GDS
+    make signoff        # every stage, the whole sign-off run and the own checks
     python3 -m model.gen_cases    # regenerate tests/cases from the model
 
 build/ should be a link to a folder under /var/cache. A stage reruns only
-when the content of its inputs changes (flow/stamp.py).
+when the content of its inputs changes (flow/stamp.py). The flow pins 4
+threads, pin access 8 and detailed routing 14; on this machine synthesis
+takes 5 minutes, floorplan and placement 6, the clock tree and its repair
+13, pin access 12 and global routing about 50; detailed routing has not been run yet.
 
 ## Tools
 
