@@ -536,13 +536,13 @@ it after placement and repair:
 .. code-block:: text
 
    core area = (cell area * 1.20 + macro area) / (0.53 - 0.006)
-             = (11,884 um2 * 1.20 + 7,022 um2) / 0.524  =  about 40,600 um2
+             = (11,932 um2 * 1.20 + 7,022 um2) / 0.524  =  about 40,700 um2
 
 with a 20% allowance for repair buffers and sizing and 0.6% for taps. At
 5:1 with a 2.16 um margin this gives a die of 464.4 x 92.9 um (43,133 um2)
 and a core of 460.1 x 88.6 um (40,745 um2), rounded to the placement grid.
 The ten macros (16.7 x 42.0 um, 702 um2 each) take 17% of the core. These
-are the figures of the frozen RTL (commit 088dae6, 79,435 cells after
+are the figures of the frozen RTL (commit 088dae6, 79,842 cells after
 synthesis); placement came to 52.6% utilization.
 
 Each macro is 42 um tall against an 88.6 um core, so a red macro on the north

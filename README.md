@@ -20,8 +20,9 @@ power straps in green.
 and global routing; detailed routing, the GDS and the whole sign-off run
 are still to come. The table gives what is measured so far.
 
-**RTL freeze.** The RTL is frozen at commit 088dae6 (79,435 cells after
-synthesis, LANES = 2). The outline that 53% utilization gives is a die of
+**RTL freeze.** The RTL is frozen at commit 088dae6 (79,842 cells after
+synthesis, LANES = 2; the Icarus rewrite of two selects moved ABC's result
+from 13ecc91's 79,435). The outline that 53% utilization gives is a die of
 464.4 x 92.9 um (43,133 um2) and a core of 460.1 x 88.6 um (40,745 um2),
 5:1, sized as doc/spec.rst (Outline) states. Later RTL changes need a reason
 from a report, a review or a failing test.
