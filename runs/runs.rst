@@ -111,3 +111,25 @@ tree trials are in cts.rst.
      - 79,435 / 107,753
      - n/a
      - hold repair with global-route parasitics left out (full-1.rst)
+   * - full-2 (placement)
+     - 00a1f12
+     - global placement
+     - -0.1
+     - -0.1
+     - -9.1
+     - n/a
+     - n/a
+     - 79,842 / 94,872
+     - 52.8%
+     - frozen RTL 088dae6 placed; stall slack +158.0 ps (full-2.rst)
+   * - full-2 (tree)
+     - 00a1f12
+     - clock tree and repair
+     - +0.6
+     - 0
+     - +6.7
+     - n/a
+     - n/a
+     - 79,842 / 107,842
+     - 56.6%
+     - skew 68.7 ps, stall +8.3 ps after gate copies (full-2.rst)

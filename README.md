@@ -10,8 +10,8 @@ every pixel, two pixels per clock, through bilinear upsampling and an
 
 ![Placed barinas_ltm with its clock tree](runs/full-1-cts.png)
 
-The picture shows the block of run full-1 after the clock tree and its
-repair (464.4 x 92.9 um): the macros in dark red (red-node solver macros and
+The picture shows the block of run full-1 (RTL 13ecc91) after the clock
+tree and its repair (464.4 x 92.9 um): the macros in dark red (red-node solver macros and
 the even base macro along the north edge, black-node solver macros and the
 odd base macro along the south edge), standard cells in blue and the M9
 power straps in green.
@@ -31,23 +31,23 @@ from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off; within 50 ps at placement | placement -5.6 ps (TNS -34.6 ps, estimated wires); after the tree +0.6 ps (estimated wires); at global route -90.8 ps, TNS -26.7 ns (global-route parasitics); not yet extracted | place-6 and full-1, 13ecc91 RTL, flow 97f7db0 |
-| Hold at FF, 8 ps uncertainty | slack 0 or more | after the tree +8.5 ps (estimated wires, 7,942 hold buffers); at global route -169 ps before repair | full-1 |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off; within 50 ps at placement | frozen RTL: placement -0.1 ps (TNS -0.1 ps), after the tree +0.6 ps, both with estimated wires; at global route (RTL 13ecc91) -90.8 ps, TNS -26.7 ns with global-route parasitics; not yet extracted | full-2 (00a1f12); global route full-1 (97f7db0) |
+| Hold at FF, 8 ps uncertainty | slack 0 or more | after the tree +6.7 ps (estimated wires, 7,895 hold buffers); at global route (RTL 13ecc91) -169 ps before repair | full-2; full-1 |
 | Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | constraints pass `signoff --early` on the tree's database (lock, sdc, constrained, exceptions, taps) | full-1 |
-| Stall path | positive slack at SS to every enable | +52.3 ps over 2,373 endpoints, 749 clock-gate enables, 10 macro enables (own script, estimated wires, propagated clock) | full-1, 4_cts |
-| Skew | 80 ps | 62.6 ps at SS, 46.0 ps at FF (own script, estimated wires); port registers within 24.7 ps of the mean | full-1, 4_cts |
-| SLVT share | 28% of cells at most | 1.0% | full-1, 4_cts |
-| Utilization | 53% | 52.6% placed; 56.5% after the tree and hold repair (listed miss) | place-6, full-1 |
+| Stall path | positive slack at SS to every enable | +8.3 ps over 2,373 endpoints, 749 clock-gate enables, 10 macro enables after the tree; +158.0 ps at placement (own script, estimated wires) | full-2 |
+| Skew | 80 ps | 68.7 ps at SS, 54.1 ps at FF after the tree (own script, estimated wires); port registers within 25.4 ps of the mean | full-2 |
+| SLVT share | 28% of cells at most | 0.7% | full-2 |
+| Utilization | 53% | 52.8% placed; 56.6% after the tree and hold repair (listed miss) | full-2 |
 | Static IR drop | 2% per rail, 1.8 mW per macro | not run: no routed database | |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 79,435 synthesized, 94,462 placed, 107,439 after the tree, with LANES = 2; LANES = 4 was 77,827 against 66,175 for LANES = 2 before the flow (Yosys and ABC alone) | place-6, full-1 |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 79,842 synthesized, 94,872 placed, 107,842 after the tree, with LANES = 2; LANES = 4 was 77,827 against 66,175 for LANES = 2 before the flow (Yosys and ABC alone) | full-2 |
 | Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench workload, 088dae6 |
-| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-1 own checks |
+| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-2 own checks |
 | Pixel-to-gain latency | 16 cycles at most | 14 | bench workload, 088dae6 |
 | Function | bit-exact to the model, also under back-pressure | 12 of 12 bench runs pass | signoff bench, 088dae6 |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.7% of branches | signoff coverage, 088dae6 |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (missed, listed in signoff/pending); 18 of 20 in control | signoff mutants, 3382d3b |
-| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | scripts/reset_xcheck.sh, 088dae6 |
-| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,200 to 1,201 flops; a pattern shifts through every chain of the tree's netlist | full-1, 4_cts |
+| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | scripts/reset_xcheck.sh, 088dae6 (full-2 own checks) |
+| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,200 to 1,201 flops; a pattern shifts through every chain of the tree's netlist | full-2 |
 
 ## What is closed and what is open
 
@@ -60,11 +60,13 @@ Closed:
   every unit of the plan, frozen at 088dae6.
 - The self-checking bench of twelve runs, the sweep and macro-wrapper unit
   tests, coverage and the four-state reset check, all passing.
-- Placement at 1.0 GHz within 5% of the period (-5.6 ps, place-6).
+- Placement at 1.0 GHz within 5% of the period (-0.1 ps for the frozen
+  RTL, full-2).
 - The clock tree: clock gates copied to the leaves, one tree on M5 with
-  leaf balancing; skew 62.6 ps at SS with estimated wires; stall path
-  +52.3 ps; scan shifts through all twelve chains of the tree's netlist.
-- Global routing without overflow.
+  leaf balancing; skew 68.7 ps at SS with estimated wires; stall path
+  +8.3 ps; scan shifts through all twelve chains of the tree's netlist
+  (full-2).
+- Global routing without overflow (full-1, RTL 13ecc91).
 
 Open, each listed in signoff/pending with its figure:
 
@@ -78,7 +80,9 @@ Open, each listed in signoff/pending with its figure:
   stall and the clock-gate enables, which fan out to every gate copy.
 - Hold at global route is -169 ps on scan shift paths: the clock nets'
   global routes differ from the M5 estimate the tree was built for.
-- Utilization after the tree is 56.5%, over 53% +/- 2: hold buffers.
+- Utilization after the tree is 56.6%, over 53% +/- 2: hold buffers.
+- The stall path keeps only 8.3 ps after the tree: each gate's enable is
+  strung through a chain of repair buffers across its copies.
 - Mutants: 24 of 30 caught overall against the bar of 26.
 
 Known weaknesses:
