@@ -516,7 +516,12 @@ There is one clock, clk, at 1.0 ns, entering on the west edge. The tree is
 built from the clock pin, gated branches included, and the macro clock pins
 hang on the register tree. Clock gates are ICGx1 cells per unit and stage
 group, with their test enable tied to scan_en so that every register shifts.
-Scan mode runs clk at 10 ns with twelve chains.
+In the layout each gate's registers are split by location into clusters of
+at most 20, and each cluster gets a copy of its gate (ICGx2) beside it, so
+that the gates sit at the leaves of one tree and gated and free registers
+see the same insertion delay. Leaf clusters that arrive early are delayed
+by buffers to close the skew to 80 ps. Scan mode runs clk at 10 ns with
+twelve chains.
 
 The die is long and narrow, 5:1, with the long edges north and south. Red
 macros stand flush with the north edge and black macros flush with the south
