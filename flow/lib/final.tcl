@@ -9,9 +9,8 @@ source $block_dir/detail.tcl
 source $block_dir/eco.tcl
 
 step "loading the routed database"
-load_stage 5_2_route
 set ::clock_tree_built 1
-read_flow_constraints
+load_stage 5_2_route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 step "extraction"

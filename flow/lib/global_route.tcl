@@ -7,9 +7,8 @@ source $flow_lib/routing.tcl
 source $block_dir/route.tcl
 
 step "loading the clock tree"
-load_stage 4_cts
 set ::clock_tree_built 1
-read_flow_constraints
+load_stage 4_cts
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
