@@ -82,9 +82,26 @@ shift rows (u_setup.u_east1_row.taps[40]/SI), against +8.5 ps with the
 estimate: the clock nets' global routes on M4 to M7 differ from the M5
 estimate the tree was built with.
 
-Congestion: the final global route has no overflowed tile
-(5_1_congestion.rpt is empty); the per-iteration overflow was not printed
-in this run, so there is no congestion map of the first iterations.
+Congestion: the router wrote no congestion report, and the stage counted
+no overflowed tile. Global routing was repeated on full-1's tree database
+with the flow of c78bce0 (verbose, hold left out), in a folder of its own:
+it again needed the 50 extra iterations (54 minutes with pin access), and
+its final congestion report confirms that no tile overflows, at 38% of the
+derated routing resources in use. The report gives usage by layer, not by
+tile, so there is no congestion map; the iterations point to local hot
+spots, most likely the SRAM pin channels, which the next pass should map.
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        920224   351895     38.24%       0 / 0 / 0
+   M3       1234645   622317     50.40%       0 / 0 / 0
+   M4        958865   328310     34.24%       0 / 0 / 0
+   M5        987841   403734     40.87%       0 / 0 / 0
+   M6        700006   227377     32.48%       0 / 0 / 0
+   M7        745040   175396     23.54%       0 / 0 / 0
+   Total    5546621  2109029     38.02%       0 / 0 / 0
+   Total wirelength: 1450748 um
 
 What to fix first
 -----------------

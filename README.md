@@ -98,11 +98,11 @@ Known weaknesses:
   reset that is fetched again before use. The tool's proof gives up on the
   two equivalent ones at this size. On redrawn samples (seeds 2 to 5) the
   bench catches 27 or 28 of 30.
-- The overflow figure of global routing rests on the router writing its
-  congestion report only when tiles overflow; full-1's report was not
-  written. The main global route now stops on any overflow, so the first
-  route is judged by the router itself; the incremental routes after
-  repair are not.
+- The stage's overflow count reads the router's congestion report, which
+  the router writes only when tiles overflow (full-1 wrote none, and the
+  router's own final report on the same database showed no overflow). The
+  main global route now stops on any overflow; the incremental routes
+  after repair are judged only by that count.
 - The scan chains carry a buffer on every hop (16,231 buffers, about 17% of
   the cells), from design repair splitting the flops' outputs; twelve scan
   flops hold constant zeros.
