@@ -90,6 +90,11 @@ its final congestion report confirms that no tile overflows, at 38% of the
 derated routing resources in use. The report gives usage by layer, not by
 tile, so there is no congestion map; the iterations point to local hot
 spots, most likely the SRAM pin channels, which the next pass should map.
+That repeated stage ran to its end in 71 minutes: the same setup repair
+(-90.8 ps), then after the last incremental route and with global-route
+parasitics setup -116.8 ps (TNS -36.2 ns) and hold -154.8 ps, still no
+overflowed tile. Its database is a scratch result of the old RTL, not a
+stage of the flow.
 
 .. code-block:: text
 
