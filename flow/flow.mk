@@ -109,7 +109,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.key
 
 # timing ECO on the routed database, fill, DEF and netlist
 $(BUILD)/6_final.key: $(BUILD)/5_2_route.odb FORCE
-	@$(STAMP) $(BUILD)/5_2_route.odb $(LIBRARY) flow/lib/final.tcl $(ROUTING) flow/$(BLOCK)/detail.tcl flow/$(BLOCK)/eco.tcl $(FLOW_SETUP) $(CONSTRAINTS)
+	@$(STAMP) --text "eco $(if $(FLOW_NO_ECO),left out,on)" $(BUILD)/5_2_route.odb $(LIBRARY) flow/lib/final.tcl flow/lib/extract.tcl $(ROUTING) flow/$(BLOCK)/detail.tcl flow/$(BLOCK)/eco.tcl $(FLOW_SETUP) $(CONSTRAINTS)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.key
 	@echo "flow: timing ECO and fill of $(BLOCK)"

@@ -22,6 +22,7 @@ config.lef_files = [
     os.path.join(platform, "fakeram_256x64.lef"),
 ]
 config.read_lef_with_def = False
+config.net_property_name = "net"
 print(f"layout_png: reading {def_file}")
 layout = db.Layout()
 layout.read(def_file, options)
@@ -45,13 +46,14 @@ with open(config.lef_files[-1]) as stream:
     size = next(line.split() for line in stream if line.strip().startswith("SIZE"))
 macro_box = db.Box(0, 0, int(float(size[1]) / layout.dbu), int(float(size[3]) / layout.dbu))
 
-# Paint standard cells, then macros, then the M9 straps
+# Paint standard cells, then macros, then the M9 straps, then the clock wires
 cells = 0
 macros = []
 for instance in top.each_inst():
     if instance.cell.name.startswith("fakeram"):
         macros.append(macro_box.transformed(instance.cplx_trans))
-    elif not instance.cell.name.startswith(("TAPCELL", "FILLER", "DECAP")):
+    elif "_ASAP7_75t_" in instance.cell.name and \
+            not instance.cell.name.startswith(("TAPCELL", "FILLER", "DECAP")):
         paint(instance.bbox(), (120, 165, 215))
         cells += 1
 for box in macros:
@@ -61,7 +63,36 @@ for layer_index in layout.layer_indexes():
     if info.name == "M9":
         for shape in top.shapes(layer_index).each():
             paint(shape.bbox(), (90, 140, 40))
-print(f"layout_png: {cells} cells and {len(macros)} macros on a {width} x {height} picture")
+
+# Clock nets' wires in black, over everything else, where the DEF is routed
+clock_nets = set()
+with open(def_file) as stream:
+    in_nets = False
+    net = None
+    for line in stream:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "NETS":
+            in_nets = True
+        elif words[0] == "END" and len(words) > 1 and words[1] == "NETS":
+            break
+        elif in_nets:
+            if words[0] == "-":
+                net = words[1]
+            if "USE" in words and words[words.index("USE") + 1] == "CLOCK":
+                clock_nets.add(net)
+clock_shapes = 0
+for layer_index in layout.layer_indexes():
+    info = layout.get_info(layer_index)
+    if info.name not in ("M2", "M3", "M4", "M5", "M6", "M7"):
+        continue
+    for shape in top.shapes(layer_index).each():
+        if shape.property("net") in clock_nets:
+            paint(shape.bbox(), (0, 0, 0))
+            clock_shapes += 1
+print(f"layout_png: {cells} cells, {len(macros)} macros and {clock_shapes} wires of "
+      f"{len(clock_nets)} clock nets on a {width} x {height} picture")
 
 # Write the PNG
 rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))

@@ -8,14 +8,25 @@ source $block_dir/route.tcl
 source $block_dir/detail.tcl
 source $block_dir/eco.tcl
 
+# extract_parasitics drops the router's patches from the database in memory, so this stage
+# reads its parasitics from a SPEF that a session of its own extracts (flow/lib/extract.tcl),
+# and writes the database and the DEF before any extraction of its own.
+proc read_extracted {stage} {
+  global build flow_lib corners
+  step "extraction of $stage in a session of its own"
+  set ::env(FLOW_EXTRACT_STAGE) $stage
+  if {[catch {exec openroad -exit -no_init -threads $::threads $flow_lib/extract.tcl > $build/logs/6_extract_$stage.log 2>@1} message]} {
+    fail "extraction of $stage failed: $message (log $build/logs/6_extract_$stage.log)"
+  }
+  foreach corner [dict keys $corners] {
+    read_spef -corner $corner $build/$stage.spef
+  }
+}
+
 step "loading the routed database"
 set ::clock_tree_built 1
 load_stage 5_2_route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-
-step "extraction"
-extract_parasitics -ext_model_file $extraction_rules
-report_slow_slack $build/reports/6_eco_before_slack.txt
 
 # Pins and places of every signal net, to find the nets that an edit touches.
 proc net_signatures {} {
@@ -35,12 +46,18 @@ proc net_signatures {} {
 }
 
 # Repair the last misses with the extracted wires, reroute only the touched nets.
-set setup [sta::worst_slack_scene [sta::find_scene slow] max]
-set hold [sta::worst_slack_scene [sta::find_scene fast] min]
 # FLOW_NO_ECO=1 writes the routed database's own views, for a first look before the ECO.
 if {[info exists ::env(FLOW_NO_ECO)]} {
   puts "eco: left out for a view of the routed database as it stands"
-} elseif {$setup < 0 || $hold < 0} {
+  set setup 0
+  set hold 0
+} else {
+  read_extracted 5_2_route
+  report_slow_slack $build/reports/6_eco_before_slack.txt
+  set setup [sta::worst_slack_scene [sta::find_scene slow] max]
+  set hold [sta::worst_slack_scene [sta::find_scene fast] min]
+}
+if {$setup < 0 || $hold < 0} {
   step "timing ECO"
   set before [net_signatures]
   global_route -start_incremental
@@ -67,18 +84,27 @@ if {[info exists ::env(FLOW_NO_ECO)]} {
 }
 
 step "fill"
-filler_placement $fill_cells
+# Each Vt in use needs its own fillers, since the placer keeps a row's implant: the setting
+# names the LVT fillers, and the same fillers of the other Vts join them.
+set fillers {}
+foreach master $fill_cells {
+  foreach tag $vt_tags {
+    lappend fillers [regsub {_ASAP7_75t_L$} $master "_ASAP7_75t_$tag"]
+  }
+}
+filler_placement [lsort -unique $fillers]
 global_connect
 check_placement -verbose
 
+step "hand-off views"
+save_stage 6_final
+write_def $build/6_final.def
+write_verilog -remove_cells [list TAPCELL* FILLER* DECAP*] $build/6_final.v
+
+# Checks on the written database: extraction in this session now leaves the files alone.
 step "checks"
 extract_parasitics -ext_model_file $extraction_rules
 report_slow_slack $build/reports/6_final_slack.txt
 report_cells $build/reports/6_final_cells.txt
 check_supplies 0
 check_antennas -report_file $build/reports/6_antenna.txt
-
-step "hand-off views"
-save_stage 6_final
-write_def $build/6_final.def
-write_verilog -remove_cells [list TAPCELL* FILLER* DECAP*] $build/6_final.v
