@@ -3,6 +3,7 @@
 include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
+SIGNOFF_JOBS ?= 8
 
 .PHONY: all check-floorplan test-check-floorplan early stall-slack test-stall-slack clock-skew test-clock-skew scan-shift test-scan-shift signoff
 
@@ -54,7 +55,7 @@ test-clock-skew: $(BUILD)/4_cts.odb
 # project's own checks. The verdict of each stays in its report; the target fails if either fails.
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) 2>&1 | tee $(BUILD)/reports/signoff.txt || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_CONFIG) 2>&1 | tee $(BUILD)/reports/signoff.txt || status=1; \
 	BUILD=$(BUILD) CHECK_STAGE=6_final bash scripts/own_checks.sh || status=1; \
 	exit $$status
 
