@@ -1,4 +1,4 @@
 # Barinas-LTM detailed routing settings
 
-# Route on 14 threads, leaving one core for the rest of the machine.
-set detail_route_threads 14
+# Route on 11 threads, leaving four cores for a stage of another build.
+set detail_route_threads 11
