@@ -17,7 +17,9 @@ set_thread_count $route_threads
 pin_access
 set_thread_count $threads
 # Without -allow_congestion the router stops the stage with an error on any overflow left.
-global_route -verbose -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt
+# Route resistance-aware: without it, five clock nets across SRAMs went around them at up
+# to ten times their span, and the registers behind them were up to 215 ps late (full-3).
+global_route -resistance_aware -verbose -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt
 report_overflow $build/reports/5_1_congestion.rpt $build/reports/5_1_overflow.txt
 
 # Repair with the routed wires, then route the changed nets again.
