@@ -5,7 +5,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all check-floorplan test-check-floorplan early stall-slack test-stall-slack clock-skew test-clock-skew scan-shift test-scan-shift signoff
+.PHONY: all congestion-map check-floorplan test-check-floorplan early stall-slack test-stall-slack clock-skew test-clock-skew scan-shift test-scan-shift signoff
 
 all: place
 
@@ -24,6 +24,11 @@ test-check-floorplan: $(BUILD)/3_place.odb
 	  grep -q "^$$expected" $(BUILD)/reports/floorplan_bad.txt || { echo "test-check-floorplan: missing '$$expected'"; exit 1; }; \
 	done < tests/cases/floorplan_bad.expect
 	@echo "test-check-floorplan: the check rejects the bad floorplan"
+
+# congestion map of the global routes: usage of each routing tile, as text and a picture
+congestion-map: $(BUILD)/5_1_grt.odb
+	CHECK_DB=$< CHECK_OUT=$(BUILD)/reports/5_1_congestion_map.txt $(OPENROAD) scripts/congestion_map.tcl | grep -E '^congestion'
+	$${PYTHON_EXE:-python3} scripts/congestion_png.py $(BUILD)/reports/5_1_congestion_map.txt $(BUILD)/reports/5_1_congestion_map.png
 
 # constraints and taps of the placed database
 early: $(BUILD)/3_place.odb
