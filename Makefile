@@ -5,7 +5,7 @@ include flow/flow.mk
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all congestion-map check-floorplan test-check-floorplan early stall-slack test-stall-slack clock-skew test-clock-skew scan-shift test-scan-shift signoff
+.PHONY: all congestion-map clock-detours check-floorplan test-check-floorplan early stall-slack test-stall-slack clock-skew test-clock-skew scan-shift test-scan-shift signoff
 
 all: place
 
@@ -29,6 +29,10 @@ test-check-floorplan: $(BUILD)/3_place.odb
 congestion-map: $(BUILD)/5_1_grt.odb
 	CHECK_DB=$< CHECK_OUT=$(BUILD)/reports/5_1_congestion_map.txt $(OPENROAD) scripts/congestion_map.tcl | grep -E '^congestion'
 	$${PYTHON_EXE:-python3} scripts/congestion_png.py $(BUILD)/reports/5_1_congestion_map.txt $(BUILD)/reports/5_1_congestion_map.png
+
+# clock nets that the global routes take far around their pins' span
+clock-detours: $(BUILD)/5_1_grt.odb
+	CHECK_DB=$< $(OPENROAD) scripts/clock_detours.tcl | grep -E '^clock_detour' | tee $(BUILD)/reports/5_1_clock_detours.txt
 
 # constraints and taps of the placed database
 early: $(BUILD)/3_place.odb
