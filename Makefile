@@ -3,7 +3,7 @@
 include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 11
 
 .PHONY: all congestion-map clock-detours check-floorplan test-check-floorplan early stall-slack test-stall-slack clock-skew test-clock-skew scan-shift test-scan-shift signoff
 
@@ -61,11 +61,14 @@ test-clock-skew: $(BUILD)/4_cts.odb
 	@echo "test-clock-skew: the check rejects the tightened limit"
 
 # Whole sign-off: every stage to GDS, the sign-off run in both modes at every corner, and the
-# project's own checks. The verdict of each stays in its report; the target fails if either fails.
+# project's own checks beside it on 4 threads. The verdict of each stays in its report; the
+# target fails if either fails.
 signoff: $(BUILD)/6_final.gds
-	@status=0; \
+	@BUILD=$(BUILD) CHECK_STAGE=6_final bash scripts/own_checks.sh > $(BUILD)/reports/own_checks.txt 2>&1 & own=$$!; \
+	status=0; \
 	signoff run -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_CONFIG) 2>&1 | tee $(BUILD)/reports/signoff.txt || status=1; \
-	BUILD=$(BUILD) CHECK_STAGE=6_final bash scripts/own_checks.sh || status=1; \
+	wait $$own || status=1; \
+	cat $(BUILD)/reports/own_checks.txt; \
 	exit $$status
 
 # scan shift through every chain of the placed netlist
