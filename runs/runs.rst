@@ -5,9 +5,10 @@ Each run is the flow of the named commit, at 4 threads (pin access 8),
 with LANES at 2. Slack is the slow corner (SS) with the functional
 constraints and scan_en held low; hold is the fast corner. Up to placement
 the wires are estimated, the clock ideal and hold is read before any hold
-repair. Cells count every placed instance, taps and buffers included. No
-run has reached detailed routing yet, so there is no DRC count. The clock
-tree trials are in cts.rst.
+repair. Cells count every placed instance, taps and buffers included. From global
+routing on, slack uses global-route parasitics, and the routed rows give
+sign-off's figures (extracted, every corner). The clock tree trials are in
+cts.rst.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +134,47 @@ tree trials are in cts.rst.
      - 79,842 / 107,842
      - 56.6%
      - skew 68.7 ps, stall +8.3 ps after gate copies (full-2.rst)
+   * - full-3 (global route, stock)
+     - f7bb9a9
+     - global routing and repair
+     - -75.1
+     - -785
+     - -139.3
+     - 0 tiles
+     - n/a
+     - 79,842 / 108,113
+     - 56.8%
+     - five clock nets detour around SRAMs (full-3.rst)
+   * - full-3 (global route, resistance-aware)
+     - 66d713b
+     - global routing and repair
+     - +0.1
+     - 0
+     - -36.1
+     - 0 tiles
+     - n/a
+     - 79,842 / 108,016
+     - 56.7%
+     - no clock detour; kept as the stage's result (full-3.rst)
+   * - full-3 (routed, sign-off)
+     - c913d55
+     - detailed routing, GDS, sign-off, no ECO
+     - -35.2
+     - -359
+     - -48.0
+     - 0 tiles
+     - 0 router, 0 deck
+     - 79,842 / 108,016
+     - 56.7%
+     - SIGNOFF FAIL on stale pending rows; open: slack, clocks, electrical, ir, mutants, record (full-3.rst)
+   * - full-4 (global route)
+     - f688e83 (branch rtl-local-loads)
+     - global routing and repair
+     - +0.6
+     - 0
+     - -4.1
+     - 0 tiles
+     - n/a
+     - 79,615 / 107,374
+     - 56.4%
+     - next RTL: hold 32 ps better at global route (full-4.rst)

@@ -8,46 +8,59 @@ every pixel, two pixels per clock, through bilinear upsampling and an
 8-segment compression curve. It is one flat block on ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) with ten fakeram_256x64 macros.
 
-![Placed barinas_ltm with its clock tree](runs/full-1-cts.png)
+![Routed barinas_ltm: macros, M9 straps and the clock nets' wires](runs/full-3-route.png)
 
-The picture shows the block of run full-1 (RTL 13ecc91) after the clock
-tree and its repair (464.4 x 92.9 um): the macros in dark red (red-node solver macros and
-the even base macro along the north edge, black-node solver macros and the
-odd base macro along the south edge), standard cells in blue and the M9
-power straps in green.
+The picture shows the routed block of run full-3 (464.4 x 92.9 um): the
+macros in dark red, the M9 power straps in green and the routed wires of
+the clock nets in black (scripts/layout_png.py on 6_final.def; this picture
+does not draw the standard cells). runs/full-3-congestion.png maps the
+global routes' congestion.
 
-**The block is not signed off.** It has been taken through the clock tree
-and global routing; detailed routing, the GDS and the whole sign-off run
-are still to come. The table gives what is measured so far.
+**The block is not signed off.** Run full-3 took the frozen RTL through
+detailed routing, fill, GDS and `make signoff` (commit c913d55, final stage
+without the timing ECO). Sign-off's verdict was FAIL; every failed check
+failed only on a stale pending row, and the checks that stay open are
+slack, clocks, electrical, IR drop, mutants and the run record, each in
+signoff/pending with its figure. The table gives the measured figures.
 
 **RTL freeze.** The RTL is frozen at commit 088dae6 (79,842 cells after
 synthesis, LANES = 2; the Icarus rewrite of two selects moved ABC's result
 from 13ecc91's 79,435). The outline that 53% utilization gives is a die of
 464.4 x 92.9 um (43,133 um2) and a core of 460.1 x 88.6 um (40,745 um2),
 5:1, sized as doc/spec.rst (Outline) states. Later RTL changes need a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. The next such change is on
+branch rtl-local-loads (runs/full-4.rst): the configuration loads and the
+lanes' and windows' gate enables come from local registers, for the setup
+misses of full-1's global routes; every cycle is unchanged, 79,615 cells.
+It has been taken to global routing only and is not on main yet.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off; within 50 ps at placement | frozen RTL: placement -0.1 ps (TNS -0.1 ps), after the tree +0.6 ps, both with estimated wires; at global route (RTL 13ecc91) -90.8 ps, TNS -26.7 ns with global-route parasitics; not yet extracted | full-2 (00a1f12); global route full-1 (97f7db0) |
-| Hold at FF, 8 ps uncertainty | slack 0 or more | after the tree +6.7 ps (estimated wires, 7,895 hold buffers); at global route (RTL 13ecc91) -169 ps before repair | full-2; full-1 |
-| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | constraints pass `signoff --early` on the tree's database (lock, sdc, constrained, exceptions, taps) | full-1 |
-| Stall path | positive slack at SS to every enable | +8.3 ps over 2,373 endpoints, 749 clock-gate enables, 10 macro enables after the tree; +158.0 ps at placement (own script, estimated wires) | full-2 |
-| Skew | 80 ps | 68.7 ps at SS, 54.1 ps at FF after the tree (own script, estimated wires); port registers within 25.4 ps of the mean | full-2 |
-| SLVT share | 28% of cells at most | 0.7% | full-2 |
-| Utilization | 53% | 52.8% placed; 56.6% after the tree and hold repair (listed miss) | full-2 |
-| Static IR drop | 2% per rail, 1.8 mW per macro | not run: no routed database | |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 79,842 synthesized, 94,872 placed, 107,842 after the tree, with LANES = 2; LANES = 4 was 77,827 against 66,175 for LANES = 2 before the flow (Yosys and ABC alone) | full-2 |
-| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench workload, 088dae6 |
-| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-2 own checks |
-| Pixel-to-gain latency | 16 cycles at most | 14 | bench workload, 088dae6 |
-| Function | bit-exact to the model, also under back-pressure | 12 of 12 bench runs pass | signoff bench, 088dae6 |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.7% of branches | signoff coverage, 088dae6 |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (missed, listed in signoff/pending); 18 of 20 in control | signoff mutants, 3382d3b |
-| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | scripts/reset_xcheck.sh, 088dae6 (full-2 own checks) |
-| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,200 to 1,201 flops; a pattern shifts through every chain of the tree's netlist | full-2 |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | -35.2 ps, 33 of 30,294 endpoints, extracted, no ECO (listed miss); +0.1 ps at global route | full-3, c913d55 |
+| Hold at FF, 8 ps uncertainty | slack 0 or more | -48.0 ps, 1,236 endpoints, nearly all scan inputs, no ECO (listed miss); output hold -0.9 ps | full-3, c913d55 |
+| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-3, c913d55 |
+| Port register arrival | within 50 ps of the mean | 74.9 ps at SS, 214 of 376 over (listed miss) | full-3, c913d55 |
+| Stall path | positive slack at SS to every enable | +398.5 ps over 2,373 endpoints, extracted (own script) | full-3, c913d55 |
+| Skew | 80 ps | 62.6 ps at SS, 33.1 ps at FF, extracted (own script) | full-3, c913d55 |
+| Clock slew | 60 ps | 91.0 ps at TT on 71 of 14,409 pins (listed miss) | full-3, c913d55 |
+| Slew, capacitance | Liberty and SDC limits | 257 pins over 320 ps, 3 drivers over capacitance (listed miss) | full-3, c913d55 |
+| SLVT share | 28% of cells at most | 0.8% | full-3, c913d55 |
+| Utilization | 53% | 52.8% placed; 56.7% routed (listed miss) | full-2; full-3 |
+| Static IR drop | 2% per rail, 1.8 mW per macro | VDD 3.99%, VSS 3.83% at 55 bump points (listed miss) | full-3, c913d55 |
+| Power | (reported) | 93.9 mW on the workload, 46.4 mW of it the macros | full-3, c913d55 |
+| Routing, DRC, LVS | no marker, no open or short | 0 router markers; deck clean on 94 of 470 windows; LVS traced clean | full-3, c913d55 |
+| Equivalence, gate-level simulation | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, rtl and gatesim pass | full-3, c913d55 |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 79,842 synthesized, 108,016 routed, with LANES = 2 | full-3 |
+| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-3 sign-off run |
+| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-3 own checks |
+| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-3 sign-off run |
+| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass | full-3 sign-off run |
+| Coverage | 90% of lines and branches | pass (99.3% of lines, 98.7% of branches at 088dae6) | full-3 sign-off run |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (2 more proved equivalent; listed miss); 18 of 20 in control | full-3 sign-off run |
+| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | scripts/reset_xcheck.sh, full-3 own checks |
+| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,200 to 1,201 flops; a pattern shifts through every chain of the final netlist | full-3 own checks |
 
 ## What is closed and what is open
 
@@ -60,30 +73,25 @@ Closed:
   every unit of the plan, frozen at 088dae6.
 - The self-checking bench of twelve runs, the sweep and macro-wrapper unit
   tests, coverage and the four-state reset check, all passing.
-- Placement at 1.0 GHz within 5% of the period (-0.1 ps for the frozen
-  RTL, full-2).
-- The clock tree: clock gates copied to the leaves, one tree on M5 with
-  leaf balancing; skew 68.7 ps at SS with estimated wires; stall path
-  +8.3 ps; scan shifts through all twelve chains of the tree's netlist
-  (full-2).
-- Global routing without overflow (full-1, RTL 13ecc91).
+- The first whole pass (full-3): clock tree, resistance-aware global
+  routing without overflow or clock detours, detailed routing with no
+  marker, fill, GDS, and `make signoff` to a verdict in both modes at every
+  corner, with the own checks beside it. Routing, DRC, LVS, antennas, grid,
+  macros, placement, parasitics, corners, power, gate-level simulation,
+  equivalence and the RTL match pass; skew, stall slack, scan shift, reset
+  and sweep time pass their own checks.
 
 Open, each listed in signoff/pending with its figure:
 
-- Detailed routing, the timing ECO, fill, GDS and every check that needs
-  them (extracted timing at every corner, IR drop, power, antennas, DRC,
-  LVS, gate-level simulation, equivalence). The first full pass stopped at
-  global routing, where hold repair with global-route parasitics did not
-  finish its first report in 50 minutes; the flow now leaves hold to the
-  tree stage and the routed ECO (c78bce0). No `make signoff` has completed.
-- Setup at global route is -90.8 ps: the configuration write behind the
-  stall and the clock-gate enables, which fan out to every gate copy.
-- Hold at global route is -169 ps on scan shift paths: the clock nets'
-  global routes differ from the M5 estimate the tree was built for.
-- Utilization after the tree is 56.6%, over 53% +/- 2: hold buffers.
-- The stall path keeps only 8.3 ps after the tree: each gate's enable is
-  strung through a chain of repair buffers across its copies.
+- Timing: setup -35.2 ps and hold -48.0 ps (scan inputs) after extraction,
+  257 slew and 3 capacitance misses, clock slew 91 ps at TT on 71 pins. The
+  final stage ran without its timing ECO (FLOW_NO_ECO=1) so that the run
+  would reach a verdict; the ECO stage is scripted but has never run.
+- Port registers lie up to 74.9 ps from the mean clock arrival (limit 50).
+- Static IR drop 3.99% (VDD) and 3.83% (VSS) against 2% per rail.
+- Utilization 56.7% against 53% +/- 2: hold buffers of the tree stage.
 - Mutants: 24 of 30 caught overall against the bar of 26.
+- runs/signoff.csv: the run was not made with --record.
 
 Known weaknesses:
 
@@ -103,6 +111,18 @@ Known weaknesses:
   router's own final report on the same database showed no overflow). The
   main global route now stops on any overflow; the incremental routes
   after repair are judged only by that count.
+- Full-3's global-route database was made by the stage's script outside
+  make (run grt-b1) and adopted by its key; `make grt` rebuilds it in about
+  72 minutes, which has not been done.
+- The congestion map counts route guides, which cover more tracks than the
+  wires take: it shows 6,460 tiles over 100% where the router reports none.
+- The own skew script and sign-off disagree on port register arrival
+  (25.1 ps against 74.9 ps); they take different register sets and means.
+- The stall script traces only u_sequencer.stall, stall_west and stall_east,
+  not the per-unit stall registers of branch rtl-local-loads.
+- Synthesis on main re-encodes state machines one-hot (u_schedule.command_words,
+  u_sequencer.phase); the RTL match passed on full-3's netlist, but the
+  register names differ from the RTL's. The branch synthesizes with -nofsm.
 - The scan chains carry a buffer on every hop (16,231 buffers, about 17% of
   the cells), from design repair splitting the flops' outputs; twelve scan
   flops hold constant zeros.
@@ -147,9 +167,13 @@ The block is flat, so there is no hierarchy to time flat.
 
 build/ should be a link to a folder under /var/cache. A stage reruns only
 when the content of its inputs changes (flow/stamp.py). The flow pins 4
-threads, pin access 8 and detailed routing 14; on this machine synthesis
-takes 5 minutes, floorplan and placement 6, the clock tree and its repair
-13, pin access 12 and global routing about 50; detailed routing has not been run yet.
+threads and detailed routing 11; on this machine synthesis takes 5
+minutes, floorplan and placement 6, the clock tree and its repair 13,
+global routing with pin access and repair 72, detailed routing 134, the
+final stage and GDS 6, and `make signoff` 47 (sign-off on 11 cores, the
+own checks beside it). `FLOW_NO_ECO=1` leaves the timing ECO out of the
+final stage. `make congestion-map` and `make clock-detours` read the global
+routes.
 
 ## Tools
 
