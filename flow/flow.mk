@@ -118,19 +118,14 @@ $(BUILD)/6_1_eco.odb: $(BUILD)/6_1_eco.key
 	rm -f $@
 	$(OPENROAD) flow/lib/eco_repair.tcl $(call logged,6_1_eco)
 
-# Route the ECO's nets in a session of its own, in up to three rounds. Where those stop, route
-# the whole block again along its global routes.
+# Route the ECO in a session of its own: the whole block again along its global routes.
 $(BUILD)/6_2_eco_route.key: $(BUILD)/6_1_eco.odb FORCE
 	@$(STAMP) $(BUILD)/6_1_eco.odb $(LIBRARY) flow/lib/eco_route.tcl $(ROUTING) flow/$(BLOCK)/detail.tcl $(FLOW_SETUP)
 
 $(BUILD)/6_2_eco_route.odb: $(BUILD)/6_2_eco_route.key
 	@echo "flow: detailed routing of the ECO of $(BLOCK)"
 	rm -f $@
-	rm -f $(BUILD)/logs/6_2_eco_route_*.log
-	for round in 1 2 3; do \
-	  FLOW_ECO_ROUTE=incremental FLOW_ECO_ROUND=$$round $(OPENROAD) flow/lib/eco_route.tcl $(call logged,6_2_eco_route_$$round) && exit 0; \
-	done; \
-	FLOW_ECO_ROUTE=full $(OPENROAD) flow/lib/eco_route.tcl $(call logged,6_2_eco_route_full)
+	$(OPENROAD) flow/lib/eco_route.tcl $(call logged,6_2_eco_route)
 
 # fill, DEF and netlist
 $(BUILD)/6_final.key: $(BUILD)/6_2_eco_route.odb FORCE
