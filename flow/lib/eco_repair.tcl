@@ -59,6 +59,10 @@ if {[info exists ::env(FLOW_NO_ECO)]} {
   exit 0
 }
 
+# Estimate from placement before the extracted SPEF is read, so that the resizer re-estimates
+# each net that it changes. Without it, changed nets fall back to wire-load models (EST-0027)
+# and setup repair stops after pin swaps.
+estimate_parasitics -placement
 read_extracted 5_2_route
 report_slow_slack $build/reports/6_eco_before_slack.txt
 set setup [sta::worst_slack_scene [sta::find_scene slow] max]

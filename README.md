@@ -172,10 +172,9 @@ build/ should be a link to a folder under /var/cache. A stage reruns only
 when the content of its inputs changes (flow/stamp.py). The flow pins 4
 threads, and 14 for pin access and detailed routing. The timing ECO repairs
 the routed database with extracted parasitics (6_1_eco), and a session of its
-own routes the touched nets (6_2_eco_route): up to three incremental rounds,
-each also rerouting the nets where an earlier round stopped, and then, if
-those fail, the whole block along its global routes. `FLOW_NO_ECO=1` leaves
-the timing ECO out. `make congestion-map` and `make clock-detours` read the
+own routes the whole block again along its global routes (6_2_eco_route),
+because routing only the touched nets around the old wires stopped on
+DRT-1231 in all three trials. `FLOW_NO_ECO=1` leaves the timing ECO out. `make congestion-map` and `make clock-detours` read the
 global routes. Stage times on this machine are in runs/.
 
 ## Tools
