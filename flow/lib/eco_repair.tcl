@@ -1,4 +1,4 @@
-# Timing ECO on the routed database: repair and global routes of the touched nets
+# Timing ECO on the routed database: repair, then a new global route
 
 set flow_lib [file dirname [info script]]
 source $flow_lib/common.tcl
@@ -76,14 +76,13 @@ if {$setup >= 0 && $hold >= 0} {
 step "timing ECO"
 set before [net_signatures]
 set masters [cell_masters]
-global_route -start_incremental
 
 # Slew and capacitance first: long routed nets that global-route estimates did not see.
 repair_design
 repair_timing -setup -setup_margin $setup_slack_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
 
-# Legalize only the new and resized cells, so that the rest keep their routes.
+# Legalize only the new and resized cells.
 set unchanged {}
 dict for {name master} [cell_masters] {
   if {[dict exists $masters $name] && [dict get $masters $name] eq $master} {
@@ -94,19 +93,31 @@ puts "eco: [expr {[dict size [cell_masters]] - [llength $unchanged]}] cells adde
 set_placement_status $unchanged PLACED LOCKED
 detailed_placement
 set_placement_status $unchanged LOCKED PLACED
+check_placement -verbose
+global_connect
 
-# Remove the wires of every net whose pins changed, and route those nets globally again.
+# Count the nets whose pins changed
 set touched 0
 dict for {name pins} [net_signatures] {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set wire [[[ord::get_db_block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
     incr touched
   }
 }
 puts "eco: $touched nets touched"
-global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
+
+# Remove every signal wire and route the whole block globally again, since the ECO's detailed
+# routing redoes every net. An incremental global route in this session stopped on GRT-0703
+# once the resizer re-estimated changed nets from its routes.
+step "global routing of the ECO"
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_thread_count $route_threads
+pin_access
+set_thread_count $threads
+global_route -resistance_aware -verbose -congestion_iterations 50 -congestion_report_file $build/reports/6_eco_congestion.rpt
 report_overflow $build/reports/6_eco_congestion.rpt $build/reports/6_eco_overflow.txt
 save_stage 6_1_eco

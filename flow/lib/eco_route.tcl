@@ -1,10 +1,10 @@
 # Detailed routing of the timing ECO, in a session of its own
 #
-# Where the ECO left nets without wires, every signal wire is removed and the whole block is
-# routed again along the global routes. Routing only the touched nets around the old wires
-# stopped on DRT-1231 in all three trials on full-4 and full-5, each time at a scan pin of a
-# net that the ECO had not touched. As the router's source reads, it raises this when an old
-# wire meets a pin away from every access point that the new session computed for it.
+# The ECO leaves every signal wire removed, and the whole block is routed again along its new
+# global routes. Routing only the touched nets around the old wires stopped on DRT-1231 in all
+# three trials on full-4 and full-5, each time at a scan pin of a net that the ECO had not
+# touched. As the router's source reads, it raises this when an old wire meets a pin away from
+# every access point that the new session computed for it.
 
 set flow_lib [file dirname [info script]]
 source $flow_lib/common.tcl
