@@ -121,10 +121,15 @@ set_thread_count $threads
 global_route -resistance_aware -verbose -congestion_iterations 50 -congestion_report_file $build/reports/6_eco_congestion.rpt
 report_overflow $build/reports/6_eco_congestion.rpt $build/reports/6_eco_overflow.txt
 
-# Repair setup again on the new global routes, as the global-route stage does. Without it the
-# new routes of the stall nets left setup at -62.1 ps once extracted (full-6), against -39.1
-# ps before the ECO.
+# Repair again on the new global routes, as the global-route stage does. Without it the new
+# routes left setup at -62.1 ps on the stall nets (-39.1 ps before the ECO) and 458 pins over
+# the slew limit at sign-off (full-6).
 step "repair with the new global routes"
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
 global_route -start_incremental
