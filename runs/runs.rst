@@ -200,3 +200,14 @@ cts.rst.
      - 79,615 / 109,251
      - 57.0%
      - finer grid and balanced leaves; IR, clocks, skew and stall pass; SIGNOFF FAIL on rtl and stale rows; open: slack, electrical, mutants (full-5.rst)
+   * - full-6 (routed, sign-off)
+     - 0449323
+     - detailed routing, ECO with a whole reroute, GDS, sign-off
+     - -62.1
+     - -460
+     - -5.4
+     - 0 tiles
+     - 0 router, 0 deck
+     - 79,615 / 109,493
+     - 57.1%
+     - first default sign-off with the ECO; rtl passes; SIGNOFF FAIL on the stale rtl row; open: slack, electrical, mutants; stall check fails (full-6.rst)

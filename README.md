@@ -8,20 +8,22 @@ every pixel, two pixels per clock, through bilinear upsampling and an
 8-segment compression curve. It is one flat block on ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) with ten fakeram_256x64 macros.
 
-![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-5-route.png)
+![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-6-route.png)
 
-The picture shows the routed block of run full-5 (464.4 x 92.9 um): standard
+The picture shows the routed block of run full-6 (464.4 x 92.9 um): standard
 cells in blue, the macros in dark red, the M9 power straps in green and the
 routed wires of the clock nets in black (scripts/layout_png.py on
 6_final.def). runs/full-3-congestion.png maps full-3's global routes.
 
-**The block is not signed off.** Run full-5 took the frozen RTL through
-detailed routing, fill, GDS and `make signoff SIGNOFF_FLAGS=--record` (commit
-895572f, final stage with FLOW_NO_ECO=1, because the timing ECO's incremental
-route stopped on DRT-1231). Sign-off's verdict was FAIL: IR drop and clocks
-now pass (their pending rows were stale and are removed), the rtl check fails
-on 708 registers, and slack, electrical and mutants stay open. The skew and
-stall own checks now pass; utilization fails. The table gives the figures.
+**The block is not signed off.** Run full-6 rebuilt the frozen RTL from an
+empty build folder and ran the default `make signoff SIGNOFF_FLAGS=--record`
+(commit 0449323), with the timing ECO and its whole reroute in the flow, to a
+verdict in both modes at every corner. The verdict was FAIL: the rtl check
+now passes and failed only on its stale pending row (removed), and slack,
+electrical and mutants stay open. The ECO's new global route had no repair
+after it, so setup fell to -62.1 ps and 458 pins exceed the slew limit. The
+stall and utilization own checks fail; skew, scan shift, reset and sweep
+time pass. The table gives the figures.
 
 **RTL freeze.** The RTL is frozen at commit 7532b07 (79,615 cells after
 synthesis, LANES = 2). It differs from the earlier freeze (088dae6) by one
@@ -32,37 +34,36 @@ gives is unchanged: a die of 464.4 x 92.9 um (43,133 um2) and a core of
 460.1 x 88.6 um (40,745 um2), 5:1, sized as doc/spec.rst (Outline) states.
 Later RTL changes need a reason from a report, a review or a failing test.
 
-Main is ahead of the run only in documents. A whole reroute of full-5's ECO
-database reached 0 markers but has not been through the final stage or
-sign-off.
+Main is ahead of full-6 by the ECO's design and setup repair on its new
+global routes (1b77bb0), which run full-7 takes through sign-off.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | -39.1 ps, 19 of 30,298 endpoints, extracted, no ECO (listed miss); -29.2 ps in the ECO's own timing | full-5, 895572f |
-| Hold at FF, 8 ps uncertainty | slack 0 or more | -11.4 ps, 72 endpoints, scan inputs, no ECO (listed miss); +5.0 ps in the ECO's own timing | full-5, 895572f |
-| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-4, 62832ff |
-| Port register arrival | within 50 ps of the mean | 41.6 ps at SS | full-5, 895572f |
-| Stall path | positive slack at SS to every enable | +11.6 ps over 969 endpoints, extracted (own script) | full-5, 895572f |
-| Skew | 80 ps | 72.1 ps at SS, 44.2 ps at FF, extracted (own script) | full-5, 895572f |
-| Clock slew | 60 ps | 41.0 ps at TT | full-5, 895572f |
-| Slew, capacitance | Liberty and SDC limits | 243 pins over 320 ps, 1 driver over capacitance, no ECO (listed miss) | full-5, 895572f |
-| SLVT share | 28% of cells at most | 0.9% | full-4, 62832ff |
-| Utilization | 53% | 52.6% placed; 57.0% routed (listed miss) | full-5, 895572f |
-| Static IR drop | 2% per rail, 1.8 mW per macro | 1.72% (12.1 mV) at 110 bump points a rail | full-5, 895572f |
-| Power | (reported) | 96.6 mW on the workload, 46.4 mW of it the macros | full-5, 895572f |
-| Routing, DRC, LVS | no marker, no open or short | 0 router markers; drc, lvs and routing pass | full-5, 895572f |
-| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv and gatesim pass; rtl fails on 708 registers and 9 macro inputs (listed miss, cause not read) | full-5, 895572f |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 79,615 synthesized, 109,251 routed, with LANES = 2 | full-5, 895572f |
-| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-4 sign-off run |
-| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-4 own checks |
-| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-4 sign-off run |
-| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass | full-4 sign-off run |
-| Coverage | 90% of lines and branches | pass (99.3% of lines, 98.7% of branches measured at 088dae6) | full-4 sign-off run |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (2 more proved equivalent; listed miss); 18 of 20 in control | full-4 sign-off run |
-| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | scripts/reset_xcheck.sh, full-4 own checks |
-| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,200 to 1,201 flops; a pattern shifts through every chain of the final netlist | full-4 own checks |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | -62.1 ps, 24 of 30,298 endpoints, the setup unit into the stall registers (listed miss); -39.1 ps before the ECO | full-6, 0449323 |
+| Hold at FF, 8 ps uncertainty | slack 0 or more | -5.4 ps, 30 endpoints, scan inputs (listed miss) | full-6, 0449323 |
+| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-6, 0449323 |
+| Port register arrival | within 50 ps of the mean | 44.5 ps at SS | full-6, 0449323 |
+| Stall path | positive slack at SS to every enable | -37.9 ps over 969 endpoints, extracted (own script; listed miss) | full-6, 0449323 |
+| Skew | 80 ps | 78.1 ps at SS, 45.5 ps at FF, extracted (own script) | full-6, 0449323 |
+| Clock slew | 60 ps | 39.5 ps | full-6, 0449323 |
+| Slew, capacitance | Liberty and SDC limits | 458 pins over 320 ps, 3 drivers over capacitance (listed miss) | full-6, 0449323 |
+| SLVT share | 28% of cells at most | 1.0% | full-6, 0449323 |
+| Utilization | 53% | 52.6% placed; 57.1% routed (listed miss) | full-6, 0449323 |
+| Static IR drop | 2% per rail, 1.8 mW per macro | 1.74% (12.2 mV) at 110 bump points a rail | full-6, 0449323 |
+| Power | (reported) | 96.6 mW on the workload, 46.4 mW of it the macros | full-6, 0449323 |
+| Routing, DRC, LVS | no marker, no open or short | 0 router markers; drc, lvs and routing pass | full-6, 0449323 |
+| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-6, 0449323 |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 79,615 synthesized, 109,493 routed, with LANES = 2 | full-6, 0449323 |
+| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-6 sign-off run |
+| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-6 own checks |
+| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-6 sign-off run |
+| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass | full-6 sign-off run |
+| Coverage | 90% of lines and branches | pass (99.3% of lines, 98.7% of branches) | full-6 sign-off run |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (2 more proved equivalent; the six survivors change no port, listed miss); 18 of 20 in control | full-6 sign-off run |
+| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | scripts/reset_xcheck.sh, full-6 own checks |
+| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,200 to 1,201 flops; a pattern shifts through every chain of the final netlist | full-6 own checks |
 
 ## What is closed and what is open
 
@@ -75,41 +76,52 @@ Closed:
   every unit of the plan, frozen at 7532b07.
 - The self-checking bench of twelve runs, the sweep and macro-wrapper unit
   tests, coverage and the four-state reset check, all passing.
-- A whole pass of the frozen RTL (full-4): clock tree, resistance-aware
-  global routing without overflow or clock detours, detailed routing with no
-  marker, fill, GDS, and `make signoff` to a verdict in both modes at every
-  corner with --record (runs/signoff.csv), with the own checks beside it.
-  Routing, DRC, LVS, grid, macros, placement, parasitics, corners, power,
-  gate-level simulation, equivalence, the RTL match and port register
-  arrival pass; scan shift, reset and sweep time pass their own checks.
+- A default `make signoff` from an empty build folder (full-6): clock tree,
+  resistance-aware global routing without overflow, detailed routing with
+  no marker, the timing ECO with a whole reroute and no marker, fill, GDS,
+  and the sign-off run to a verdict in both modes at every corner with
+  --record (runs/signoff.csv), with the own checks beside it. Routing, DRC,
+  LVS, grid, IR drop, macros, placement, parasitics, corners, clocks, power,
+  gate-level simulation, equivalence, the RTL match, constraints and port
+  register arrival pass; skew, scan shift, reset and sweep time pass their
+  own checks. `make handoff` writes the hand-off views of that database.
 
 Open, each listed in signoff/pending with its figure:
 
-- Timing without the ECO: setup -39.1 ps (a broadcast from the sequencer
-  into the lanes, and the setup unit's level into the stall registers) and
-  hold -11.4 ps on scan inputs; 243 slew and 1 capacitance misses. The ECO
-  repaired hold and took setup to -29.2 ps in its own timing, but its
-  incremental route stopped on DRT-1231 at a pin of a net that it had not
-  touched, on every trial. A whole reroute of its database reached 0 markers
-  and awaits the final stage and sign-off.
-- The rtl check fails on 708 registers and 9 macro inputs (passed on full-4);
-  not yet read.
-- Utilization 57.0% against 53% +/- 2.
-- Mutants: 24 of 30 caught overall against the bar of 26.
+- Setup -62.1 ps on the path from the setup unit's level register to the
+  stall registers of the lanes and windows, and the stall check at -37.9 ps.
+  Before the ECO the path read -39.1 ps. The ECO's new global route had no
+  repair after it, and 1b77bb0 adds the global-route stage's repair there.
+  The path itself crosses the die through ten gates and nine buffers.
+- Hold -5.4 ps on 30 scan inputs, and 458 slew and 3 capacitance misses.
+- Utilization 57.1% against 53% +/- 2.
+- Mutants: 24 of 30 caught overall against the bar of 26. None of the six
+  survivors can change a port (below), so no test can catch them.
 
 Known weaknesses:
 
 - The mutants check misses its bar on the default draw: 24 of 30 caught
-  overall against 26 (control logic passes, 18 of 20). Each survivor was
-  simulated against the unmutated design over the twelve runs and 20 more
-  runs with random mid-run resets, and none changed a port: two are
-  equivalent (a reciprocal bit that is zero for every divisor, a product
-  bit below the rounding point), two sit in write queues that never hold an
-  entry with two lanes, one misplaces setup's red words that every red
-  sweep rewrites before a read, and one loads a prolongation block during
-  reset that is fetched again before use. The tool's proof gives up on the
-  two equivalent ones at this size. On redrawn samples (seeds 2 to 5) the
-  bench catches 27 or 28 of 30.
+  overall against 26 (control logic passes, 18 of 20). None of the six
+  survivors can change a port with LANES = 2. Two are equivalent in
+  exhaustive model runs (a reciprocal bit over every 13-bit divisor, a
+  product bit over all 65,536 table and strength pairs), which the tool's
+  proof gives up on at this size. The solve schedule depends only on the
+  stall and reset, and with monitors on the queues over all twelve runs, the
+  red right-hand-side queue never held an entry (mutant 8), no read found its
+  word still queued (29), and every red solution read was of a word written
+  in the same solve (3). Resets forced onto the coarse-row fetch that mutant
+  13 needs changed no port. On redrawn samples (seeds 2 to 5) the bench
+  catches 27 or 28 of 30.
+- With two lanes the write queues never hold more than one entry, so the
+  sequencer's over-full holds (rtl/ltm_sequencer.sv, the room checks on the
+  solution and right-hand-side loads) never fire. The lines that coverage
+  leaves unreached are likely of the same cause.
+- Full-5's rtl check failed on 708 registers and 9 macro inputs with the
+  same RTL and flow. Full-6's passed, and the check run alone passed on each
+  earlier stage of full-6. The cause of full-5's failure was not found.
+- The timing ECO repairs with extracted parasitics, but its detailed routing
+  redoes every net along a new global route, so the repaired nets do not
+  keep their extracted wires.
 - The stage's overflow count reads the router's congestion report, which
   the router writes only when tiles overflow (full-1 wrote none, and the
   router's own final report on the same database showed no overflow). The
