@@ -151,5 +151,9 @@ What to fix first
 3. Utilization: on 4_cts the buffers under the clock gate copies take
    490 um2, the hold buffers 612 um2 and the balance buffers 216 um2, 4.4%
    of the core together. A tree-stage hold margin of 0 ps instead of 10 ps
-   gave 56.4% (a probe of the tree stage alone, hold -2.2 ps), so the margin
-   is not the main lever.
+   gave 56.4% (a probe of the tree stage alone, hold -2.2 ps), and clusters
+   of 40 sinks instead of 20 gave 56.4% with 339 gate copies instead of 696
+   (another such probe, setup -18.4 ps, hold +7.1 ps). Neither alone reaches
+   55%. Since the ECO now routes the whole block again, hold could be left
+   to the ECO's extracted timing, where the tree stage's offset on the
+   ungated leaves is gone.
