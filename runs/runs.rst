@@ -211,3 +211,14 @@ cts.rst.
      - 79,615 / 109,493
      - 57.1%
      - first default sign-off with the ECO; rtl passes; SIGNOFF FAIL on the stale rtl row; open: slack, electrical, mutants; stall check fails (full-6.rst)
+   * - full-7 (routed, sign-off)
+     - 1b77bb0
+     - ECO with repair on its new global routes, GDS, sign-off
+     - -49.3
+     - -317
+     - -3.1
+     - 0 tiles
+     - 0 router, 0 deck
+     - 79,615 / 109,536
+     - 57.1%
+     - SIGNOFF OPEN: every failure on its pending row (slack, electrical, mutants); stall check passes, skew 80.3 ps fails (full-7.rst)

@@ -8,22 +8,22 @@ every pixel, two pixels per clock, through bilinear upsampling and an
 8-segment compression curve. It is one flat block on ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) with ten fakeram_256x64 macros.
 
-![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-6-route.png)
+![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-7-route.png)
 
-The picture shows the routed block of run full-6 (464.4 x 92.9 um): standard
+The picture shows the routed block of run full-7 (464.4 x 92.9 um): standard
 cells in blue, the macros in dark red, the M9 power straps in green and the
 routed wires of the clock nets in black (scripts/layout_png.py on
 6_final.def). runs/full-3-congestion.png maps full-3's global routes.
 
-**The block is not signed off.** Run full-6 rebuilt the frozen RTL from an
-empty build folder and ran the default `make signoff SIGNOFF_FLAGS=--record`
-(commit 0449323), with the timing ECO and its whole reroute in the flow, to a
-verdict in both modes at every corner. The verdict was FAIL: the rtl check
-now passes and failed only on its stale pending row (removed), and slack,
-electrical and mutants stay open. The ECO's new global route had no repair
-after it, so setup fell to -62.1 ps and 458 pins exceed the slew limit. The
-stall and utilization own checks fail; skew, scan shift, reset and sweep
-time pass. The table gives the figures.
+**The block is not signed off.** Run full-7 (commit 1b77bb0) is the default
+`make signoff SIGNOFF_FLAGS=--record` with the timing ECO in the flow, on
+stages 1 to 5 that full-6 rebuilt from an empty build folder. Its verdict is
+SIGNOFF OPEN: 25 checks pass, and slack (setup -49.3 ps, hold -3.1 ps),
+electrical (189 slew misses) and mutants fail only on their pending rows.
+Full-6 (0449323), the same flow without repair after the ECO's new global
+route, gave FAIL with setup -62.1 ps. Of the own checks, the stall path,
+scan shift, reset and sweep time pass; utilization (57.1%) and skew at SS
+(80.3 ps) fail. The table gives the figures.
 
 **RTL freeze.** The RTL is frozen at commit 7532b07 (79,615 cells after
 synthesis, LANES = 2). It differs from the earlier freeze (088dae6) by one
@@ -34,36 +34,35 @@ gives is unchanged: a die of 464.4 x 92.9 um (43,133 um2) and a core of
 460.1 x 88.6 um (40,745 um2), 5:1, sized as doc/spec.rst (Outline) states.
 Later RTL changes need a reason from a report, a review or a failing test.
 
-Main is ahead of full-6 by the ECO's design and setup repair on its new
-global routes (1b77bb0), which run full-7 takes through sign-off.
+Main is ahead of full-7 only in documents.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | -62.1 ps, 24 of 30,298 endpoints, the setup unit into the stall registers (listed miss); -39.1 ps before the ECO | full-6, 0449323 |
-| Hold at FF, 8 ps uncertainty | slack 0 or more | -5.4 ps, 30 endpoints, scan inputs (listed miss) | full-6, 0449323 |
-| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-6, 0449323 |
-| Port register arrival | within 50 ps of the mean | 44.5 ps at SS | full-6, 0449323 |
-| Stall path | positive slack at SS to every enable | -37.9 ps over 969 endpoints, extracted (own script; listed miss) | full-6, 0449323 |
-| Skew | 80 ps | 78.1 ps at SS, 45.5 ps at FF, extracted (own script) | full-6, 0449323 |
-| Clock slew | 60 ps | 39.5 ps | full-6, 0449323 |
-| Slew, capacitance | Liberty and SDC limits | 458 pins over 320 ps, 3 drivers over capacitance (listed miss) | full-6, 0449323 |
-| SLVT share | 28% of cells at most | 1.0% | full-6, 0449323 |
-| Utilization | 53% | 52.6% placed; 57.1% routed (listed miss) | full-6, 0449323 |
-| Static IR drop | 2% per rail, 1.8 mW per macro | 1.74% (12.2 mV) at 110 bump points a rail | full-6, 0449323 |
-| Power | (reported) | 96.6 mW on the workload, 46.4 mW of it the macros | full-6, 0449323 |
-| Routing, DRC, LVS | no marker, no open or short | 0 router markers; drc, lvs and routing pass | full-6, 0449323 |
-| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-6, 0449323 |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 79,615 synthesized, 109,493 routed, with LANES = 2 | full-6, 0449323 |
-| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-6 sign-off run |
-| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-6 own checks |
-| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-6 sign-off run |
-| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass | full-6 sign-off run |
-| Coverage | 90% of lines and branches | pass (99.3% of lines, 98.7% of branches) | full-6 sign-off run |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (2 more proved equivalent; the six survivors change no port, listed miss); 18 of 20 in control | full-6 sign-off run |
-| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | scripts/reset_xcheck.sh, full-6 own checks |
-| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,200 to 1,201 flops; a pattern shifts through every chain of the final netlist | full-6 own checks |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | -49.3 ps, 15 of 30,298 endpoints, the setup unit into the stall registers (listed miss); -62.1 ps on full-6 | full-7, 1b77bb0 |
+| Hold at FF, 8 ps uncertainty | slack 0 or more | -3.1 ps, 25 endpoints, scan inputs (listed miss) | full-7, 1b77bb0 |
+| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-7, 1b77bb0 |
+| Port register arrival | within 50 ps of the mean | 44.4 ps at SS | full-7, 1b77bb0 |
+| Stall path | positive slack at SS to every enable | +83.9 ps over 969 endpoints, extracted (own script) | full-7, 1b77bb0 |
+| Skew | 80 ps | 80.3 ps at SS (listed miss), 45.7 ps at FF, extracted (own script) | full-7, 1b77bb0 |
+| Clock slew | 60 ps | 38.6 ps | full-7, 1b77bb0 |
+| Slew, capacitance | Liberty and SDC limits | 189 pins over 320 ps (listed miss); capacitance passes | full-7, 1b77bb0 |
+| SLVT share | 28% of cells at most | 1.2% | full-7, 1b77bb0 |
+| Utilization | 53% | 52.6% placed; 57.1% routed (listed miss) | full-7, 1b77bb0 |
+| Static IR drop | 2% per rail, 1.8 mW per macro | 1.75% (12.2 mV) at 110 bump points a rail | full-7, 1b77bb0 |
+| Power | (reported) | 96.6 mW on the workload, 46.4 mW of it the macros | full-7, 1b77bb0 |
+| Routing, DRC, LVS | no marker, no open or short | 0 router markers; drc, lvs and routing pass | full-7, 1b77bb0 |
+| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-7, 1b77bb0 |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 79,615 synthesized, 109,536 routed, with LANES = 2 | full-7, 1b77bb0 |
+| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-7 sign-off run |
+| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-7 own checks |
+| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-7 sign-off run |
+| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass | full-7 sign-off run |
+| Coverage | 90% of lines and branches | pass (99.3% of lines, 98.7% of branches) | full-7 sign-off run |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (2 more proved equivalent; the six survivors change no port, listed miss); 18 of 20 in control | full-7 sign-off run |
+| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | scripts/reset_xcheck.sh, full-7 own checks |
+| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,200 to 1,201 flops; a pattern shifts through every chain of the final netlist | full-7 own checks |
 
 ## What is closed and what is open
 
@@ -76,25 +75,26 @@ Closed:
   every unit of the plan, frozen at 7532b07.
 - The self-checking bench of twelve runs, the sweep and macro-wrapper unit
   tests, coverage and the four-state reset check, all passing.
-- A default `make signoff` from an empty build folder (full-6): clock tree,
+- The default `make signoff`, from an empty build folder (full-6) and again
+  with the ECO's repair on its new global routes (full-7): clock tree,
   resistance-aware global routing without overflow, detailed routing with
   no marker, the timing ECO with a whole reroute and no marker, fill, GDS,
   and the sign-off run to a verdict in both modes at every corner with
   --record (runs/signoff.csv), with the own checks beside it. Routing, DRC,
   LVS, grid, IR drop, macros, placement, parasitics, corners, clocks, power,
   gate-level simulation, equivalence, the RTL match, constraints and port
-  register arrival pass; skew, scan shift, reset and sweep time pass their
-  own checks. `make handoff` writes the hand-off views of that database.
+  register arrival pass; the stall path, scan shift, reset and sweep time
+  pass their own checks. `make handoff` writes the hand-off views of full-7.
 
 Open, each listed in signoff/pending with its figure:
 
-- Setup -62.1 ps on the path from the setup unit's level register to the
-  stall registers of the lanes and windows, and the stall check at -37.9 ps.
-  Before the ECO the path read -39.1 ps. The ECO's new global route had no
-  repair after it, and 1b77bb0 adds the global-route stage's repair there.
-  The path itself crosses the die through ten gates and nine buffers.
-- Hold -5.4 ps on 30 scan inputs, and 458 slew and 3 capacitance misses.
-- Utilization 57.1% against 53% +/- 2.
+- Setup -49.3 ps on the path from the setup unit's level register to the
+  stall registers of the lanes and windows. The path crosses the die
+  through ten gates and nine buffers, and extraction reads it at least
+  70 ps slower than the global-route estimate that the last repair used.
+  It needs an RTL change (fewer levels or a register on the way).
+- Hold -3.1 ps on 25 scan inputs, and 189 slew misses.
+- Utilization 57.1% against 53% +/- 2, and skew at SS 80.3 ps against 80.
 - Mutants: 24 of 30 caught overall against the bar of 26. None of the six
   survivors can change a port (below), so no test can catch them.
 
@@ -183,11 +183,13 @@ The block is flat, so there is no hierarchy to time flat.
 build/ should be a link to a folder under /var/cache. A stage reruns only
 when the content of its inputs changes (flow/stamp.py). The flow pins 4
 threads, and 14 for pin access and detailed routing. The timing ECO repairs
-the routed database with extracted parasitics (6_1_eco), and a session of its
-own routes the whole block again along its global routes (6_2_eco_route),
-because routing only the touched nets around the old wires stopped on
-DRT-1231 in all three trials. `FLOW_NO_ECO=1` leaves the timing ECO out. `make congestion-map` and `make clock-detours` read the
-global routes. Stage times on this machine are in runs/.
+the routed database with extracted parasitics, removes every signal wire,
+routes the block globally again and repairs on those routes as the
+global-route stage does (6_1_eco). A session of its own then routes the
+whole block in detail (6_2_eco_route), because routing only the touched
+nets around the old wires stopped on DRT-1231 in all three trials.
+`FLOW_NO_ECO=1` leaves the timing ECO out. `make congestion-map` and
+`make clock-detours` read the global routes. Stage times on this machine are in runs/.
 
 ## Tools
 
