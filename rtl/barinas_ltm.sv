@@ -108,8 +108,10 @@ module barinas_ltm
   logic [63:0] grid_head_data;
   logic        grid_head_user;
   logic        grid_pop;
-  logic        grid_avail_next;
-  logic        grid_want_next;
+  logic        grid_landing;
+  logic        grid_empty;
+  logic        grid_single;
+  logic        grid_starve_early;
 
   ltm_grid_in u_grid_in (
     .clk           (clk),
@@ -123,10 +125,12 @@ module barinas_ltm
     .head_data     (grid_head_data),
     .head_user     (grid_head_user),
     .pop           (grid_pop),
-    .avail_next    (grid_avail_next)
+    .landing       (grid_landing),
+    .empty         (grid_empty),
+    .single        (grid_single)
   );
 
-  assign grid_starve = grid_want_next & ~grid_avail_next;
+  assign grid_starve = grid_starve_early & ~grid_landing;
 
   // configuration registers
   logic [15:0]                          cfg_data;
@@ -181,7 +185,9 @@ module barinas_ltm
     .head_data      (grid_head_data),
     .head_user      (grid_head_user),
     .pop            (grid_pop),
-    .want_next      (grid_want_next),
+    .head_empty     (grid_empty),
+    .head_single    (grid_single),
+    .starve_early   (grid_starve_early),
     .cfg_data       (cfg_data),
     .gradient_table (gradient_table),
     .strength       (strength),

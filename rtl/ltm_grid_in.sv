@@ -14,7 +14,9 @@ module ltm_grid_in
   output logic [63:0] head_data,
   output logic        head_user,
   input  logic        pop,
-  output logic        avail_next
+  output logic        landing,
+  output logic        empty,
+  output logic        single
 );
 
   // Skid entries behind the pin register, four beats in all
@@ -118,11 +120,21 @@ module ltm_grid_in
   end
 
   assign head_valid = (count != 2'd0);
+  assign landing = pin_valid;
+
+  // Decode the next count a cycle ahead for the starvation term
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      empty <= 1'b1;
+      single <= 1'b0;
+    end else begin
+      empty <= (count_next == 2'd0);
+      single <= (count_next == 2'd1);
+    end
+  end
   assign head_entry = entry[read_ptr];
   assign head_user = head_user_q;
   assign head_data = head_entry[63:0];
-  // A pop needs a head, so the pop enters the last gate here
-  assign avail_next = pin_valid | count[1] | (count[0] & ~pop);
 
   // Open tready only if a beat taken in the next cycle still fits when the
   // beat now in flight to the pin register lands as well

@@ -11,7 +11,9 @@ module ltm_setup
   input  logic [63:0]                         head_data,
   input  logic                                head_user,
   output logic                                pop,
-  output logic                                want_next,
+  input  logic                                head_empty,
+  input  logic                                head_single,
+  output logic                                starve_early,
   output logic [15:0]                         cfg_data,
   input  logic [TABLE_SIZE-1:0][WEIGHT_W-1:0] gradient_table,
   input  logic [7:0]                          strength,
@@ -73,11 +75,16 @@ module ltm_setup
   logic [2:0]        count_after;
   logic              open_after;
   logic              want_d;
+  logic              refill_due;
+  logic [8:0]        grid_popped_next;
+  logic [4:0]        intake_r_next;
   logic [NODE_W-1:0] node_in;
 
   // mode and node counters
   logic [1:0]        level;
   logic              finished;
+  logic [1:0]        level_next;
+  logic              finished_next;
   logic [5:0]        node_x;
   logic [5:0]        node_y;
   logic [4:0]        coarse_x;
@@ -164,7 +171,7 @@ module ltm_setup
 
   // Take any beat when idle, and inside a frame when the last cycle wanted
   // one. Registers here load only in enabled cycles, so the state logic uses
-  // the pop without the stall, which keeps the stall off the want_next path.
+  // the pop without the stall, which keeps the stall off the starvation path.
   assign take = head_valid & (want_q | ~frame_active);
   assign pop = take & ~stall;
   assign pop_grid = take & ~head_user;
@@ -180,7 +187,17 @@ module ltm_setup
   assign count_after = pop_grid ? (consume ? 3'd3 : 3'd4) : (beat_count - {2'b00, consume});
   assign open_after = (frame_active | take) & (pop_grid ? (grid_popped != 9'(GRID_BEATS - 1)) : (grid_popped != 9'(GRID_BEATS)));
   assign want_d = open_after & (count_after == '0);
-  assign want_next = stall ? want_q : want_d;
+  // Starvation before the pin register's beat is counted. A stall holds
+  // want_q, so only an empty buffer starves; otherwise a beat popped now
+  // must be a configuration beat for the buffer to run dry. refill_due
+  // carries the frame and beat-count part from the previous cycle, which
+  // keeps the setup unit's level and node logic out of the stall path.
+  assign starve_early = stall ? (want_q & head_empty)
+                              : (refill_due & ((head_empty & frame_active) | (head_single & head_user & (want_q | ~frame_active))));
+
+  // Find the next frame counters for the look-ahead
+  assign grid_popped_next = grid_popped + {8'd0, pop_grid};
+  assign intake_r_next = (step && intake_x == LAST_X) ? intake_r + 5'd1 : intake_r;
 
   always_ff @(posedge control_clk) begin
     if (rst || frame_end) begin
@@ -192,13 +209,13 @@ module ltm_setup
       intake_r <= '0;
     end else begin
       frame_active <= frame_active | take;
-      grid_popped <= grid_popped + {8'd0, pop_grid};
+      grid_popped <= grid_popped_next;
       want_q <= want_d;
       beat_count <= count_after;
       if (step) begin
         intake_x <= (intake_x == LAST_X) ? '0 : intake_x + 6'd1;
-        intake_r <= (intake_x == LAST_X) ? intake_r + 5'd1 : intake_r;
       end
+      intake_r <= intake_r_next;
     end
   end
 
@@ -426,6 +443,24 @@ module ltm_setup
   // waits, so each coarse level holds only one row.
   assign frame_end = rcp_we_q & (rcp_addr_q == FINAL_ADDR);
 
+  always_comb begin
+    level_next = level;
+    finished_next = finished;
+    if (level == 2'd0 && node_valid && row_end && node_y[0]) begin
+      level_next = 2'd1;
+    end
+    if (level == 2'd1 && row_end) begin
+      level_next = (row1[0] || row1 == 4'd14) ? 2'd2 : 2'd0;
+    end
+    if (level == 2'd2 && row_end) begin
+      level_next = row2[0] ? 2'd3 : 2'd0;
+    end
+    if (level == 2'd3 && row_end) begin
+      level_next = 2'd0;
+      finished_next = (row3 == 2'd3);
+    end
+  end
+
   always_ff @(posedge control_clk) begin
     if (rst || frame_end) begin
       level <= 2'd0;
@@ -437,30 +472,37 @@ module ltm_setup
       row2 <= '0;
       row3 <= '0;
     end else begin
+      level <= level_next;
+      finished <= finished_next;
       if (level == 2'd0) begin
         if (front_en && front_valid[5]) begin
           node_x <= (node_x == LAST_X) ? '0 : node_x + 6'd1;
           node_y <= (node_x == LAST_X) ? node_y + 6'd1 : node_y;
-        end
-        if (node_valid && row_end && node_y[0]) begin
-          level <= 2'd1;
         end
       end else begin
         coarse_x <= row_end ? '0 : coarse_x + 5'd1;
       end
       if (level == 2'd1 && row_end) begin
         row1 <= row1 + 4'd1;
-        level <= (row1[0] || row1 == 4'd14) ? 2'd2 : 2'd0;
       end
       if (level == 2'd2 && row_end) begin
         row2 <= row2 + 3'd1;
-        level <= row2[0] ? 2'd3 : 2'd0;
       end
       if (level == 2'd3 && row_end) begin
         row3 <= row3 + 2'd1;
-        level <= 2'd0;
-        finished <= (row3 == 2'd3);
       end
+    end
+  end
+
+  // Decide a cycle ahead whether the beat buffer runs dry with the frame
+  // still open: no beat left, or one that a real level-0 step takes.
+  always_ff @(posedge control_clk) begin
+    if (rst || frame_end) begin
+      refill_due <= 1'b1;
+    end else begin
+      refill_due <= (grid_popped_next != 9'(GRID_BEATS))
+                    & ((count_after == 3'd0)
+                       | ((count_after == 3'd1) & (level_next == 2'd0) & ~finished_next & (intake_r_next[4:1] != VIRTUAL_ROW[4:1])));
     end
   end
 

@@ -74,9 +74,6 @@ set faults {}
 if {abs($percent - $target_utilization) > $utilization_tolerance} {
   lappend faults [format "%.1f%% is off the %.0f%% target by more than %.1f points" $percent $target_utilization $utilization_tolerance]
 }
-if {abs(100.0 * $utilization - $target_utilization) > 0.01} {
-  lappend faults "the flow sizes the core for [expr {100.0 * $utilization}]%"
-}
 set aspect_found [expr {double([lindex $die 2] - [lindex $die 0]) / ([lindex $die 3] - [lindex $die 1])}]
 if {abs($aspect_found - 5.0) > 0.01} {
   lappend faults [format "die aspect %.3f, not 5:1" $aspect_found]

@@ -1,8 +1,18 @@
 # Barinas-LTM floorplan
 
-# Size the die at its aspect so that cells, taps and SRAMs fill the core to the target.
+# Fixed outline. Round nothing here, because the SRAMs flush with the north edge need a
+# core of a multiple of eight rows to sit on the 48 nm grid of their pins.
 set row_height 0.27
 set site_width 0.054
+set m $core_margin
+set core_width [expr {$die_width - 2 * $m}]
+set core_height [expr {$die_height - 2 * $m}]
+set rows [expr {round($core_height / $row_height)}]
+if {abs($rows * $row_height - $core_height) > 1e-6 || $rows % 8 != 0} {
+  fail [format "core height %.3f um is not a multiple of eight rows" $core_height]
+}
+
+# Report the synthesized cells and SRAMs against the core
 set block [ord::get_db_block]
 set cell_area 0.0
 set sram_area 0.0
@@ -15,21 +25,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area * (1 + $repair_growth) + $sram_area) / ($utilization - $tap_share)}]
-
-# Solve (aspect h - 2m)(h - 2m) = core area for the die height h. Round the core to a multiple
-# of eight rows, so that an SRAM flush with its north edge sits on the 48 nm grid of its pins.
-set m $core_margin
-set b [expr {-2.0 * $m * ($aspect + 1)}]
-set c [expr {4.0 * $m * $m - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set rows [expr {8 * int(ceil(($die_height - 2 * $m) / $row_height / 8))}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $m}]
-set die_width [expr {$site_width * round($aspect * $die_height / $site_width)}]
-set core_width [expr {$die_width - 2 * $m}]
-puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
-  $cell_area $sram_area $die_width $die_height $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, SRAMs %.0f um2, die %.3f x %.3f um, core %.3f x %.3f um, %.1f%% of the core before repair" \
+  $cell_area $sram_area $die_width $die_height $core_width $core_height [expr {100.0 * ($cell_area + $sram_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -1,12 +1,10 @@
 # Barinas-LTM stage settings
 
-# Floorplan: a 5:1 die whose core holds cells, taps and SRAMs at 53% once placed. Repair adds
-# about a fifth to the synthesized cell area, so the floorplan counts the cells with that growth.
-set utilization 0.53
-set aspect 5.0
+# Floorplan: the outline that 53% utilization gave at RTL freeze, 5:1, fixed from then on so
+# that the abstract does not move with the netlist. The core is 328 rows of 0.27 um.
+set die_width 464.400
+set die_height 92.880
 set core_margin 2.16
-set repair_growth 0.20
-set tap_share 0.006
 
 # SRAM channels: a pair of SRAMs shares one channel in front of both pin edges, pairs
 # stand back to back, and rows keep a halo from every SRAM.
