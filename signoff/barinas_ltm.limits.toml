@@ -57,3 +57,8 @@ max = 47999
 [[goal]]
 figure = "bench_pixel_latency"
 max = 16
+
+# outline at RTL freeze: 53% utilization at 5:1 gives a die of 464.4 x 92.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 43134
