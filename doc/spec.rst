@@ -423,12 +423,15 @@ cycle ahead from three terms:
 * the setup unit is inside a grid frame, expects a grid beat, and the grid
   input buffer will be empty at the next enabled edge.
 
-The grid term is formed from registers next to the grid input: the pin
-register's valid bit, the buffer's empty and one-beat flags, and a flag that
-the setup unit sets a cycle ahead when its beat buffer will run dry with the
-frame still open. Only that short term and the other two cross the die to the
-stall register and its copies. The term is equal, cycle for cycle, to the rule
-above.
+Each term is formed from registers next to its buffer, so that only two or
+three gates and the wire lie between them and the stall register's copies.
+The gain term uses flags for two and for three beats held, counted a cycle
+ahead, and the push of the current cycle. The grid term uses the pin register's valid bit, the
+grid buffer's empty and one-beat flags, and a flag that the setup unit sets a
+cycle ahead when its beat buffer will run dry with the frame still open. The
+pixel term uses the pixel buffer's empty and one-beat flags and the curve
+path's last-column and last-line flags, each decoded a cycle ahead. Each term
+is equal, cycle for cycle, to the rule above.
 
 Beats already buffered are always used, so a stream that ends while the block
 is stalled never leaves it frozen. Outside a frame an idle stream never

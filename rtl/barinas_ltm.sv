@@ -450,8 +450,9 @@ module barinas_ltm
   logic        pix_head_user;
   logic        pix_head_last;
   logic        pix_pop;
-  logic        pix_avail_next;
-  logic        pix_want_next;
+  logic        pix_empty;
+  logic        pix_single;
+  logic        pix_starve_early;
 
   ltm_pix_in u_pix_in (
     .clk          (clk),
@@ -470,10 +471,11 @@ module barinas_ltm
     .head_user    (pix_head_user),
     .head_last    (pix_head_last),
     .pop          (pix_pop),
-    .avail_next   (pix_avail_next)
+    .empty        (pix_empty),
+    .single       (pix_single)
   );
 
-  assign pix_starve = pix_want_next & ~pix_avail_next;
+  assign pix_starve = pix_starve_early;
 
   // curve path
   logic               curve_even_req;
@@ -498,7 +500,9 @@ module barinas_ltm
     .head_user    (pix_head_user),
     .head_last    (pix_head_last),
     .pop          (pix_pop),
-    .want_next    (pix_want_next),
+    .head_empty   (pix_empty),
+    .head_single  (pix_single),
+    .starve_early (pix_starve_early),
     .breakpoint   (breakpoint),
     .offset       (offset),
     .slope        (slope),

@@ -13,7 +13,9 @@ module ltm_curve
   input  logic                      head_user,
   input  logic                      head_last,
   output logic                      pop,
-  output logic                      want_next,
+  input  logic                      head_empty,
+  input  logic                      head_single,
+  output logic                      starve_early,
 
   input  logic [SEGMENTS-1:0][15:0] breakpoint,
   input  logic [SEGMENTS-1:0][15:0] offset,
@@ -98,7 +100,30 @@ module ltm_curve
   assign pop = head_valid & ~stall;
   assign line_end = (column_count + 12'd1) == image_width[12:1];
   assign frame_end = line_end & ((line_count + 13'd1) == image_height);
-  assign want_next = (frame_active | pop) & ~(pop & frame_end);
+  // Starvation of the pixel input. Inside a frame an empty buffer starves
+  // the next edge; without a stall a single beat is popped now, and starves
+  // it unless it is the frame's last. The last-pixel flags are decoded a
+  // cycle ahead, which keeps the count compares out of the stall path.
+  logic at_last_column;
+  logic at_last_line;
+
+  assign starve_early = (head_empty & frame_active) | (~stall & head_single & ~(at_last_column & at_last_line));
+
+  // Decode the last column and line for the counts of the next cycle. The
+  // image size changes only at the base swap, while no pixel is buffered.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      at_last_column <= (image_width[12:1] == 12'd1);
+      at_last_line <= (image_height == 13'd1);
+    end else if (pop) begin
+      at_last_column <= line_end ? (image_width[12:1] == 12'd1) : ((column_count + 12'd2) == image_width[12:1]);
+      at_last_line <= !line_end ? ((line_count + 13'd1) == image_height)
+                             : (frame_end ? (image_height == 13'd1) : ((line_count + 13'd2) == image_height));
+    end else begin
+      at_last_column <= line_end;
+      at_last_line <= (line_count + 13'd1) == image_height;
+    end
+  end
 
   // Keep one copy of each first flag per group of loads, so that no flag
   // bit drives the whole stage; keep stops synthesis from merging them.
@@ -190,7 +215,7 @@ module ltm_curve
   logic [5:0] column_last;
   logic [1:0] new_columns;
   logic [1:0] offset_a;
-  logic [1:0] offset_b;
+  logic       offset_b;
   logic       fetch;
   logic       bottom_used;
   logic [3:0] half_even;
@@ -199,7 +224,7 @@ module ltm_curve
   assign column = (near_b == 6'd39) ? 6'd39 : near_b + 6'd1;
   assign new_columns = first_column[NODE_B] ? 2'd2 : 2'(column - column_last);
   assign offset_a = 2'(column - near_a);
-  assign offset_b = 2'(column - near_b);
+  assign offset_b = near_b != 6'd39;
   assign fetch = first_column[NODE_B] | (column[5:2] != column_last[5:2]);
   assign bottom_used = fraction_y != 8'd0;
   assign half_even = 4'((5'(row_top) + 5'd1) >> 1);
@@ -268,7 +293,7 @@ module ltm_curve
   logic [1:0]       fetch_pair;
   logic [1:0][1:0]  new_columns_pair;
   logic [1:0][1:0]  offset_a_pair;
-  logic [1:0][1:0]  offset_b_pair;
+  logic [1:0]       offset_b_pair;
   logic [1:0]       top_odd;
   logic [1:0]       bottom_used_pair;
   logic [1:0][7:0]  fraction_b_pair;
@@ -364,7 +389,7 @@ module ltm_curve
   logic [7:0]  fraction_y_3;
   logic [1:0]  new_columns_3;
   logic [1:0]  offset_a_3;
-  logic [1:0]  offset_b_3;
+  logic        offset_b_3;
 
   always_ff @(posedge gclk) begin
     top_near_3 <= near_node(top_word, top_previous, slot[1]);
@@ -416,7 +441,7 @@ module ltm_curve
   logic [7:0]  fraction_b_4;
   logic [1:0]  new_columns_4;
   logic [1:0]  offset_a_4;
-  logic [1:0]  offset_b_4;
+  logic        offset_b_4;
 
   always_ff @(posedge gclk) begin
     near_sum_4 <= near_sum;
@@ -438,7 +463,9 @@ module ltm_curve
   logic [2:0][23:0] columns;
   logic [31:0]      luminance_5;
   logic [8:0][2:0]  pick_a_5;
-  logic [8:0][2:0]  pick_b_5;
+  logic [8:0][1:0]  pick_b_5;
+  logic [8:0][2:0]  picks_b;
+  logic [8:0][2:0]  pick_b;
 
   logic columns_clk;
 
@@ -458,10 +485,20 @@ module ltm_curve
     columns[0] <= new_columns_4[1] ? columns[2] : columns[1];
   end
 
+  // Pixel b lies at most one place below the newest column, so it never
+  // takes column 0 and that pick bit is not registered.
+  assign picks_b = blend_picks(fraction_b_4, {1'b0, offset_b_4});
+
   always_ff @(posedge gclk) begin
     luminance_5 <= luminance_4;
     pick_a_5 <= blend_picks(fraction_a_4, offset_a_4);
-    pick_b_5 <= blend_picks(fraction_b_4, offset_b_4);
+    for (int k = 0; k < 9; k++) begin
+      pick_b_5[k] <= picks_b[k][2:1];
+    end
+  end
+
+  for (genvar k = 0; k < 9; k++) begin : g_pick_b
+    assign pick_b[k] = {pick_b_5[k], 1'b0};
   end
 
   // stages 6 to 12, one unit per pixel
@@ -489,7 +526,7 @@ module ltm_curve
     .stall       (stall),
     .scan_en     (scan_en),
     .columns     (columns),
-    .pick        (pick_b_5),
+    .pick        (pick_b),
     .luminance   (luminance_5[31:16]),
     .breakpoint  (breakpoint),
     .offset      (offset),

@@ -14,8 +14,8 @@ module ltm_edge_weight
 
   logic [16:0] forward;
   logic [16:0] backward;
-  logic [16:0] gradient;
-  logic [16:0] shifted;
+  logic [15:0] gradient;
+  logic [15:0] shifted;
   logic [5:0]  index;
   logic [7:0]  index_high;
   logic [7:0]  index_low;
@@ -23,18 +23,18 @@ module ltm_edge_weight
   logic [7:0]  entry;
   logic [15:0] product;
 
-  // Form the absolute difference
+  // Form the absolute difference, which is at most 65535
   assign forward = {first[NODE_W-1], first} - {second[NODE_W-1], second};
   assign backward = {second[NODE_W-1], second} - {first[NODE_W-1], first};
 
   always_ff @(posedge clk) begin
-    gradient <= forward[16] ? backward : forward;
+    gradient <= forward[16] ? backward[15:0] : forward[15:0];
   end
 
   // Shift and clamp the table index, decoded in two groups of eight so that
   // the look-up stage is a plain AND-OR tree
   assign shifted = gradient >> gradient_shift;
-  assign index = (|shifted[16:6]) ? 6'd63 : shifted[5:0];
+  assign index = (|shifted[15:6]) ? 6'd63 : shifted[5:0];
 
   always_ff @(posedge clk) begin
     index_high <= 8'd1 << index[5:3];

@@ -32,6 +32,10 @@ module ltm_gain_out (
   logic                        push_skid;
   logic [1:0]                  skid_left;
   logic [SKID-1:0][BEAT_W-1:0] shifted;
+  logic                        valid_next;
+  logic [1:0]                  skid_count_next;
+  logic                        held_two;
+  logic                        held_three;
   logic [BEAT_W-1:0]           incoming;
 
   assign incoming = {push_last, push_user, push_data};
@@ -48,14 +52,29 @@ module ltm_gain_out (
 
   // The sink may drop tready in any cycle, so a push in the next enabled
   // cycle is only safe while one entry stays free with no beat sent.
-  assign block_next = (3'(m_gain_tvalid) + 3'(skid_count) + 3'(push)) >= 3'd3;
+  // The beats held are counted a cycle ahead, so that only the push joins
+  // the term in its own cycle.
+  assign block_next = held_three | (held_two & push);
+
+  assign valid_next = free ? (from_skid | push) : m_gain_tvalid;
+  assign skid_count_next = skid_left + 2'(push_skid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_two <= 1'b0;
+      held_three <= 1'b0;
+    end else begin
+      held_two <= (3'(valid_next) + 3'(skid_count_next)) >= 3'd2;
+      held_three <= (3'(valid_next) + 3'(skid_count_next)) >= 3'd3;
+    end
+  end
 
   // output register
   always_ff @(posedge clk) begin
     if (rst) begin
       m_gain_tvalid <= 1'b0;
-    end else if (free) begin
-      m_gain_tvalid <= from_skid | push;
+    end else begin
+      m_gain_tvalid <= valid_next;
     end
   end
 
@@ -72,7 +91,7 @@ module ltm_gain_out (
     if (rst) begin
       skid_count <= '0;
     end else begin
-      skid_count <= skid_left + 2'(push_skid);
+      skid_count <= skid_count_next;
     end
   end
 

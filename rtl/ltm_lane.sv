@@ -125,33 +125,40 @@ module ltm_lane (
     .carry (partial_carry)
   );
 
-  // diagonal for a residual
-  logic [9:0]  weight_sum;
-  logic [12:0] diagonal;
+  // weight sum for a residual
+  logic [9:0] weight_sum;
 
   assign weight_sum = 10'(w_west_p) + 10'(w_east_p) + 10'(w_north_p) + 10'(w_south_p);
-  assign diagonal = 13'(weight_sum) + (13'd64 << (2 * level_p));
 
   // Keep one copy of each pass flag per lane and per stage, so that the
   // shared operand register does not drive the wide multiplexers itself.
-  logic [26:0] partial_sum_s;
-  logic [26:0] partial_carry_s;
+  // Bit 26 of the tree's sum is always one and of its carry always zero,
+  // so neither is registered.
+  logic [25:0] partial_sum_s;
+  logic [25:0] partial_carry_s;
   logic [15:0] aux_s;
-  logic [12:0] diagonal_s;
+  logic [9:0]  weight_sum_s;
+  logic [1:0]  level_s;
   (* keep *) logic residual_s;
 
   always_ff @(posedge gclk) begin
-    partial_sum_s <= partial_sum;
-    partial_carry_s <= partial_carry;
+    partial_sum_s <= partial_sum[25:0];
+    partial_carry_s <= partial_carry[25:0];
     aux_s <= aux_p;
-    diagonal_s <= diagonal;
+    weight_sum_s <= weight_sum;
+    level_s <= level_p;
     residual_s <= multiply_residual;
   end
 
   // sum with the right-hand side, units of 2^-17
   logic signed [26:0] accumulator;
 
-  assign accumulator = partial_sum_s + partial_carry_s;
+  assign accumulator = {1'b1, partial_sum_s} + {1'b0, partial_carry_s};
+
+  // diagonal for a residual
+  logic [12:0] diagonal;
+
+  assign diagonal = 13'(weight_sum_s) + (13'd64 << (2 * level_s));
 
   // An update multiplies the sum by the reciprocal; a residual multiplies
   // the negated own value by the diagonal, so that the last stage adds the
@@ -163,7 +170,7 @@ module ltm_lane (
   always_ff @(posedge gclk) begin
     accumulator_m1 <= accumulator;
     multiplicand_m1 <= residual_s ? -27'($signed(aux_s)) : accumulator;
-    multiplier_m1 <= residual_s ? 16'(diagonal_s) : aux_s;
+    multiplier_m1 <= residual_s ? 16'(diagonal) : aux_s;
   end
 
   // Reduce the sixteen partial products to carry-save form. Each row keeps

@@ -22,7 +22,8 @@ module ltm_pix_in
   output logic              head_user,
   output logic              head_last,
   input  logic              pop,
-  output logic              avail_next
+  output logic              empty,
+  output logic              single
 );
 
   localparam int DEPTH = 4;
@@ -52,8 +53,17 @@ module ltm_pix_in
   assign head_valid = count != 3'd0;
   assign {head_last, head_user, head_data} = entry[read_pointer];
 
-  // Beats arriving at the pin in this cycle do not count
-  assign avail_next = (count - 3'(pop)) != 3'd0;
+  // Decode the next count a cycle ahead for the starvation term
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      empty <= 1'b1;
+      single <= 1'b0;
+    end else begin
+      empty <= (count_next == 3'd0);
+      single <= (count_next == 3'd1);
+    end
+  end
+
 
   // Find the last beat of a line and of a frame at the pin
   assign line_done = (pin_column + 12'd1) == image_width[12:1];

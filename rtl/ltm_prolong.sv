@@ -122,10 +122,24 @@ module ltm_prolong (
       here_pick[slot] <= (coarse_row[0] == 1'(slot)) ? word_match : 5'd0;
       near_pick[slot] <= (near_slot == 1'(slot)) ? word_match : 5'd0;
     end
-    for (int i = 0; i < 4; i++) begin
-      logic clamp;
-      clamp = row[0] ? (word == 3'd0 && i == 0) : ({word, 2'b00} + 5'(i) + 5'd1 == coarse_width);
-      side_own[i] <= clamp;
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_side
+    logic clamp;
+
+    // Coarse widths 20, 10 and 5 end in slots 3, 1 and 0, so slot 2 never clamps.
+    if (i == 2) begin : g_inner
+      assign clamp = 1'b0;
+      assign side_own[i] = 1'b0;
+    end else begin : g_edge
+      assign clamp = row[0] ? (word == 3'd0 && i == 0) : ({word, 2'b00} + 5'(i) + 5'd1 == coarse_width);
+
+      always_ff @(posedge gclk) begin
+        side_own[i] <= clamp;
+      end
+    end
+
+    always_ff @(posedge gclk) begin
       side_west[i] <= !clamp && row[0];
       side_east[i] <= !clamp && !row[0];
     end

@@ -49,6 +49,11 @@ module ltm_reciprocal #(
 
   for (genvar s = 1; s <= STAGES; s++) begin : g_stage
     localparam int HIGH = 17 - 2 * s;
+
+    // The first stage divides 256 alone, so its remainder is at most 2 * 256
+    localparam int REMAINDER_W = (s == 1) ? 10 : 14;
+
+    logic [REMAINDER_W-1:0] stage_remainder;
     logic [13:0] partial;
     logic [15:0] quotient_in;
     logic [14:0] triple_in;
@@ -95,11 +100,13 @@ module ltm_reciprocal #(
     end
 
     always_ff @(posedge clk) begin
-      remainder[s] <= {rest, numerator(divisor[s-1], HIGH - 1)};
+      stage_remainder <= REMAINDER_W'({rest, numerator(divisor[s-1], HIGH - 1)});
       quotient[s] <= {quotient_in[13:0], digit};
       divisor[s] <= divisor[s-1];
       tag[s] <= tag[s-1];
     end
+
+    assign remainder[s] = 14'(stage_remainder);
 
     if (s < STAGES) begin : g_triple
       always_ff @(posedge clk) begin

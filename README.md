@@ -150,7 +150,7 @@ Known weaknesses:
 
 The test command, which CI runs on every landing:
 
-    signoff run signoff/barinas_ltm.toml --only lock,design,bench,mutants
+    signoff run signoff/barinas_ltm.toml --only lock,design,bench,coverage,mutants
 
 `bash .ci/run` runs it, then the flow through global placement, `signoff run
 --early` on the placed database, the floorplan and scan rule check, the
