@@ -50,8 +50,9 @@ module ltm_reciprocal #(
   for (genvar s = 1; s <= STAGES; s++) begin : g_stage
     localparam int HIGH = 17 - 2 * s;
 
-    // The first stage divides 256 alone, so its remainder is at most 2 * 256
-    localparam int REMAINDER_W = (s == 1) ? 10 : 14;
+    // The remainder grows by two bits a stage from 257 in the first, so the
+    // first two stages need only 10 and 12 bits
+    localparam int REMAINDER_W = (s == 1) ? 10 : ((s == 2) ? 12 : 14);
 
     logic [REMAINDER_W-1:0] stage_remainder;
     logic [13:0] partial;
