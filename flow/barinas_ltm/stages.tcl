@@ -14,7 +14,10 @@ set sram_halo 2.0
 
 # Share the width that the SRAMs leave among the zones without SRAMs: setup and
 # configuration in the west, lanes, windows and sequencer in the middle, curve path in the east.
-set zone_share {setup 0.25 middle 0.45 curve 0.30}
+# Measured on the placed database, the curve path holds a fifth of the logic area and the
+# middle half, so they take a fifth and the rest. The setup zone keeps a quarter: a narrower
+# one moved the setup logic away from the middle and cost the stall terms 66 ps (runs/zones.rst).
+set zone_share {setup 0.25 middle 0.55 curve 0.20}
 
 # routing layers
 set min_routing_layer M2
