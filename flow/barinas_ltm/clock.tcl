@@ -4,9 +4,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set sram_clock_pin clk
 
-# Clock gate copies: each drives one cluster of registers, small enough for its drive.
-set gate_copy_master ICGx2_ASAP7_75t_L
+# Clock gate copies: each drives one cluster of registers directly, with no tree buffer under it.
+# An ICGx2 took 50 to 99 ps at SS into a spread cluster of 20, so the copies are ICGx5.
+set gate_copy_master ICGx5_ASAP7_75t_L
 set gate_cluster_size 20
+set gate_copy_span 40.0
 
 # Repeat long tree wires, so that the leaves at the die's ends keep a sharp edge.
 set clock_buffer_distance 60
@@ -19,8 +21,3 @@ set balance_step_ps 28
 set balance_load_buffer BUFx8_ASAP7_75t_L
 set balance_load_step_ps 14
 set balance_offset_ps 10
-
-# Registers straight on an ungated leaf net gained about 10 ps from routing, the rest 52 to 61 ps
-# behind gate copies and balance buffers (full-3, extracted against the tree's estimate). The
-# balancing counts the direct leaves this much earlier than estimated.
-set direct_leaf_route_ps 50

@@ -64,6 +64,16 @@ proc set_parasitics {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_wire_rc -clock -layer $::clock_wire_layer
+
+  # Scale the routing layers' capacitance by 1.16, the ratio of extracted to estimated
+  # capacitance per routed micron on full-7 (runs/estimate-vs-extraction.rst). Global-route
+  # estimates read this; the clock estimate above keeps the platform's M5 values.
+  set_layer_rc -layer M2 -resistance 4.62311E-02 -capacitance 2.14069E-01
+  set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 1.78588E-01
+  set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 2.19743E-01
+  set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.99048E-01
+  set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.04329E-01
+  set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.70555E-01
 }
 
 proc set_dont_use_cells {} {
@@ -72,6 +82,24 @@ proc set_dont_use_cells {} {
     set cells [get_lib_cells -quiet */$pattern]
     if {[llength $cells]} {
       set_dont_use $cells
+    }
+  }
+
+  # Release the scan flops that the netlist holds, at their own size. While they are barred, the
+  # resizer finds no size of them and so no input capacitance, and its fanout-of-4 rule before
+  # placement then puts a buffer on every flop output. Their other sizes stay barred, since the
+  # same step would otherwise trade those buffers for flops upsized to x4.
+  set block [ord::get_db_block]
+  if {$block ne "NULL"} {
+    set masters {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        dict set masters $master 1
+      }
+    }
+    foreach master [dict keys $masters] {
+      unset_dont_use [get_lib_cells */$master]
     }
   }
 }

@@ -79,6 +79,35 @@ foreach inst [sram_instances] {
   $pin disconnect
 }
 set_wire_rc -clock -layer $clock_wire_layer
+
+# Leave each compact gate copy to drive its own cluster. The tree builder otherwise treats every
+# gated net as a clock of its own and puts three buffers under each copy. A cluster spread wider
+# than the copy can drive keeps its tree, because a copy into a 110 um cluster broke the clock
+# slew limit. This calls the builder's skip list directly, because set_cts_config -skip_nets
+# fails in this OpenROAD release.
+set skipped 0
+set kept 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {$span <= $gate_copy_span} {
+    cts::set_skip_clock_nets $net
+    incr skipped
+  } else {
+    incr kept
+  }
+}
+puts "clock: $skipped gate copies drive their clusters directly, $kept spread ones keep a tree"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -distance_between_buffers $clock_buffer_distance -apply_ndr none
 
@@ -145,16 +174,12 @@ set groups {}
 dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_port] {
   dict lappend groups [get_full_name [$pin net]] [list $pin [expr {[dict get $times slow] * 1e12}]]
 }
-set direct_leaves [lmap leaf $leaves {[lindex $leaf 0] getName}]
 set all_times [lsort -real [concat {*}[lmap {net members} $groups {lmap member $members {lindex $member 1}}]]]
 set median [lindex $all_times [expr {[llength $all_times] / 2}]]
 set inserted 0
 dict for {net members} $groups {
   set times [lmap member $members {lindex $member 1}]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  if {$net in $direct_leaves} {
-    set mean [expr {$mean - $direct_leaf_route_ps}]
-  }
   set late [expr {$median + $balance_offset_ps - $mean}]
   if {$late < $balance_load_step_ps / 2.0} {
     continue
