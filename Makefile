@@ -81,8 +81,14 @@ signoff: $(BUILD)/6_final.gds
 # Hand-off views of the final database. Each corner's timing model gets a session of its own.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS FF TT
-HANDOFF_VIEWS := $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK).spef $(BLOCK)_func.sdc $(BLOCK)_shift.sdc \
-  $(foreach corner,$(HANDOFF_CORNERS),$(BLOCK)_$(corner).lib)
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK).spef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(BLOCK)_$(corner).lib $(foreach mode,$(HANDOFF_MODES),$(BLOCK)_$(mode)_$(corner).sdc)) \
+  $(BLOCK)_ports.rst $(BLOCK)_context.rst
+HANDOFF_CONTEXT := $(BUILD)/handoff_context
+handoff_logged = 2>&1 | tee $(BUILD)/logs/$(1).log | { grep --line-buffered -E '^(==|handoff_|FLOW FAIL)' || true; }
+
+.PHONY: handoff-sdc handoff-ports handoff-context test-handoff-context
 
 handoff: $(BUILD)/6_final.gds | $(BUILD)/logs
 	@echo "handoff: views of $(BLOCK) in $(HANDOFF)"
@@ -91,14 +97,61 @@ handoff: $(BUILD)/6_final.gds | $(BUILD)/logs
 	cp $(BUILD)/6_final.gds $(HANDOFF)/$(BLOCK).gds
 	cp $(BUILD)/6_final.v $(HANDOFF)/$(BLOCK).v
 	cp $(BUILD)/6_final.spef $(HANDOFF)/$(BLOCK).spef
-	cp $(CONSTRAINTS) $(HANDOFF)/
 	for corner in $(HANDOFF_CORNERS); do \
 	  FLOW_HANDOFF_CORNER=$$corner $(OPENROAD) flow/lib/handoff.tcl $(call logged,handoff_$$corner) || exit 1; \
 	done
-	@for view in $(HANDOFF_VIEWS); do \
-	  test -s $(HANDOFF)/$$view || { echo "handoff: FAIL $$view is missing or empty"; exit 1; }; \
+	$(MAKE) --no-print-directory handoff-sdc
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-context || { echo "handoff: FAIL the context check"; status=1; }; \
+	$(MAKE) --no-print-directory handoff-ports || status=1; \
+	for view in $(HANDOFF_VIEWS); do \
+	  test -s $(HANDOFF)/$$view || { echo "handoff: FAIL $$view is missing or empty"; status=1; }; \
+	done; \
+	echo "handoff: $(words $(HANDOFF_VIEWS)) views expected"; \
+	exit $$status
+
+# The next three work on the views in $(HANDOFF) and rebuild no stage.
+# stand-alone constraints, each port budget resolved at each corner from the final database
+handoff-sdc: | $(BUILD)/logs
+	for mode in $(HANDOFF_MODES); do \
+	  FLOW_HANDOFF_MODE=$$mode $(OPENROAD) scripts/handoff_sdc.tcl $(call handoff_logged,handoff_sdc_$$mode) || exit 1; \
 	done
-	@echo "handoff: $(words $(HANDOFF_VIEWS)) views written"
+
+# setup, hold and clock-to-output of every port from the timing models
+handoff-ports:
+	python3 scripts/handoff_port_table.py $(HANDOFF) --results $(HANDOFF_CONTEXT)
+
+# the models and the abstract in the abutment context, against the flat block's own timing
+handoff-context: | $(BUILD)/logs
+	mkdir -p $(HANDOFF_CONTEXT)
+	for corner in $(HANDOFF_CORNERS); do \
+	  for view in model flat; do \
+	    FLOW_HANDOFF_CORNER=$$corner FLOW_HANDOFF_VIEW=$$view FLOW_HANDOFF_OUT=$(HANDOFF_CONTEXT)/$${view}_$$corner.txt \
+	      $(OPENROAD) scripts/handoff_timing.tcl $(call handoff_logged,handoff_$${view}_$$corner) || exit 1; \
+	  done; \
+	done
+	python3 scripts/handoff_context.py --lef $(HANDOFF)/$(BLOCK).lef --def $(BUILD)/6_final.def \
+	  --bumps signoff/$(BLOCK).bumps.toml --results $(HANDOFF_CONTEXT) --table $(HANDOFF)/$(BLOCK)_context.rst
+
+# Remove one arc from the slow model and move one pin to the wrong edge, and require the
+# context check to fail on both.
+test-handoff-context: | $(BUILD)/logs $(BUILD)/reports
+	rm -rf $(HANDOFF_CONTEXT)/bad
+	mkdir -p $(HANDOFF_CONTEXT)/bad
+	python3 tests/cases/handoff_context_bad.py $(HANDOFF) $(HANDOFF_CONTEXT)/bad
+	cp $(HANDOFF_CONTEXT)/model_*.txt $(HANDOFF_CONTEXT)/flat_*.txt $(HANDOFF_CONTEXT)/bad/
+	FLOW_HANDOFF_CORNER=SS FLOW_HANDOFF_VIEW=model FLOW_HANDOFF_LIB=$(HANDOFF_CONTEXT)/bad/$(BLOCK)_SS.lib \
+	  FLOW_HANDOFF_LEF=$(HANDOFF_CONTEXT)/bad/$(BLOCK).lef FLOW_HANDOFF_OUT=$(HANDOFF_CONTEXT)/bad/model_SS.txt \
+	  $(OPENROAD) scripts/handoff_timing.tcl $(call handoff_logged,handoff_model_SS_bad)
+	@if python3 scripts/handoff_context.py --lef $(HANDOFF_CONTEXT)/bad/$(BLOCK).lef --def $(BUILD)/6_final.def \
+	  --bumps signoff/$(BLOCK).bumps.toml --results $(HANDOFF_CONTEXT)/bad --table $(HANDOFF_CONTEXT)/bad/context.rst \
+	  > $(BUILD)/reports/handoff_context_bad.txt 2>&1; then \
+	  echo "test-handoff-context: the check passed a damaged model and abstract"; exit 1; fi
+	@grep -E '^handoff_context: FAIL' $(BUILD)/reports/handoff_context_bad.txt
+	@while read -r expected; do \
+	  grep -qF "$$expected" $(BUILD)/reports/handoff_context_bad.txt || { echo "test-handoff-context: missing '$$expected'"; exit 1; }; \
+	done < tests/cases/handoff_context_bad.expect
+	@echo "test-handoff-context: the check rejects the damaged model and abstract"
 
 # scan shift through every chain of the placed netlist
 scan-shift: $(BUILD)/3_place.odb

@@ -238,61 +238,8 @@ shifts along one of twelve chains from scan_in[i] to scan_out[i], the clock
 gates pass the clock, and the macro enables are held low. The chains are
 stitched after placement; until then scan_out is low.
 
-Power feed
-----------
+Integration
+-----------
 
-The block has one supply pair, VDD and VSS, with no level shifters or power
-switches. Its pins are the vertical M9 straps, 1.6 um wide at a 7.2 um pitch,
-VDD and VSS alternating 3.2 um apart over the whole core height. M8 below them
-is horizontal at the same width and pitch. The block routes no signal above M7,
-so both layers are given to the grid.
-
-The SoC feeds the straps from its flip-chip bumps through its own upper
-metal. The block's drop figures assume a fine-pitch copper-pillar bump array
-of 43.2 um by 44.3 um, centred on the block, the pitch class of a mobile
-application processor's core supply array, with two rows across the 92.9 um
-height. The rails alternate along every row and every column, so each rail has
-eleven bumps. A bump lands on the straps of its own rail that lie wholly under
-its 16 um pad, two on the present outline, and feeds each at five points 4 um
-apart.
-An integration that places the block off this grid, or with a coarser bump
-pitch over it, has to recompute the drop. The strap pitch lets the array shift
-by any multiple of 7.2 um.
-
-The feed points are generated from the floorplan's straps by
-scripts/bump_sources.tcl (make bumps) into signoff/barinas_ltm.bumps.toml. Static drop is
-judged at 2% of the supply on each rail, with 1.8 mW for each SRAM.
-
-Hand-off views
---------------
-
-`make handoff` writes the views of the final database into
-build/barinas_ltm/handoff/:
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Contents
-   * - barinas_ltm.gds, barinas_ltm.v
-     - Layout and the final netlist (taps and fillers left out)
-   * - barinas_ltm.lef
-     - Abstract: outline, pins on the edges of the plan, VDD and VSS on M9,
-       one obstruction per layer
-   * - barinas_ltm_SS.lib, barinas_ltm_FF.lib, barinas_ltm_TT.lib
-     - Timing models, each written in a session that holds its corner alone
-   * - barinas_ltm.spef
-     - Parasitics of the final database from the platform's extraction
-       rules, one set for every corner
-   * - barinas_ltm_func.sdc, barinas_ltm_shift.sdc
-     - The block's constraints by mode
-
-The timing models are written from the functional constraints with the input
-drivers removed, so the top's own drivers add to the arcs without counting the
-block's BUFx4 twice. The models hold neither the 5% on-chip variation nor the
-SRAM's 10% derate, so the top applies its own derates. The SRAM's Liberty is a
-typical view, so its arcs are the same in every model and its share of each
-figure is an estimate. VDD and VSS appear in the models as plain input pins.
-The constraints read the port budgets against the mean register arrival
-through the sign-off command's SDC helper (/opt/signoff/sdc.tcl), which the
-top must provide or replace with its own reference.
+Placement, pin positions, clock and scan hook-up, the power feed, the port
+budgets and the hand-off views are described in doc/integration.rst.

@@ -1,0 +1,714 @@
+Barinas-LTM integration notes
+=============================
+
+Barinas-LTM is a hard block of 464.4 x 92.9 um that sits in each camera pipe
+of the tone-mapping engine between the statistics block to the north and the
+tone-apply block to the south. Both neighbours abut it, so every stream pin
+connects by abutment and no top-level wire reaches the block's edges on those
+sides. The block routes signals on M1 to M7 only. M8 and M9 carry its power
+grid, and the VDD and VSS pins are the M9 straps. What the ports do is
+specified in doc/interface.rst. This page covers how you place, connect,
+power and time the block.
+
+Figures on this page come from run full-7 (commit 1b77bb0), the latest routed
+database. The block is not signed off, and the README lists what is open.
+
+Outline and pins
+----------------
+
+The block is placed in R0, with its origin at the south-west corner. The
+abstract (barinas_ltm.lef) has class BLOCK and size 464.4 x 92.88 um. Stream
+pins are 0.024 x 0.084 um shapes on M5 on the north and south edges, at a
+pitch of 0.096 um, with bit 0 of each bus furthest west. Clock, reset and
+scan pins are 0.084 x 0.024 um shapes on M4 on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, west to east or south to north
+     - Layer
+     - Position (um)
+   * - north
+     - s_grid_tdata[0] to [63], s_grid_tlast, s_grid_tready, s_grid_tuser,
+       s_grid_tvalid
+     - M5
+     - x = 50.880 to 57.312
+   * - north
+     - s_pix_tdata[0] to [31], s_pix_tlast, s_pix_tready, s_pix_tuser,
+       s_pix_tvalid
+     - M5
+     - x = 397.728 to 401.088
+   * - south
+     - m_gain_tdata[0] to [31], m_gain_tlast, m_gain_tready, m_gain_tuser,
+       m_gain_tvalid, solve_done
+     - M5
+     - x = 395.904 to 399.360
+   * - west
+     - scan_in[i] and scan_out[i] side by side, i = 0 to 11
+     - M4
+     - y = 6.912 to 86.016, one pair about every 7.3 um
+   * - west
+     - scan_en, clk, rst_n
+     - M4
+     - y = 46.272 to 46.464
+
+The statistics block must place its grid and pixel stream pins on its south
+edge at the same x positions and in the same order, and the tone-apply block
+its gain stream pins and solve_done on its north edge. An offset of the
+whole block along x moves every pin with it, so the neighbours only need to
+agree on the block's x origin.
+
+The abstract has one obstruction per layer from M1 to M9 over the block, from
+x = 0 to 462.56 um. It covers the pin shapes too, since the pins are joined
+by abutment. The strip of 1.84 um at the east edge holds no shape of the
+block and has no obstruction. Every SoC route, and the SoC power grid below
+the bump layer, must therefore stay off the block.
+
+Clock, reset and scan
+---------------------
+
+clk is the only clock, 1.0 GHz in functional mode and 100 MHz in scan shift.
+The block's own tree starts at the clk pin, and the pin's load is a long wire
+to the tree's roots (53.5 fF at SS in the model). Drive clk from a buffer at
+least as strong as BUFx4, placed near the pin, because the port budgets and
+the timing models assume that driver.
+
+rst_n is asynchronous and active low. It is synchronized inside the block,
+and it is still timed as a functional input against the 380 ps budget, so
+route it from a register on clk or from a reset controller in the clk
+domain. The minimum low time and the behaviour in reset are given in
+doc/interface.rst.
+
+The scan chains are twelve chains of 1,200 or 1,201 flops from scan_in[i] to
+scan_out[i]. Connect them to the SoC's test controller, which shifts them at
+100 MHz with scan_en high. scan_en is held low in functional mode and high in
+shift mode, so neither mode times it at speed. Between shift and capture it
+must settle within one shift period (10 ns) of the clock edge that changes
+it. The flow times that transition with a ten-cycle multicycle path at
+1.0 GHz.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, with no level shifters or power
+switches. Its pins are the vertical M9 straps, 1.6 um wide at a 7.2 um
+pitch, with VDD and VSS alternating 3.2 um apart over the core height. M8
+below them is horizontal at the same width and pitch.
+
+The block's IR analysis feeds the straps from a copper-pillar bump array of
+43.2 x 44.3 um, centred on the block, with two rows across the 92.9 um
+height. The rails alternate along every row and column, so each rail has
+eleven bumps. A bump lands on the straps of its own rail that lie wholly
+under its 16 um pad, two on the present outline, and feeds each at five
+points 4 um apart. scripts/bump_sources.tcl (``make bumps``) generates these
+110 points per rail from the floorplan's straps into
+signoff/barinas_ltm.bumps.toml. The strap pitch lets the array shift by any
+multiple of 7.2 um. If you place the block off this grid, or with a coarser
+bump pitch, the drop has to be recomputed.
+
+.. list-table:: Power and IR drop (full-7, commit 1b77bb0)
+   :header-rows: 1
+
+   * - Figure
+     - One block
+     - Three blocks
+   * - Power on the workload
+     - 96.6 mW
+     - 289.8 mW
+   * - of which the ten macros (estimate)
+     - 46.4 mW
+     - 139.2 mW
+   * - Supply current at 0.63 V, per rail
+     - 153 mA
+     - 460 mA
+   * - Static IR drop at the bump points, worst rail
+     - 1.75% (12.2 mV) of the 2% limit
+     - (per block)
+
+The macro power rests on the typical-only SRAM model and is an estimate. The
+IR analysis uses 1.8 mW per macro, as the specification sets, which is less
+than the 4.6 mW per macro of the workload, so the drop on the workload was
+not analysed.
+
+The block's drop is measured from ideal sources at the bump points, and the
+drop of the SoC's bumps and any metal above M9 adds to it. If the SoC holds
+the whole drop to 2% of the supply, the path from each bump to the straps
+may drop at most 0.25% (1.6 mV). With the current shared evenly by the
+eleven bumps of a rail (about 14 mA each), that is 0.11 ohm at most from each
+bump to the straps under it.
+
+Port budgets and constraints
+----------------------------
+
+Every input has a budget of 380 ps and every output one of 400 ps in
+functional mode, and 2.0 ns each in scan shift. A budget counts from the
+mean clock arrival at the block's registers, because both neighbours are
+clocked by the same SoC tree and their registers are balanced to this
+block's. An input must therefore arrive at most 380 ps after the mean
+arrival, and an output leaves the neighbour 400 ps before the next mean
+arrival. The minimum delay is 0 on both sides. Sign-off drives every input
+with BUFx4 and loads every output with 5 fF.
+
+The project's own constraints (constraints/barinas_ltm_func.sdc and
+barinas_ltm_shift.sdc) count the budgets from the clock pin of the register
+nearest the mean arrival, found by the sign-off command's SDC helper, which
+your tools will not have. The hand-off constraints resolve that reference
+instead. scripts/handoff_sdc.tcl reads the final database and its extracted
+parasitics, reads the project's constraints as sign-off does, and writes one
+file per mode and corner in which every budget is a plain number:
+
+.. code-block:: text
+
+   input delay  -max = late arrival + 380 ps     -min = early arrival
+   output delay -max = 400 ps - late arrival     -min = - early arrival
+
+The late and early arrivals are those of the reference register's clock pin,
+counted from the clock source through the BUFx4 that drives clk, with the 5%
+derates, as sign-off counts them. Each file names the reference register and
+gives the mean arrival over all registers (macros and clock gates left out)
+in its head. Use barinas_ltm_func_SS.sdc with barinas_ltm_SS.lib and the
+SPEF, and likewise at TT and FF. Each file also names the database it was
+generated from (by the checksum of 6_final.odb). The clock is propagated in
+every file, so time the block with its netlist and SPEF or with its model,
+never with an ideal clock.
+
+.. list-table:: Mean clock arrival at the registers (full-7, commit 1b77bb0)
+   :header-rows: 1
+
+   * - Corner
+     - Functional (ps)
+     - Scan shift (ps)
+   * - SS
+     - 495.5
+     - 520.5
+   * - TT
+     - 380.5
+     - 398.3
+   * - FF
+     - 315.6
+     - 330.0
+
+Each mode's files hold the mean arrival of that mode.
+
+Timing models
+-------------
+
+Each corner has a timing model (barinas_ltm_SS.lib, _TT.lib and _FF.lib),
+written by flow/lib/handoff.tcl from the final database with the functional
+constraints and scan_en released. The models hold no on-chip variation and
+no SRAM derate, so your own derates apply to them. Their arcs count from the
+clk pin as a top that drives clk sees it. The model was written with the
+BUFx4 on clk, because the pin's long wire times differently behind a driver,
+and then the BUFx4's delay into the lumped pin capacitance was taken out of
+every clock arc. The library's comment line gives that delay. A much
+stronger or weaker clock driver will move the arcs by a few picoseconds.
+
+A model has one clock-to-output arc for each output edge, from the latest
+path. Your tools also take that arc for hold, so the model reads output hold
+later, and so more optimistic, than the flat block does. Time hold on the
+south edge with the netlist and SPEF until that is resolved (see the context
+check below).
+
+The port timing table (barinas_ltm_ports.rst, written by
+scripts/handoff_port_table.py from the three models) gives each input's
+setup and hold requirement and each output's clock-to-output at 5 fF, with
+the worst bit of each bus, and the margin against the budget. The margins
+count the budget from the mean register arrival behind the clk pin (the mean
+arrival less the driver's delay) and include the clock uncertainty of 30 ps
+for setup and 8 ps for hold, without on-chip variation. The full-7 result
+follows.
+
+.. list-table:: Port timing at SS (full-7, commit 1b77bb0): insertion delay 373.7 to 477.2 ps, mean register arrival 423.6 ps behind the clk pin
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Setup or clock-to-output, max (ps)
+     - Hold or clock-to-output, min (ps)
+     - Setup margin (ps)
+     - Hold margin (ps)
+   * - m_gain_tdata[31:0]
+     - out
+     - 694.9 [7]
+     - 541.0 [27]
+     - 298.7
+     - 109.4
+   * - m_gain_tlast
+     - out
+     - 606.8
+     - 587.1
+     - 386.8
+     - 155.5
+   * - m_gain_tready
+     - in
+     - -82.6
+     - 290.3
+     - 249.0
+     - 125.3
+   * - m_gain_tuser
+     - out
+     - 653.7
+     - 632.3
+     - 339.9
+     - 200.7
+   * - m_gain_tvalid
+     - out
+     - 638.1
+     - 616.3
+     - 355.5
+     - 184.7
+   * - rst_n
+     - in
+     - -173.0
+     - 216.9
+     - 339.4
+     - 198.7
+   * - s_grid_tdata[63:0]
+     - in
+     - -187.4 [17]
+     - 264.3 [56]
+     - 353.8
+     - 151.3
+   * - s_grid_tready
+     - out
+     - 656.8
+     - 628.8
+     - 336.8
+     - 197.2
+   * - s_grid_tuser
+     - in
+     - -8.9
+     - 287.3
+     - 175.3
+     - 128.3
+   * - s_grid_tvalid
+     - in
+     - -9.6
+     - 268.1
+     - 176.0
+     - 147.5
+   * - s_pix_tdata[31:0]
+     - in
+     - -188.8 [27]
+     - 293.0 [31]
+     - 355.2
+     - 122.6
+   * - s_pix_tlast
+     - in
+     - -225.5
+     - 278.2
+     - 391.9
+     - 137.4
+   * - s_pix_tready
+     - out
+     - 656.7
+     - 631.4
+     - 336.9
+     - 199.8
+   * - s_pix_tuser
+     - in
+     - -214.0
+     - 283.8
+     - 380.4
+     - 131.8
+   * - s_pix_tvalid
+     - in
+     - -108.1
+     - 298.2
+     - 274.5
+     - 117.4
+   * - scan_en (estimate)
+     - in
+     - 931.8
+     - 159.9
+     - 8234.6
+     - 255.7
+   * - scan_in[11:0]
+     - in
+     - -170.8 [9]
+     - 357.0 [3]
+     - 337.2
+     - 58.6
+   * - scan_out[11:0]
+     - out
+     - 854.9 [11]
+     - 563.7 [0]
+     - 138.7
+     - 132.1
+   * - solve_done
+     - out
+     - 622.4
+     - 605.5
+     - 371.2
+     - 173.9
+
+No arc at SS: s_grid_tlast (unread, see the sign-off configuration).
+
+.. list-table:: Port timing at TT (full-7, commit 1b77bb0): insertion delay 292.3 to 371.8 ps, mean register arrival 333.1 ps behind the clk pin
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Setup or clock-to-output, max (ps)
+     - Hold or clock-to-output, min (ps)
+     - Setup margin (ps)
+     - Hold margin (ps)
+   * - m_gain_tdata[31:0]
+     - out
+     - 518.4 [7]
+     - 426.2 [27]
+     - 384.7
+     - 85.1
+   * - m_gain_tlast
+     - out
+     - 458.5
+     - 458.2
+     - 444.6
+     - 117.1
+   * - m_gain_tready
+     - in
+     - -89.0
+     - 237.1
+     - 345.9
+     - 88.0
+   * - m_gain_tuser
+     - out
+     - 488.6
+     - 488.2
+     - 414.5
+     - 147.1
+   * - m_gain_tvalid
+     - out
+     - 480.8
+     - 480.0
+     - 422.3
+     - 138.9
+   * - rst_n
+     - in
+     - -160.1
+     - 185.7
+     - 417.0
+     - 139.4
+   * - s_grid_tdata[63:0]
+     - in
+     - -166.5 [17]
+     - 220.1 [56]
+     - 423.4
+     - 105.0
+   * - s_grid_tready
+     - out
+     - 490.1
+     - 487.8
+     - 413.0
+     - 146.7
+   * - s_grid_tuser
+     - in
+     - -29.9
+     - 234.0
+     - 286.8
+     - 91.1
+   * - s_grid_tvalid
+     - in
+     - -29.0
+     - 220.8
+     - 285.9
+     - 104.3
+   * - s_pix_tdata[31:0]
+     - in
+     - -174.7 [27]
+     - 246.2 [31]
+     - 431.6
+     - 78.9
+   * - s_pix_tlast
+     - in
+     - -192.1
+     - 232.4
+     - 449.0
+     - 92.7
+   * - s_pix_tready
+     - out
+     - 492.3
+     - 491.3
+     - 410.8
+     - 150.2
+   * - s_pix_tuser
+     - in
+     - -192.8
+     - 237.1
+     - 449.7
+     - 88.0
+   * - s_pix_tvalid
+     - in
+     - -105.2
+     - 242.0
+     - 362.1
+     - 83.1
+   * - scan_en (estimate)
+     - in
+     - 837.7
+     - 133.4
+     - 8419.2
+     - 191.7
+   * - scan_in[11:0]
+     - in
+     - -115.7 [9]
+     - 274.5 [3]
+     - 372.6
+     - 50.6
+   * - scan_out[11:0]
+     - out
+     - 688.4 [11]
+     - 447.6 [0]
+     - 214.7
+     - 106.5
+   * - solve_done
+     - out
+     - 470.3
+     - 469.7
+     - 432.8
+     - 128.6
+
+No arc at TT: s_grid_tlast (unread, see the sign-off configuration).
+
+.. list-table:: Port timing at FF (full-7, commit 1b77bb0): insertion delay 247.6 to 316.4 ps, mean register arrival 281.8 ps behind the clk pin
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Setup or clock-to-output, max (ps)
+     - Hold or clock-to-output, min (ps)
+     - Setup margin (ps)
+     - Hold margin (ps)
+   * - m_gain_tdata[31:0]
+     - out
+     - 419.2 [7]
+     - 351.1 [27]
+     - 432.6
+     - 61.3
+   * - m_gain_tlast
+     - out
+     - 375.1
+     - 374.7
+     - 476.7
+     - 84.9
+   * - m_gain_tready
+     - in
+     - -90.6
+     - 209.4
+     - 398.8
+     - 64.4
+   * - m_gain_tuser
+     - out
+     - 396.1
+     - 395.3
+     - 455.7
+     - 105.5
+   * - m_gain_tvalid
+     - out
+     - 391.5
+     - 391.4
+     - 460.3
+     - 101.6
+   * - rst_n
+     - in
+     - -149.8
+     - 172.2
+     - 458.0
+     - 101.6
+   * - s_grid_tdata[63:0]
+     - in
+     - -152.1 [17]
+     - 198.3 [56]
+     - 460.3
+     - 75.5
+   * - s_grid_tready
+     - out
+     - 397.6
+     - 397.0
+     - 454.2
+     - 107.2
+   * - s_grid_tuser
+     - in
+     - -37.8
+     - 205.6
+     - 346.0
+     - 68.2
+   * - s_grid_tvalid
+     - in
+     - -36.7
+     - 195.3
+     - 344.9
+     - 78.5
+   * - s_pix_tdata[31:0]
+     - in
+     - -162.5 [9]
+     - 222.1 [31]
+     - 470.7
+     - 51.7
+   * - s_pix_tlast
+     - in
+     - -173.4
+     - 209.0
+     - 481.6
+     - 64.8
+   * - s_pix_tready
+     - out
+     - 400.5
+     - 399.9
+     - 451.3
+     - 110.1
+   * - s_pix_tuser
+     - in
+     - -178.3
+     - 215.6
+     - 486.5
+     - 58.2
+   * - s_pix_tvalid
+     - in
+     - -102.5
+     - 213.2
+     - 410.7
+     - 60.6
+   * - scan_en (estimate)
+     - in
+     - 780.1
+     - 120.5
+     - 8528.1
+     - 153.3
+   * - scan_in[11:0]
+     - in
+     - -85.0 [9]
+     - 228.7 [3]
+     - 393.2
+     - 45.1
+   * - scan_out[11:0]
+     - out
+     - 591.5 [11]
+     - 371.4 [0]
+     - 260.3
+     - 81.6
+   * - solve_done
+     - out
+     - 384.3
+     - 383.6
+     - 467.5
+     - 93.8
+
+No arc at FF: s_grid_tlast (unread, see the sign-off configuration).
+
+Context check
+-------------
+
+``make handoff-context`` places the abstract and each model in a top of its
+own, with the neighbours' sides of the budgets (the corner's mean arrival plus
+380 ps at the inputs, 400 ps less it at the outputs, BUFx4 drivers and 5 fF
+loads, no derates), and times every port. It times the flat block
+(6_final.odb with its SPEF) under the same constraints and compares the two
+port by port. The check fails when a model's slack differs from the flat
+block's by more than 10 ps (1% of the period), or when an arc exists on one
+side only. It also checks the abstract: every signal pin on its edge, an
+obstruction over the rows on each of M1 to M8, and every bump feed point of
+signoff/barinas_ltm.bumps.toml on an M9 pin of its rail.
+``make test-handoff-context`` removes one setup arc from the SS model and
+moves m_gain_tvalid to the north edge, and requires the check to fail on
+both.
+
+.. list-table:: Model against flat block, worst difference of slack (full-7, commit 1b77bb0)
+   :header-rows: 1
+
+   * - Corner
+     - Input setup (ps)
+     - Input hold (ps)
+     - Output setup (ps)
+     - Output hold (ps)
+   * - SS
+     - +4.9 (s_grid_tdata[46])
+     - -4.9 (s_grid_tdata[46])
+     - +0.6 (m_gain_tdata[7])
+     - +23.1 (scan_out[11])
+   * - TT
+     - +3.3 (s_grid_tdata[44])
+     - -3.1 (s_grid_tdata[46])
+     - +0.6 (m_gain_tdata[7])
+     - +17.8 (scan_out[11])
+   * - FF
+     - +2.1 (s_grid_tdata[44])
+     - -2.2 (s_grid_tdata[44])
+     - +0.7 (m_gain_tdata[7])
+     - +14.3 (scan_out[11])
+
+The inputs and the output setup agree within 5 ps at every corner. Output
+hold does not, and the check fails there. The writer gives each output one
+clock-to-output arc, from its latest path, and your tools take that arc for
+hold too, so the model puts the earliest output change 14 to 23 ps later than
+the flat block does. A Liberty arc of OpenSTA's reader holds one delay per
+edge, and a second arc between the same pins is not kept apart, so this is
+not corrected in the model. Until it is, time hold at the outputs with the
+netlist and SPEF, and note that ``make handoff`` fails on this check.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view into build/barinas_ltm/handoff/ and then
+runs the constraint writer, the context check and the port table. A failing
+check fails the target. The views of full-7 were written from its database
+(commit 1b77bb0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - barinas_ltm.gds
+     - Layout
+     - flow/lib/gds.sh, copied by ``make handoff``
+   * - barinas_ltm.v
+     - Final netlist, taps and fillers left out
+     - flow/lib/final.tcl, copied by ``make handoff``
+   * - barinas_ltm.spef
+     - Parasitics of the final database from the platform's extraction
+       rules, one set for every corner
+     - flow/lib/final.tcl, copied by ``make handoff``
+   * - barinas_ltm.lef
+     - Abstract: outline, pins, VDD and VSS on M9, one obstruction per layer
+     - flow/lib/handoff.tcl
+   * - barinas_ltm_SS.lib, _TT.lib, _FF.lib
+     - Timing models, each written in a session that holds its corner alone
+     - flow/lib/handoff.tcl
+   * - barinas_ltm_func_SS.sdc and the other five of func, shift and SS,
+       TT, FF
+     - Stand-alone constraints by mode and corner
+     - scripts/handoff_sdc.tcl (``make handoff-sdc``)
+   * - barinas_ltm_ports.rst
+     - Port timing table of the three models
+     - scripts/handoff_port_table.py (``make handoff-ports``)
+   * - barinas_ltm_context.rst
+     - Model against flat block, port by port
+     - scripts/handoff_context.py (``make handoff-context``)
+
+The SRAM has a typical view only, so its arcs are the same in every model and
+every figure that runs through it is an estimate. Of the ports, only scan_en
+has paths into the macros (their enables). VDD and VSS appear in the models
+as plain input pins.
+
+Acceptance by the tone-apply block
+----------------------------------
+
+The hand-off is complete when the tone-apply block accepts the abstract and
+the port timing. That acceptance is made in the tone-apply block's own flow,
+and this project does not claim it. Before you accept, check that:
+
+* your north-edge pins for m_gain_tdata[0] to [31], m_gain_tlast,
+  m_gain_tready, m_gain_tuser, m_gain_tvalid and solve_done lie at the x
+  positions above, on M5, in the same order;
+* your own abstract leaves no shape or route across the shared edge on M1 to
+  M7;
+* your paths from those pins to your first registers, with your setup, fit
+  in the 400 ps output budget at SS, and m_gain_tready leaves your register
+  early enough to arrive within 380 ps at SS, with 30 ps of uncertainty;
+* your hold checks on the gain stream pass with the netlist and SPEF of this
+  block, not only with its model;
+* your registers on the shared pins are clocked at this block's mean
+  arrival at each corner, since both budgets assume it.
