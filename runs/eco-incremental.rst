@@ -1,0 +1,238 @@
+ECO routing that keeps the untouched wires
+==========================================
+
+Until now the timing ECO repaired the routed database (5_2_route) on its
+extracted parasitics and then removed every signal wire, routed the block
+globally again, repaired once more on those global routes and routed the
+whole block in detail. The extracted repair did not survive that reroute.
+This trial keeps every wire that the ECO does not need to change: 6_1_eco
+repairs on the extracted parasitics as before, legalizes only the new and
+resized cells, frees the wires of the nets to be rerouted and routes those
+nets globally, and 6_2_eco_route routes them in detail around the kept
+wires. The stages are full-7's (commit 1b77bb0), from the same 5_2_route
+database, with stage scripts that were tried and are not in the flow (below). Every
+router session ran on 5 cores.
+
+The stop on DRT-1231
+--------------------
+
+Attempt 1 freed only the 494 nets whose pins changed (243 new cells, 3
+resized, 1 removed) and routed them around the other wires. The router
+stopped in its first pass, 13 minutes into the session, on a pin of a net
+that the ECO had not touched:
+
+.. code-block:: text
+
+   eco: 494 nets to route
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 40% with 781 violations.
+   [ERROR DRT-1231] Pin u_config.strength\[3\]$_DFFE_PP_/SE does not have access point
+
+The pin belongs to an SDFHx1 at (283.068, 78.300) in R0. No cell within
+2 um of it was added, resized or moved, and its net (net19307, 20 pins)
+kept its wires, so neither a moved neighbour nor a new cell on a bad site
+was the cause. The scan flop's SE pin is an M2 bar from x = 283.279 to
+284.297 um with M1 legs at both ends, and its preferred access point is
+at (283.293, 78.345) on the left leg. The old M2 wire of the net comes in
+from the left at x = 283.185 and ends on that access point, so it runs
+along the pin's M2 bar across the gcell line at x = 283.290 (gcells are
+0.57 um).
+
+In incremental mode the router's first three passes open every window of
+the die, not only those with new nets, and rebuild each routed net there
+from its wires. Where a wire end lies on a pin shape inside the window, the
+router looks for one of that pin's access points inside the same window,
+and stops with DRT-1231 when there is none. Windows are cut on gcell lines.
+The window left of x = 283.290 holds the 3 nm of wire over the pin but not
+the access point, which lies just right of the line. The stops on full-4
+(SE pins) and full-5 (an SI pin, in the third pass) are the same case.
+The scan flops' SE, SI and D pins carry most of the pins with shapes on M2
+in this block, beside a few XOR, XNOR and clock gate pins and the macros'
+pins.
+
+Pins that lie entirely on M1 are reached through a via at an access point,
+so the wire end and the access point are always in the same window. Only
+pins with shapes on a routing layer can meet the stop, and only where an
+old wire runs along such a shape across a gcell line. On the repaired
+database, 30,092 nets have a pin with shapes on M2 or above, and on 9,428
+of them such a pin crosses a gcell line, but only 394 nets have a wire segment along the pin
+across the line (measured from the segments' centre lines).
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets freed
+     - Result
+   * - 1: the nets whose pins changed
+     - 494
+     - stopped on DRT-1231 at 40% of the first pass, 13 minutes in
+   * - 2: those and every net whose wire runs along a pin across a gcell
+       line (centre lines)
+     - 888
+     - 0 markers after six passes, 30 minutes (pin access 9)
+   * - the stage as tried: the same rule on the wires' shapes
+     - 1,316
+     - 0 markers after eight passes, 44 minutes (pin access 10)
+
+Attempt 2 ran from scratch scripts on the database after repair. Its
+passes read:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 7342.
+   [INFO DRT-0199]   Number of violations = 626.
+   [INFO DRT-0199]   Number of violations = 282.
+   [INFO DRT-0199]   Number of violations = 25.
+   [INFO DRT-0199]   Number of violations = 25.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The first three passes cannot rip up a kept wire, so their markers stay
+high while the new routes press against old wires. From the fourth pass on
+the router may reroute a kept net next to a marker, and the count falls
+to 0.
+
+The tried stage tests the shapes of the wires, which
+include the wire's width and end extension, instead of their centre lines.
+That frees 822 nets instead of 394, a superset, and covers a wire whose
+end extension alone reaches over the line.
+
+The ECO stages as tried
+-----------------------
+
+The tried 6_1_eco loads 5_2_route, repairs on the extracted parasitics (unchanged:
+repair_design, setup repair, hold repair at 5 ps), and legalizes the new
+and resized cells with every other cell LOCKED. It then frees the wires of
+the touched nets and of the nets found above, routes those nets globally
+(the global router counts the kept wires as blockages) and saves the
+database. Every other net keeps its wires and its guides. The repair on new
+global routes of the whole block, which full-7 added, is dropped, because
+the untouched nets keep their extracted wires. 6_2_eco_route routes the
+freed nets in detail and reports how many kept wires the router changed.
+reports/6_eco_nets.txt lists the freed nets.
+
+.. code-block:: text
+
+   eco: 246 cells added or resized
+   eco: 494 nets touched
+   eco: 822 more nets with wires along a split pin
+   eco: 1316 nets to route again
+   [INFO GRT-0014] Routed nets: 1316
+   eco: 1316 nets to route
+   [INFO DRT-0199]   Number of violations = 10059.
+   [INFO DRT-0199]   Number of violations = 892.
+   [INFO DRT-0199]   Number of violations = 465.
+   [INFO DRT-0199]   Number of violations = 66.
+   [INFO DRT-0199]   Number of violations = 31.
+   [INFO DRT-0199]   Number of violations = 30.
+   [INFO DRT-0199]   Number of violations = 30.
+   [INFO DRT-0199]   Number of violations = 0.
+   route_markers 0
+   [INFO ANT-0002] Found 0 net violations.
+
+The later passes rerouted 672 of the 108,047 kept wires next to markers,
+counted from each net's length per layer and its vias before and after.
+The stage's own count line was wrong in this run, because it compared
+dbWire handles that Tcl prints as pointers.
+
+Before and after
+----------------
+
+Both rows come from the same 5_2_route database and the same repair
+(246 cells added or resized, 494 nets touched). Slack is read from a SPEF
+of a separate extraction session of the routed ECO database, before fill,
+with both corners loaded as the flow's own reports do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-7, whole reroute
+     - incremental (this change)
+   * - ECO repair stage (6_1_eco)
+     - 22 min (new global route and repair on it)
+     - 5 min
+   * - ECO routing stage (6_2_eco_route)
+     - 45 min, router 39 min on 14 cores
+     - 44 min, pin access 10 min and router 32 min on 5 cores
+   * - nets routed again
+     - 109,363 (every signal net)
+     - 1,316 freed, and 672 kept wires changed by the router
+   * - router markers, antennas
+     - 0, 0
+     - 0, 0
+   * - wire, vias
+     - 1,141,718 um, 1,426,446
+     - 1,147,773 um, 1,437,568
+   * - the ECO's own timing after repair
+     - setup +21.0 ps after the repair on its new global routes
+     - setup -22.5 ps (TNS -129 ps), hold +5.0 ps
+   * - setup, extracted
+     - -49.3 ps (TNS -317 ps)
+     - -261.9 ps (TNS -7,584 ps)
+   * - hold at FF, extracted
+     - -3.1 ps
+     - +0.2 ps
+
+Before the ECO, 5_2_route read setup -39.1 ps (TNS -416 ps) and hold
+-11.4 ps. The full-7 row was measured here in the same way and matches
+full-7's final-stage report to the tenth of a picosecond. Attempt 2's
+database (888 nets freed) read -279.3 ps and +4.2 ps, so the extra nets
+of the split-pin rule are not the cause of the loss.
+
+The incremental route keeps the extracted wires, but it is much worse for
+setup. The worst path runs from u_sequencer.g_split_own.lane_half to
+g_lane[1].u_lane.rhs_w[4], as on full-5 before any ECO:
+
+.. code-block:: text
+
+   Fanout    Cap   Slew  Delay   Time   Description
+       25  131.9   42.4   97.8 1075.0 v wire20507/Y (BUFx24_ASAP7_75t_SL)
+        2   11.3   53.3  254.0 1329.0 v gain2573/Y (BUFx24_ASAP7_75t_SL)
+        1   21.8  299.4  278.4 1651.9 ^ _097194_/Y (AOI21x1_ASAP7_75t_SL)
+                             -261.9   slack (VIOLATED)
+
+Design repair had rebuffered this broadcast, so net20507 (26 pins) was a
+touched net and was routed again from scratch. Its wire grew from 120 um
+on 5_2_route, mostly on M6 and M7, to 536 um, mostly on M4 to M6, and the
+wire from wire20507 to gain2573 costs about 200 ps. The ECO had judged
+the net by its placement estimate. The main global route is
+resistance-aware and repair on its routes follows it, but the ECO's
+global route of the freed nets is neither, and nothing repairs after it.
+
+Outcome
+-------
+
+The flow keeps the whole reroute of full-7 (flow/lib/eco_route.tcl), because
+the incremental route lost 212 ps of setup against it. Two of the three
+attempts were used: attempt 1 found the cause of DRT-1231, and attempt 2
+with its shape-based rule routed clean. The stage scripts of these trials
+are not in the repository.
+
+What to fix next
+----------------
+
+The third attempt should route the freed nets with
+``global_route -resistance_aware``, as the global-route stage does, and
+repair setup once more on those routes (the freed nets from the global
+routes, every kept net from the SPEF) before the ECO database is saved,
+so that a rebuffered long net is judged on its new route. The split-pin
+rule stays as it is.
+
+What was not checked
+--------------------
+
+* The final stage, the GDS and the sign-off run were not run on the new
+  ECO database, so drc, lvs, antennas in the deck and sign-off's own slack
+  are not known for it.
+* The router ran on 5 cores (14 threads), where full-7's reroute had 14,
+  so the times are not a like-for-like comparison of the router's work.
+* The slack above is the flow's own reading (both corners in one session,
+  functional constraints with scan_en released), not sign-off's.
+* The rule frees a net only where a wire runs along a pin across a gcell
+  line. A via that lands on a pin shape away from all of the pin's access
+  points could stop the router in the same way. The router places its vias
+  at access points, and no such stop was seen, but no check looks for it.
