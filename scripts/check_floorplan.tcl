@@ -70,17 +70,30 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [expr {[lindex $core 2] - [lindex $core 0]}]] * [microns [expr {[lindex $core 3] - [lindex $core 1]}]]}]
 set percent [expr {100.0 * $used / $core_area}]
+# Judge the whole band on a routed database. Before the clock tree and its repairs, which
+# add about three points, only the upper bound can be judged.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 set faults {}
-if {abs($percent - $target_utilization) > $utilization_tolerance} {
+if {$routed && abs($percent - $target_utilization) > $utilization_tolerance} {
   lappend faults [format "%.1f%% is off the %.0f%% target by more than %.1f points" $percent $target_utilization $utilization_tolerance]
+}
+if {!$routed && $percent > $target_utilization + $utilization_tolerance} {
+  lappend faults [format "%.1f%% is over the %.0f%% target by more than %.1f points before routing" $percent $target_utilization $utilization_tolerance]
 }
 set aspect_found [expr {double([lindex $die 2] - [lindex $die 0]) / ([lindex $die 3] - [lindex $die 1])}]
 if {abs($aspect_found - 5.0) > 0.01} {
   lappend faults [format "die aspect %.3f, not 5:1" $aspect_found]
 }
-result utilization $faults [format "%.1f%% of a %.1f x %.1f um core (die %.1f x %.1f um)" $percent \
+result utilization $faults [format "%.1f%% of a %.1f x %.1f um core (die %.1f x %.1f um)%s" $percent \
   [microns [expr {[lindex $core 2] - [lindex $core 0]}]] [microns [expr {[lindex $core 3] - [lindex $core 1]}]] \
-  [microns [expr {[lindex $die 2] - [lindex $die 0]}]] [microns [expr {[lindex $die 3] - [lindex $die 1]}]]]
+  [microns [expr {[lindex $die 2] - [lindex $die 0]}]] [microns [expr {[lindex $die 3] - [lindex $die 1]}]] \
+  [expr {$routed ? "" : ", upper bound only before routing"}]]
 
 # Check that no row or cell lies inside an SRAM's halo.
 set faults {}
