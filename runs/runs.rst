@@ -222,3 +222,14 @@ cts.rst.
      - 79,615 / 109,536
      - 57.1%
      - SIGNOFF OPEN: every failure on its pending row (slack, electrical, mutants); stall check passes, skew 80.3 ps fails (full-7.rst)
+   * - full-8 (routed, sign-off, no ECO)
+     - 963469e
+     - detailed route, GDS, sign-off (timing ECO left out)
+     - +37.5
+     - 0
+     - -27.1
+     - 0 tiles
+     - 0 router, 0 deck
+     - 80,077 / 83,735
+     - 54.1%
+     - SIGNOFF FAIL on clocks (port register arrival 75.7 ps, clock slew 63.9 ps); setup met; skew 123.1 ps fails (full-8.rst)

@@ -8,95 +8,113 @@ every pixel, two pixels per clock, through bilinear upsampling and an
 8-segment compression curve. It is one flat block on ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) with ten fakeram_256x64 macros.
 
-![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-7-route.png)
+![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-8-route.png)
 
-The picture shows the routed block of run full-7 (464.4 x 92.9 um): standard
+The picture shows the routed block of run full-8 (464.4 x 92.9 um): standard
 cells in blue, the macros in dark red, the M9 power straps in green and the
 routed wires of the clock nets in black (scripts/layout_png.py on
-6_final.def). runs/full-3-congestion.png maps full-3's global routes.
+6_final.def).
 
-**The block is not signed off.** Run full-7 (commit 1b77bb0) is the default
-`make signoff SIGNOFF_FLAGS=--record` with the timing ECO in the flow, on
-stages 1 to 5 that full-6 rebuilt from an empty build folder. Its verdict is
-SIGNOFF OPEN: 25 checks pass, and slack (setup -49.3 ps, hold -3.1 ps),
-electrical (189 slew misses) and mutants fail only on their pending rows.
-Full-6 (0449323), the same flow without repair after the ECO's new global
-route, gave FAIL with setup -62.1 ps. Of the own checks, the stall path,
-scan shift, reset and sweep time pass; utilization (57.1%) and skew at SS
-(80.3 ps) fail. The table gives the figures.
+**The block is not signed off.** Run full-8 (commit 963469e) is
+`FLOW_NO_ECO=1 make signoff SIGNOFF_FLAGS=--record` from an empty build
+folder, with the timing ECO left out so that the run could finish in one
+session. Its verdict is SIGNOFF FAIL, on clocks (port register arrival 75.7 ps
+from the mean at SS, clock slew 63.9 ps at TT on three registers), with hold
+(-27.1 ps), slew (80 pins) and mutants open on their pending rows. Setup at
+SS passes for the first time, at +37.5 ps, and the stall path has +107.7 ps.
+Of the own checks, utilization (54.1%), the stall path, scan shift and the
+sweep time pass; skew at SS (123.1 ps) fails, the reset simulation does not
+compile in Icarus, and the floorplan check stops at its routing-layer rule on
+the routed database. runs/full-8.rst has the record, and full-7.rst the last
+run with the ECO.
 
-**RTL freeze.** The RTL is frozen at commit 7532b07 (79,615 cells after
-synthesis, LANES = 2). It differs from the earlier freeze (088dae6) by one
-change with its reason from full-1's global routes: the configuration loads
-and the lanes' and windows' gate enables come from local registers, with
-every cycle unchanged (runs/full-4.rst). The outline that 53% utilization
-gives is unchanged: a die of 464.4 x 92.9 um (43,133 um2) and a core of
-460.1 x 88.6 um (40,745 um2), 5:1, sized as doc/spec.rst (Outline) states.
-Later RTL changes need a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL is frozen at commit 7acac18 (80,077 cells after
+synthesis, LANES = 2). It differs from the earlier freeze (7532b07) by the
+stall terms, which now come from look-ahead registers next to their buffers,
+equal cycle for cycle to the old rule (full-7's report of -49.3 ps into the
+stall registers is the reason), and by narrower registers where fourteen
+flops held constant zeros. The outline is fixed in the floorplan settings at
+a die of 464.4 x 92.88 um (43,133 um2) and a core of 460.08 x 88.56 um, as
+doc/spec.rst (Outline) derives.
 
-Main is ahead of full-7 only in documents.
+Main is ahead of full-8 in documents, the hand-off scripts, the floorplan
+check's utilization rule and the Makefile's hand-off targets; no stage input
+differs.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | -49.3 ps, 15 of 30,298 endpoints, the setup unit into the stall registers (listed miss); -62.1 ps on full-6 | full-7, 1b77bb0 |
-| Hold at FF, 8 ps uncertainty | slack 0 or more | -3.1 ps, 25 endpoints, scan inputs (listed miss) | full-7, 1b77bb0 |
-| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-7, 1b77bb0 |
-| Port register arrival | within 50 ps of the mean | 44.4 ps at SS | full-7, 1b77bb0 |
-| Stall path | positive slack at SS to every enable | +83.9 ps over 969 endpoints, extracted (own script) | full-7, 1b77bb0 |
-| Skew | 80 ps | 80.3 ps at SS (listed miss), 45.7 ps at FF, extracted (own script) | full-7, 1b77bb0 |
-| Clock slew | 60 ps | 38.6 ps | full-7, 1b77bb0 |
-| Slew, capacitance | Liberty and SDC limits | 189 pins over 320 ps (listed miss); capacitance passes | full-7, 1b77bb0 |
-| SLVT share | 28% of cells at most | 1.2% | full-7, 1b77bb0 |
-| Utilization | 53% | 52.6% placed; 57.1% routed (listed miss) | full-7, 1b77bb0 |
-| Static IR drop | 2% per rail, 1.8 mW per macro | 1.75% (12.2 mV) at 110 bump points a rail | full-7, 1b77bb0 |
-| Power | (reported) | 96.6 mW on the workload, 46.4 mW of it the macros | full-7, 1b77bb0 |
-| Routing, DRC, LVS | no marker, no open or short | 0 router markers; drc, lvs and routing pass | full-7, 1b77bb0 |
-| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-7, 1b77bb0 |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 79,615 synthesized, 109,536 routed, with LANES = 2 | full-7, 1b77bb0 |
-| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-7 sign-off run |
-| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-7 own checks |
-| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-7 sign-off run |
-| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass | full-7 sign-off run |
-| Coverage | 90% of lines and branches | pass (99.3% of lines, 98.7% of branches) | full-7 sign-off run |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (2 more proved equivalent; the six survivors change no port, listed miss); 18 of 20 in control | full-7 sign-off run |
-| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | scripts/reset_xcheck.sh, full-7 own checks |
-| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,200 to 1,201 flops; a pattern shifts through every chain of the final netlist | full-7 own checks |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | +37.5 ps (pass) | full-8, 963469e |
+| Hold, 8 ps uncertainty | slack 0 or more | -27.1 ps at SS, -25.7 ps at FF, 109 endpoints at FF, scan inputs (listed miss; no ECO in this run) | full-8, 963469e |
+| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-8, 963469e |
+| Port register arrival | within 50 ps of the mean | 75.7 ps at SS, 57 of 380 registers over (fails) | full-8, 963469e |
+| Stall path | positive slack at SS to every enable | +107.7 ps, extracted (own script) | full-8, 963469e |
+| Skew | 80 ps | 123.1 ps at SS (listed miss), 75.7 ps at FF, extracted (own script) | full-8, 963469e |
+| Clock slew | 60 ps | 63.9 ps at TT on three reset registers (fails) | full-8, 963469e |
+| Slew, capacitance | Liberty and SDC limits | 80 pins over 320 ps, one driver 0.2 fF over (listed miss) | full-8, 963469e |
+| SLVT share | 28% of cells at most | 1.8% | full-8, 963469e |
+| Utilization | 53% +/- 2 | 50.8% placed; 54.1% routed | full-8, 963469e |
+| Die area | at most 43,134 um2 | 43,133 um2 (goals pass) | full-8, 963469e |
+| Static IR drop | 2% per rail, 1.8 mW per macro | ir passes (estimate: typical-only macro model) | full-8, 963469e |
+| Power | (reported) | 87.5 mW on the workload (estimate) | full-8, 963469e |
+| Routing, DRC, LVS | no marker, no open or short | 0 router markers; drc, lvs, placement and grid pass | full-8, 963469e |
+| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-8, 963469e |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 80,077 synthesized, 97,304 routed, with LANES = 2 | full-8, 963469e |
+| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-8 sign-off run |
+| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-8 own checks |
+| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-8 sign-off run |
+| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass, on the RTL and on both netlists (gatesim) | full-8 sign-off run |
+| Coverage | 90% of lines and branches | pass | full-8 sign-off run |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (listed miss); 18 of 20 in control | full-8 sign-off run |
+| Reset | no unknown control output after reset | not run: Icarus does not elaborate two constructs of the RTL (listed miss) | full-8 own checks |
+| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,199 to 1,200 flops; a pattern shifts through every chain of the final netlist | full-8 own checks |
+
+The randomized back-pressure run gives a gain stream identical, bit for bit,
+to the unstalled run: on the RTL in the bench item of the sign-off run, and
+on the synthesized and final netlists in its gatesim item (full-8).
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification (doc/spec.rst), port-level behaviour and integration
-  notes with the power feed (doc/interface.rst) and the design review table
+- The specification (doc/spec.rst), port-level behaviour (doc/interface.rst),
+  integration notes (doc/integration.rst) and the design review table
   (doc/design_review.rst).
 - The bit-exact Python model with its generated cases, and the full RTL of
-  every unit of the plan, frozen at 7532b07.
+  every unit of the plan, frozen at 7acac18.
 - The self-checking bench of twelve runs, the sweep and macro-wrapper unit
-  tests, coverage and the four-state reset check, all passing.
-- The default `make signoff`, from an empty build folder (full-6) and again
-  with the ECO's repair on its new global routes (full-7): clock tree,
-  resistance-aware global routing without overflow, detailed routing with
-  no marker, the timing ECO with a whole reroute and no marker, fill, GDS,
-  and the sign-off run to a verdict in both modes at every corner with
-  --record (runs/signoff.csv), with the own checks beside it. Routing, DRC,
-  LVS, grid, IR drop, macros, placement, parasitics, corners, clocks, power,
-  gate-level simulation, equivalence, the RTL match, constraints and port
-  register arrival pass; the stall path, scan shift, reset and sweep time
-  pass their own checks. `make handoff` writes the hand-off views of full-7.
+  tests and coverage, all passing; coverage now runs in CI.
+- Setup at sign-off (+37.5 ps on full-8) and the stall path (+107.7 ps). The
+  stall terms come from look-ahead registers, +143.9 ps into the stall
+  registers at placement against -24.0 ps on full-7's netlist.
+- Utilization 54.1% routed, after the buffer on every flop output was
+  removed at its cause (runs/tree-area-skew.rst).
+- The fixed outline, zones sized from the units' area (runs/zones.rst), and
+  the estimate's layer capacitance from extraction
+  (runs/estimate-vs-extraction.rst).
+- The hand-off scripts: stand-alone constraints per mode and corner, the port
+  timing table and the context check of models and abstract (Makefile,
+  `make handoff`), first run on full-7's views.
 
 Open, each listed in signoff/pending with its figure:
 
-- Setup -49.3 ps on the path from the setup unit's level register to the
-  stall registers of the lanes and windows. The path crosses the die
-  through ten gates and nine buffers, and extraction reads it at least
-  70 ps slower than the global-route estimate that the last repair used.
-  It needs an RTL change (fewer levels or a register on the way).
-- Hold -3.1 ps on 25 scan inputs, and 189 slew misses.
-- Utilization 57.1% against 53% +/- 2, and skew at SS 80.3 ps against 80.
+- Clocks and skew: port register arrival 75.7 ps from the mean, clock slew
+  63.9 ps at TT and register skew 123.1 ps at SS on full-8. Full-7's tree met
+  the first two and missed skew by 0.3 ps. The tree without buffers under the
+  compact gate copies and without the ungated-leaf offset read 51 ps in its
+  trial and 90.2 ps at full-8's tree stage, where registers on the tree's
+  delay buffers came latest; this is the first thing to take back or fix.
+- Hold -27.1 ps and 80 slew misses: full-8 left out the timing ECO, which
+  repairs both on extracted parasitics.
+- The reset simulation does not compile in Icarus since 9532a87, and the
+  floorplan check stops at its routing-layer rule on the routed database.
+- The hand-off context check: output hold in the models reads 14 to 23 ps
+  later than the flat block, so `make handoff` fails after writing the views.
 - Mutants: 24 of 30 caught overall against the bar of 26. None of the six
   survivors can change a port (below), so no test can catch them.
+- The incremental ECO routes clean but lost 212 ps of setup in two attempts
+  (runs/eco-incremental.rst); the flow keeps the whole reroute.
 
 Known weaknesses:
 
@@ -131,15 +149,13 @@ Known weaknesses:
   their own only since 3d29bf0. Their earlier passing figures (full-3: skew
   62.6 ps, stall +398.5 ps) came from extraction inside the check's session,
   which reads setup about 140 ps too good, and are void.
-- The tree stage's leaf balancing works from estimated wires and counts the
-  ungated leaves 50 ps early, from full-3's routed latencies. Timing repair
-  at the tree stage sees that offset as real skew and adds hold buffers for
-  it.
+- The tree stage's balancing works from estimated wires. Full-8's tree read
+  90.2 ps of skew estimated and 123.1 ps extracted at SS.
 - The congestion map counts route guides, which cover more tracks than the
   wires take: it shows 6,460 tiles over 100% where the router reports none.
-- The scan chains carry a buffer on every hop (16,231 buffers, about 17% of
-  the cells), from design repair splitting the flops' outputs; twelve scan
-  flops hold constant zeros.
+- Four flops of the right-hand-side write queues hold constant ones
+  (address bit 7 of each entry, since those queues take only coarse-level
+  words); the twelve constant-zero flops of full-7 are removed.
 - Placement results move by tens of picoseconds between logically equal
   netlists, so one run is no margin.
 - The bench holds every unstalled solve to its exact length (18,383
@@ -152,7 +168,8 @@ The test command, which CI runs on every landing:
 
     signoff run signoff/barinas_ltm.toml --only lock,design,bench,coverage,mutants
 
-`bash .ci/run` runs it, then the flow through global placement, `signoff run
+CI aims at 20 minutes; its last recorded run, before coverage was added to
+it, took 670 s, and coverage took 67 s on its own. `bash .ci/run` runs it, then the flow through global placement, `signoff run
 --early` on the placed database, the floorplan and scan rule check, the
 stall-path slack and the scan shift simulation, each own check with its
 bad-input case.
