@@ -465,6 +465,7 @@ module ltm_curve
   logic [8:0][2:0]  pick_a_5;
   logic [8:0][1:0]  pick_b_5;
   logic [8:0][2:0]  picks_b;
+  logic [8:0][1:0]  pick_b_next;
   logic [8:0][2:0]  pick_b;
 
   logic columns_clk;
@@ -492,12 +493,11 @@ module ltm_curve
   always_ff @(posedge gclk) begin
     luminance_5 <= luminance_4;
     pick_a_5 <= blend_picks(fraction_a_4, offset_a_4);
-    for (int k = 0; k < 9; k++) begin
-      pick_b_5[k] <= picks_b[k][2:1];
-    end
+    pick_b_5 <= pick_b_next;
   end
 
   for (genvar k = 0; k < 9; k++) begin : g_pick_b
+    assign pick_b_next[k] = picks_b[k][2:1];
     assign pick_b[k] = {pick_b_5[k], 1'b0};
   end
 

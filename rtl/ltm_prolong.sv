@@ -130,7 +130,10 @@ module ltm_prolong (
     // Coarse widths 20, 10 and 5 end in slots 3, 1 and 0, so slot 2 never clamps.
     if (i == 2) begin : g_inner
       assign clamp = 1'b0;
-      assign side_own[i] = 1'b0;
+
+      always_ff @(posedge gclk) begin
+        side_own[i] <= 1'b0;
+      end
     end else begin : g_edge
       assign clamp = row[0] ? (word == 3'd0 && i == 0) : ({word, 2'b00} + 5'(i) + 5'd1 == coarse_width);
 
