@@ -23,13 +23,14 @@ from the mean at SS, clock slew 63.9 ps at TT on three registers), with hold
 (-27.1 ps), slew (80 pins) and mutants open on their pending rows. Setup at
 SS passes for the first time, at +37.5 ps, and the stall path has +107.7 ps.
 Of the own checks, utilization (54.1%), the stall path, scan shift and the
-sweep time pass; skew at SS (123.1 ps) fails, the reset simulation does not
-compile in Icarus, and the floorplan check stops at its routing-layer rule on
+sweep time pass; skew at SS (123.1 ps) fails, the reset simulation did not
+compile in Icarus (fixed in 94db090), and the floorplan check stops at its routing-layer rule on
 the routed database. runs/full-8.rst has the record, and full-7.rst the last
 run with the ECO.
 
-**RTL freeze.** The RTL is frozen at commit 7acac18 (80,077 cells after
-synthesis, LANES = 2). It differs from the earlier freeze (7532b07) by the
+**RTL freeze.** The RTL is frozen at commit 94db090 (full-8 synthesized
+7acac18 to 80,077 cells, LANES = 2; 94db090 changes only the form of two
+statements so that Icarus elaborates them). It differs from the earlier freeze (7532b07) by the
 stall terms, which now come from look-ahead registers next to their buffers,
 equal cycle for cycle to the old rule (full-7's report of -49.3 ps into the
 stall registers is the reason), and by narrower registers where fourteen
@@ -38,8 +39,8 @@ a die of 464.4 x 92.88 um (43,133 um2) and a core of 460.08 x 88.56 um, as
 doc/spec.rst (Outline) derives.
 
 Main is ahead of full-8 in documents, the hand-off scripts, the floorplan
-check's utilization rule and the Makefile's hand-off targets; no stage input
-differs.
+check's utilization rule, the Makefile's hand-off targets and the form of two
+RTL statements (94db090), which reruns every stage.
 
 ## Targets and measured results
 
@@ -67,7 +68,7 @@ differs.
 | Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass, on the RTL and on both netlists (gatesim) | full-8 sign-off run |
 | Coverage | 90% of lines and branches | pass | full-8 sign-off run |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (listed miss); 18 of 20 in control | full-8 sign-off run |
-| Reset | no unknown control output after reset | not run: Icarus does not elaborate two constructs of the RTL (listed miss) | full-8 own checks |
+| Reset | no unknown control output after reset | full-8: did not compile in Icarus; pass on 94db090, 20,084 cycles from an all-X start | scripts/reset_xcheck.sh on 94db090 |
 | Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,199 to 1,200 flops; a pattern shifts through every chain of the final netlist | full-8 own checks |
 
 The randomized back-pressure run gives a gain stream identical, bit for bit,
@@ -82,7 +83,7 @@ Closed:
   integration notes (doc/integration.rst) and the design review table
   (doc/design_review.rst).
 - The bit-exact Python model with its generated cases, and the full RTL of
-  every unit of the plan, frozen at 7acac18.
+  every unit of the plan, frozen at 94db090.
 - The self-checking bench of twelve runs, the sweep and macro-wrapper unit
   tests and coverage, all passing; coverage now runs in CI.
 - Setup at sign-off (+37.5 ps on full-8) and the stall path (+107.7 ps). The
@@ -107,8 +108,9 @@ Open, each listed in signoff/pending with its figure:
   delay buffers came latest; this is the first thing to take back or fix.
 - Hold -27.1 ps and 80 slew misses: full-8 left out the timing ECO, which
   repairs both on extracted parasitics.
-- The reset simulation does not compile in Icarus since 9532a87, and the
-  floorplan check stops at its routing-layer rule on the routed database.
+- The floorplan check stops at its routing-layer rule on the routed
+  database. The reset simulation, which full-8's own checks could not
+  compile, passes on 94db090 (run alone, 20,084 cycles).
 - The hand-off context check: output hold in the models reads 14 to 23 ps
   later than the flat block, so `make handoff` fails after writing the views.
 - Mutants: 24 of 30 caught overall against the bar of 26. None of the six
