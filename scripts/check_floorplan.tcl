@@ -348,12 +348,28 @@ foreach net [$block getNets] {
   if {$supply} {
     continue
   }
+  # A routed wire is read with odb's wire decoder, which gives the layer at each path, point
+  # and via; a technology via also reaches its top layer.
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [[$shape getTechLayer] getName]
-      if {[level $layer] > $highest} {
-        lappend faults "[$net getName] is routed on $layer"
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set top ""
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $odb::dbWireDecoder_ITERM $odb::dbWireDecoder_BTERM $odb::dbWireDecoder_RULE]} {
+        continue
+      }
+      set layers [list [[$decoder getLayer] getName]]
+      if {$op == $odb::dbWireDecoder_TECH_VIA} {
+        lappend layers [[[$decoder getTechVia] getTopLayer] getName]
+      }
+      foreach layer $layers {
+        if {[level $layer] > $highest} {
+          set top $layer
+        }
+      }
+      if {$top ne ""} {
+        lappend faults "[$net getName] is routed on $top"
         break
       }
     }

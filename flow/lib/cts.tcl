@@ -12,16 +12,20 @@ load_stage 3_place
 # gate beside it. The gates then sit at the leaves of one tree, so that gated and free registers
 # see the same insertion delay and each gate's clock arrives with its registers' own.
 step "clock gate copies"
-proc split_sinks {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
+# A cluster is split in two while it holds more than size sinks or spans more than span
+# (half-perimeter, in database units), so that every copy can drive its cluster directly.
+proc split_sinks {sinks size span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $size && $width + $height <= $span)} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size] [split_sinks [lrange $sorted $half end] $size]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $span] [split_sinks [lrange $sorted $half end] $size $span]]
 }
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster $gate_copy_master]
@@ -36,7 +40,7 @@ foreach gate $gates {
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
-  set clusters [split_sinks $sinks $gate_cluster_size]
+  set clusters [split_sinks $sinks $gate_cluster_size [ord::microns_to_dbu $gate_cluster_span]]
   set number 0
   foreach cluster $clusters {
     set xs [lmap sink $cluster {lindex $sink 1}]
@@ -66,7 +70,7 @@ foreach gate $gates {
     incr number
   }
 }
-puts "clock: [llength $gates] clock gates, $copies copies added, clusters of $gate_cluster_size sinks at most"
+puts "clock: [llength $gates] clock gates, $copies copies added, clusters of $gate_cluster_size sinks and $gate_cluster_span um at most"
 detailed_placement
 
 # Take the SRAM clock pins off the clock net while the tree is built, so that the builder
@@ -78,6 +82,11 @@ foreach inst [sram_instances] {
   dict set sram_clocks $inst [$pin getNet]
   $pin disconnect
 }
+# The tree is built and balanced with M5's capacitance scaled as set_parasitics scales the
+# signal layers, so its arrivals read about 22 ps later than the stage checks' estimate, which
+# keeps the platform's M5 values. In trials on full-8's placement, this gave 43.6 ps of
+# estimated skew at SS after the tree stage. With the platform's values the builder left
+# u_grid_in's leaves 70 ps after the mean (84.5 ps).
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Leave each compact gate copy to drive its own cluster. The tree builder otherwise treats every
@@ -153,14 +162,29 @@ proc nearest_leaf {pin leaves} {
   }
   return $best
 }
+# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from the same net as the
+# nearest register leaf's buffer. Hung on the register leaf itself, the SRAM pin loaded that
+# leaf, and its registers came up to 40 ps later than the mean at SS (trial on full-8's tree).
+set sram_buffers 0
 dict for {inst net} $sram_clocks {
   set pin [$inst findITerm $sram_clock_pin]
   set leaf [nearest_leaf $pin $leaves]
   if {$leaf eq ""} {
     fail "no clock leaf for [$inst getName]"
   }
-  $pin connect $leaf
-  puts "clock: [$inst getName] on [$leaf getName]"
+  set leaf_buffer [[$leaf getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_$sram_buffers"]
+  set sram_net [odb::dbNet_create $block "clknet_sram_$sram_buffers"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $sram_net
+  $pin connect $sram_net
+  set box [$pin getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr sram_buffers
+  puts "clock: [$inst getName] on [$sram_net getName], beside [$leaf getName]"
 }
 
 # Delay each leaf cluster whose registers see the clock well before the median arrival, by
@@ -169,43 +193,55 @@ dict for {inst net} $sram_clocks {
 step "leaf balancing"
 set ::clock_tree_built 1
 read_flow_constraints
-estimate_parasitics -placement
-set groups {}
-dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_port] {
-  dict lappend groups [get_full_name [$pin net]] [list $pin [expr {[dict get $times slow] * 1e12}]]
+# Clusters are balanced twice: on the tree as built, and again once its buffers are legal. In
+# the trial on full-8's placement, legalizing moved the tree enough that ten u_config
+# registers on one leaf read 40 ps before the mean, and no buffer had been put in front of them.
+# Each round aims at its own median plus the offset. Legalizing moved the median 12 ps later
+# in the trials, so the second round also lifts the clusters that stayed at the first target.
+proc balance_leaves {round} {
+  global clock_port balance_offset_ps balance_load_step_ps balance_step_ps balance_buffer balance_load_buffer
+  estimate_parasitics -placement
+  set groups {}
+  dict for {pin times} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_port] {
+    dict lappend groups [get_full_name [$pin net]] [list $pin [expr {[dict get $times slow] * 1e12}]]
+  }
+  set all_times [lsort -real [concat {*}[lmap {net members} $groups {lmap member $members {lindex $member 1}}]]]
+  set median [lindex $all_times [expr {[llength $all_times] / 2}]]
+  set target [expr {$median + $balance_offset_ps}]
+  set inserted 0
+  dict for {net members} $groups {
+    set times [lmap member $members {lindex $member 1}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set late [expr {$target - $mean}]
+    if {$late < $balance_load_step_ps / 2.0} {
+      continue
+    }
+    set count [expr {1 + max(0, int(($late - $balance_load_step_ps) / $balance_step_ps + 0.5))}]
+    set pins [lmap member $members {lindex $member 0}]
+    set xs {}
+    set ys {}
+    foreach member $members {
+      set iterm [sta::sta_to_db_pin [lindex $member 0]]
+      set box [$iterm getBBox]
+      lappend xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend ys [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    # Each new buffer goes in next to the registers, so the last one drives them.
+    for {set step 0} {$step < $count} {incr step} {
+      set cell [expr {$step == $count - 1 ? $balance_load_buffer : $balance_buffer}]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+        -buffer_name clkbalance_${round}_$inserted -net_name clkbalance_net_${round}_$inserted
+      incr inserted
+    }
+  }
+  puts [format "clock: round %d, median arrival %.1f ps, target %.1f ps, %d balance buffers" $round $median $target $inserted]
 }
-set all_times [lsort -real [concat {*}[lmap {net members} $groups {lmap member $members {lindex $member 1}}]]]
-set median [lindex $all_times [expr {[llength $all_times] / 2}]]
-set inserted 0
-dict for {net members} $groups {
-  set times [lmap member $members {lindex $member 1}]
-  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  set late [expr {$median + $balance_offset_ps - $mean}]
-  if {$late < $balance_load_step_ps / 2.0} {
-    continue
-  }
-  set count [expr {1 + max(0, int(($late - $balance_load_step_ps) / $balance_step_ps + 0.5))}]
-  set pins [lmap member $members {lindex $member 0}]
-  set xs {}
-  set ys {}
-  foreach member $members {
-    set iterm [sta::sta_to_db_pin [lindex $member 0]]
-    set box [$iterm getBBox]
-    lappend xs [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    lappend ys [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-  # Each new buffer goes in next to the registers, so the last one drives them.
-  for {set step 0} {$step < $count} {incr step} {
-    set cell [expr {$step == $count - 1 ? $balance_load_buffer : $balance_buffer}]
-    insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-      -buffer_name clkbalance_$inserted -net_name clkbalance_net_$inserted
-    incr inserted
-  }
-}
-puts [format "clock: median arrival %.1f ps, %d balance buffers" $median $inserted]
+balance_leaves 1
 
 step "legalizing the tree"
+detailed_placement
+balance_leaves 2
 detailed_placement
 check_placement -verbose
 save_stage 4_1_tree

@@ -78,7 +78,7 @@ set before [net_signatures]
 set masters [cell_masters]
 
 # Slew and capacitance first: long routed nets that global-route estimates did not see.
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_slack_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
 
@@ -126,7 +126,7 @@ report_overflow $build/reports/6_eco_congestion.rpt $build/reports/6_eco_overflo
 # the slew limit at sign-off (full-6).
 step "repair with the new global routes"
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion_design.rpt

@@ -25,7 +25,7 @@ report_overflow $build/reports/5_1_congestion.rpt $build/reports/5_1_overflow.tx
 # Repair with the routed wires, then route the changed nets again.
 step "repair with global routes"
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
