@@ -83,7 +83,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS FF TT
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK).spef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(BLOCK)_$(corner).lib $(foreach mode,$(HANDOFF_MODES),$(BLOCK)_$(mode)_$(corner).sdc)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(BLOCK)_$(corner).lib $(BLOCK)_$(corner)_early.lib $(foreach mode,$(HANDOFF_MODES),$(BLOCK)_$(mode)_$(corner).sdc)) \
   $(BLOCK)_ports.rst $(BLOCK)_context.rst
 HANDOFF_CONTEXT := $(BUILD)/handoff_context
 handoff_logged = 2>&1 | tee $(BUILD)/logs/$(1).log | { grep --line-buffered -E '^(==|handoff_|FLOW FAIL)' || true; }

@@ -204,15 +204,25 @@ and then the BUFx4's delay into the lumped pin capacitance was taken out of
 every clock arc. The library's comment line gives that delay. A much
 stronger or weaker clock driver will move the arcs by a few picoseconds.
 
-A model has one clock-to-output arc for each output edge, from the latest
-path. Your tools also take that arc for hold, so the model reads output hold
-later, and so more optimistic, than the flat block does. Time hold on the
-south edge with the netlist and SPEF until that is resolved (see the context
-check below).
+The writer gives each output one clock-to-output arc for each edge, taken
+from the latest path, and a top takes the same arc for hold. On full-7's
+views that put the earliest output change 14 to 23 ps later than the flat
+block, which is optimistic for hold on the south edge. Each corner therefore
+has an early model as well (barinas_ltm_SS_early.lib, _TT_early.lib and
+_FF_early.lib). It is a copy of the corner's model whose output arcs are
+lowered by the gap between the latest and the earliest path to that port in
+the flat block, timed without derates in the same session. Both paths end in
+the port's one driver, so the gap does not depend on the load, and the load
+axis of each arc stays as written. Read the early model for hold:
+
+.. code-block:: tcl
+
+   read_liberty -max barinas_ltm_SS.lib
+   read_liberty -min barinas_ltm_SS_early.lib
 
 The port timing table (barinas_ltm_ports.rst, written by
-scripts/handoff_port_table.py from the three models) gives each input's
-setup and hold requirement and each output's clock-to-output at 5 fF, with
+scripts/handoff_port_table.py from the three models and their early
+copies) gives each input's setup and hold requirement and each output's clock-to-output at 5 fF, with
 the worst bit of each bus, and the margin against the budget. The margins
 count the budget from the mean register arrival behind the clk pin (the mean
 arrival less the driver's delay) and include the clock uncertainty of 30 ps
@@ -600,8 +610,8 @@ No arc at FF: s_grid_tlast (unread, see the sign-off configuration).
 Context check
 -------------
 
-``make handoff-context`` places the abstract and each model in a top of its
-own, with the neighbours' sides of the budgets (the corner's mean arrival plus
+``make handoff-context`` places the abstract and each model, with its early
+copy read for hold, in a top of its own, with the neighbours' sides of the budgets (the corner's mean arrival plus
 380 ps at the inputs, 400 ps less it at the outputs, BUFx4 drivers and 5 fF
 loads, no derates), and times every port. It times the flat block
 (6_final.odb with its SPEF) under the same constraints and compares the two
@@ -638,14 +648,11 @@ both.
      - +0.7 (m_gain_tdata[7])
      - +14.3 (scan_out[11])
 
-The inputs and the output setup agree within 5 ps at every corner. Output
-hold does not, and the check fails there. The writer gives each output one
-clock-to-output arc, from its latest path, and your tools take that arc for
-hold too, so the model puts the earliest output change 14 to 23 ps later than
-the flat block does. A Liberty arc of OpenSTA's reader holds one delay per
-edge, and a second arc between the same pins is not kept apart, so this is
-not corrected in the model. Until it is, time hold at the outputs with the
-netlist and SPEF, and note that ``make handoff`` fails on this check.
+On full-7's views the inputs and the output setup agreed within 5 ps at
+every corner, and output hold did not (14 to 23 ps, the single late arc
+above). With the early model read for hold, the check passed on full-8's
+views at every corner, with a worst difference of 4.8 ps at SS, 3.1 ps at TT
+and 2.1 ps at FF. The table above gives the final database's figures.
 
 Hand-off views
 --------------
@@ -677,12 +684,15 @@ check fails the target. The views of full-7 were written from its database
    * - barinas_ltm_SS.lib, _TT.lib, _FF.lib
      - Timing models, each written in a session that holds its corner alone
      - flow/lib/handoff.tcl
+   * - barinas_ltm_SS_early.lib, _TT_early.lib, _FF_early.lib
+     - Early models for hold: each output arc lowered to its earliest path
+     - flow/lib/handoff.tcl
    * - barinas_ltm_func_SS.sdc and the other five of func, shift and SS,
        TT, FF
      - Stand-alone constraints by mode and corner
      - scripts/handoff_sdc.tcl (``make handoff-sdc``)
    * - barinas_ltm_ports.rst
-     - Port timing table of the three models
+     - Port timing table of the three models and their early copies
      - scripts/handoff_port_table.py (``make handoff-ports``)
    * - barinas_ltm_context.rst
      - Model against flat block, port by port
@@ -708,7 +718,7 @@ and this project does not claim it. Before you accept, check that:
 * your paths from those pins to your first registers, with your setup, fit
   in the 400 ps output budget at SS, and m_gain_tready leaves your register
   early enough to arrive within 380 ps at SS, with 30 ps of uncertainty;
-* your hold checks on the gain stream pass with the netlist and SPEF of this
-  block, not only with its model;
+* your hold checks on the gain stream pass with the early models read by
+  read_liberty -min, and with the netlist and SPEF of this block;
 * your registers on the shared pins are clocked at this block's mean
   arrival at each corner, since both budgets assume it.

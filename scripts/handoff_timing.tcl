@@ -6,6 +6,7 @@ set corner $::env(FLOW_HANDOFF_CORNER)
 set view $::env(FLOW_HANDOFF_VIEW)
 set handoff $build/handoff
 set model_lib [expr {[info exists ::env(FLOW_HANDOFF_LIB)] ? $::env(FLOW_HANDOFF_LIB) : "$handoff/${design}_$corner.lib"}]
+set early_lib [expr {[info exists ::env(FLOW_HANDOFF_EARLY_LIB)] ? $::env(FLOW_HANDOFF_EARLY_LIB) : "$handoff/${design}_${corner}_early.lib"}]
 set abstract [expr {[info exists ::env(FLOW_HANDOFF_LEF)] ? $::env(FLOW_HANDOFF_LEF) : "$handoff/$design.lef"}]
 set out_file $::env(FLOW_HANDOFF_OUT)
 set constraints $handoff/${design}_func_$corner.sdc
@@ -35,13 +36,15 @@ foreach lib [corner_libs $corner] {
 }
 
 if {$view eq "model"} {
-  step "reading [file tail $model_lib] and [file tail $abstract]"
-  foreach file [list $model_lib $abstract] {
+  step "reading [file tail $model_lib], [file tail $early_lib] and [file tail $abstract]"
+  foreach file [list $model_lib $early_lib $abstract] {
     if {![file exists $file]} {
       stop "no file $file"
     }
   }
-  read_liberty $model_lib
+  # The late model times setup and the early model hold, as a top reads them.
+  read_liberty -max $model_lib
+  read_liberty -min $early_lib
   read_lef $tech_lef
   read_lef $abstract
   set master [[ord::get_db] findMaster $design]
