@@ -16,7 +16,7 @@ if {$overflow > 0 && ![info exists ::env(FLOW_ALLOW_OVERFLOW)]} {
 
 step "detailed routing"
 set_thread_count $detail_route_threads
-detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
 set markers [count_route_markers $build/reports/5_2_route_drc.rpt]
 puts "route_markers $markers"
 

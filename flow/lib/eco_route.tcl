@@ -46,7 +46,7 @@ puts "eco: [unrouted_nets] nets to route"
 
 step "detailed routing of the whole block"
 set_thread_count $detail_route_threads
-if {[catch {detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $build/reports/6_eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1} message]} {
   fail "ECO routing stopped: $message"
 }
 set_thread_count $threads
