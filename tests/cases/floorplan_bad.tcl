@@ -25,4 +25,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Route one signal net on M8, above the signal layers.
+set tech [[ord::get_db] getTech]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getITermCount] >= 2} {
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath [$tech findLayer M8] ROUTED
+    set core [$block getCoreArea]
+    $encoder addPoint [expr {[$core xMin] + 10000}] [expr {[$core yMin] + 10000}]
+    $encoder addPoint [expr {[$core xMin] + 20000}] [expr {[$core yMin] + 10000}]
+    $encoder end
+    puts "floorplan_bad: [$net getName] routed on M8"
+    break
+  }
+}
+
 write_db $::env(BAD_DB)
