@@ -233,3 +233,14 @@ cts.rst.
      - 80,077 / 83,735
      - 54.1%
      - SIGNOFF FAIL on clocks (port register arrival 75.7 ps, clock slew 63.9 ps); setup met; skew 123.1 ps fails (full-8.rst)
+   * - full-9n (routed, sign-off, no ECO)
+     - a97984f (stages of full-9, started at c1d0865)
+     - detailed route (stopped at 20 iterations), GDS, sign-off (timing ECO left out)
+     - -50.4
+     - -77.9
+     - -22.0
+     - 0 tiles
+     - 1 router, 0 deck
+     - 79,691 / 83,488
+     - 54.3%
+     - SIGNOFF FAIL on routing (one marker), clocks (a stale pending row; every clock item passes) and record; skew 52.1 ps and every own check pass (full-9.rst)

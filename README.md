@@ -8,72 +8,70 @@ every pixel, two pixels per clock, through bilinear upsampling and an
 8-segment compression curve. It is one flat block on ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) with ten fakeram_256x64 macros.
 
-![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-8-route.png)
+![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-9n-route.png)
 
-The picture shows the routed block of run full-8 (464.4 x 92.9 um): standard
+The picture shows the routed block of run full-9n (464.4 x 92.9 um): standard
 cells in blue, the macros in dark red, the M9 power straps in green and the
 routed wires of the clock nets in black (scripts/layout_png.py on
 6_final.def).
 
-**The block is not signed off.** Run full-8 (commit 963469e) is
-`FLOW_NO_ECO=1 make signoff SIGNOFF_FLAGS=--record` from an empty build
-folder, with the timing ECO left out so that the run could finish in one
-session. Its verdict is SIGNOFF FAIL, on clocks (port register arrival 75.7 ps
-from the mean at SS, clock slew 63.9 ps at TT on three registers), with hold
-(-27.1 ps), slew (80 pins) and mutants open on their pending rows. Setup at
-SS passes for the first time, at +37.5 ps, and the stall path has +107.7 ps.
-Of the own checks, utilization (54.1%), the stall path, scan shift and the
-sweep time pass; skew at SS (123.1 ps) fails, the reset simulation did not
-compile in Icarus (fixed in 94db090), and the floorplan check stops at its routing-layer rule on
-the routed database. runs/full-8.rst has the record, and full-7.rst the last
-run with the ECO.
+**The block is not signed off.** Run full-9 is `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder, started at c1d0865 and
+continued at a97984f after its first detailed route was stopped (it spent 40
+iterations on one marker). Run full-9n takes full-9's routed stages and
+runs `FLOW_NO_ECO=1 make signoff` at a97984f. Its verdict is SIGNOFF FAIL: on
+routing (the one marker that the stopped route left, which full-9's ECO
+routes again), on clocks only because the full-8 pending row had nothing
+left under it, and on the record check against full-8's figures. Setup
+(-50.4 ps on the lane_half broadcast), hold (-22.0 ps), slew (18 pins) and
+mutants are open on their pending rows. Every clock item passes (port
+registers 33.6 ps from the mean, clock slew 37.7 ps), and so do all the own
+checks: skew 52.1 ps at SS and 41.5 ps at FF, utilization 54.3%, the stall
+path at +38.0 ps, the floorplan rules, scan shift, the reset simulation and
+the sweep time. runs/full-9.rst has the record.
 
-**RTL freeze.** The RTL is frozen at commit 94db090 (full-8 synthesized
-7acac18 to 80,077 cells, LANES = 2; 94db090 changes only the form of two
-statements so that Icarus elaborates them). It differs from the earlier freeze (7532b07) by the
-stall terms, which now come from look-ahead registers next to their buffers,
-equal cycle for cycle to the old rule (full-7's report of -49.3 ps into the
-stall registers is the reason), and by narrower registers where fourteen
-flops held constant zeros. The outline is fixed in the floorplan settings at
-a die of 464.4 x 92.88 um (43,133 um2) and a core of 460.08 x 88.56 um, as
+**RTL freeze.** The RTL is frozen at commit 94db090 (full-9 synthesized it
+to 79,691 cells, LANES = 2). It differs from the earlier freeze (7532b07) by
+the stall terms, which now come from look-ahead registers next to their
+buffers, equal cycle for cycle to the old rule (full-7's report of -49.3 ps
+into the stall registers is the reason), by narrower registers where
+fourteen flops held constant zeros, and by the form of two statements that
+Icarus did not elaborate. The outline is fixed in the floorplan settings at a
+die of 464.4 x 92.88 um (43,133 um2) and a core of 460.08 x 88.56 um, as
 doc/spec.rst (Outline) derives.
-
-Main is ahead of full-8 in documents, the hand-off scripts, the floorplan
-check's utilization rule, the Makefile's hand-off targets and the form of two
-RTL statements (94db090), which reruns every stage.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | +37.5 ps (pass) | full-8, 963469e |
-| Hold, 8 ps uncertainty | slack 0 or more | -27.1 ps at SS, -25.7 ps at FF, 109 endpoints at FF, scan inputs (listed miss; no ECO in this run) | full-8, 963469e |
-| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-8, 963469e |
-| Port register arrival | within 50 ps of the mean | 75.7 ps at SS, 57 of 380 registers over (fails) | full-8, 963469e |
-| Stall path | positive slack at SS to every enable | +107.7 ps, extracted (own script) | full-8, 963469e |
-| Skew | 80 ps | 123.1 ps at SS (listed miss), 75.7 ps at FF, extracted (own script) | full-8, 963469e |
-| Clock slew | 60 ps | 63.9 ps at TT on three reset registers (fails) | full-8, 963469e |
-| Slew, capacitance | Liberty and SDC limits | 80 pins over 320 ps, one driver 0.2 fF over (listed miss) | full-8, 963469e |
-| SLVT share | 28% of cells at most | 1.8% | full-8, 963469e |
-| Utilization | 53% +/- 2 | 50.8% placed; 54.1% routed | full-8, 963469e |
-| Die area | at most 43,134 um2 | 43,133 um2 (goals pass) | full-8, 963469e |
-| Static IR drop | 2% per rail, 1.8 mW per macro | ir passes (estimate: typical-only macro model) | full-8, 963469e |
-| Power | (reported) | 87.5 mW on the workload (estimate) | full-8, 963469e |
-| Routing, DRC, LVS | no marker, no open or short | 0 router markers; drc, lvs, placement and grid pass | full-8, 963469e |
-| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-8, 963469e |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 80,077 synthesized, 97,304 routed, with LANES = 2 | full-8, 963469e |
-| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-8 sign-off run |
-| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-8 own checks |
-| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-8 sign-off run |
-| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass, on the RTL and on both netlists (gatesim) | full-8 sign-off run |
-| Coverage | 90% of lines and branches | pass | full-8 sign-off run |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (listed miss); 18 of 20 in control | full-8 sign-off run |
-| Reset | no unknown control output after reset | full-8: did not compile in Icarus; pass on 94db090, 20,084 cycles from an all-X start | scripts/reset_xcheck.sh on 94db090 |
-| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,199 to 1,200 flops; a pattern shifts through every chain of the final netlist | full-8 own checks |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | -50.4 ps, 2 endpoints, lane_half broadcast (listed miss; no ECO in this run) | full-9n, a97984f |
+| Hold, 8 ps uncertainty | slack 0 or more | -22.0 ps at SS, -11.4 ps at FF, 19 endpoints at FF, scan inputs (listed miss; no ECO in this run) | full-9n, a97984f |
+| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-9n, a97984f |
+| Port register arrival | within 50 ps of the mean | 33.6 ps at SS, 23.2 ps at TT, 27.4 ps at FF (pass) | full-9n, a97984f |
+| Stall path | positive slack at SS to every enable | +38.0 ps, extracted (own script) | full-9n, a97984f |
+| Skew | 80 ps | 52.1 ps at SS, 41.5 ps at FF, extracted (own script, pass) | full-9n, a97984f |
+| Clock slew | 60 ps | 37.7 ps at TT (pass) | full-9n, a97984f |
+| Slew, capacitance | Liberty and SDC limits | 18 pins over 320 ps at SS, 25 at FF (listed miss; no ECO in this run) | full-9n, a97984f |
+| SLVT share | 28% of cells at most | 1.0% | full-9n, a97984f |
+| Utilization | 53% +/- 2 | 50.7% placed; 54.3% routed (pass) | full-9n, a97984f |
+| Die area | at most 43,134 um2 | 43,133 um2 (goals pass) | full-9n, a97984f |
+| Static IR drop | 2% per rail, 1.8 mW per macro | 1.63% VDD, 1.58% VSS (estimate: typical-only macro model) | full-9n, a97984f |
+| Power | (reported) | 88.1 mW on the workload (estimate) | full-9n, a97984f |
+| Routing, DRC, LVS | no marker, no open or short | 1 router marker (M3 spacing, left by the stopped detailed route; fails); drc, lvs, placement and grid pass | full-9n, a97984f |
+| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-9n, a97984f |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 79,691 synthesized, 96,504 routed, with LANES = 2 | full-9n, a97984f |
+| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-9n sign-off run |
+| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-9n own checks |
+| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-9n sign-off run |
+| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass, on the RTL and on both netlists (gatesim) | full-9n sign-off run |
+| Coverage | 90% of lines and branches | pass | full-9n sign-off run |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (listed miss); control passes | full-9n sign-off run |
+| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | full-9n own checks (94db090) |
+| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,199 to 1,200 flops; a pattern shifts through every chain of the final netlist | full-9n own checks |
 
 The randomized back-pressure run gives a gain stream identical, bit for bit,
 to the unstalled run: on the RTL in the bench item of the sign-off run, and
-on the synthesized and final netlists in its gatesim item (full-8).
+on the synthesized and final netlists in its gatesim item (full-9n).
 
 ## What is closed and what is open
 
@@ -86,37 +84,45 @@ Closed:
   every unit of the plan, frozen at 94db090.
 - The self-checking bench of twelve runs, the sweep and macro-wrapper unit
   tests and coverage, all passing; coverage now runs in CI.
-- Setup at sign-off (+37.5 ps on full-8) and the stall path (+107.7 ps). The
+- The stall path (+38.0 ps extracted on full-9n; +107.7 ps on full-8). The
   stall terms come from look-ahead registers, +143.9 ps into the stall
   registers at placement against -24.0 ps on full-7's netlist.
-- Utilization 54.1% routed, after the buffer on every flop output was
+- Clocks and skew (runs/tree-balance.rst). Every gate copy drives a compact
+  cluster with no tree of its own, each SRAM has its own leaf buffer, and
+  leaf balancing runs again once the tree is legal. On full-9n every clock
+  item of the sign-off passes, and skew reads 52.1 ps at SS and 41.5 ps at
+  FF (full-8: 123.1 and 75.7 ps).
+- Utilization 54.3% routed, after the buffer on every flop output was
   removed at its cause (runs/tree-area-skew.rst).
 - The fixed outline, zones sized from the units' area (runs/zones.rst), and
   the estimate's layer capacitance from extraction
   (runs/estimate-vs-extraction.rst).
+- The floorplan check reads routed wires, passes on full-9n's routed
+  database, and its bad input now also routes a net on M8.
 - The hand-off scripts: stand-alone constraints per mode and corner, the port
-  timing table and the context check of models and abstract (Makefile,
-  `make handoff`), first run on full-7's views.
+  timing table and the context check of models and abstract (`make
+  handoff`). Each corner now has an early model for hold, whose output arcs
+  follow the earliest path; with it, the context check passed on full-8's
+  views at every corner (worst 4.8 ps against 10 ps).
 
-Open, each listed in signoff/pending with its figure:
+Open (signoff/pending lists slack, electrical, mutants and the incremental
+ECO with their figures):
 
-- Clocks and skew: port register arrival 75.7 ps from the mean, clock slew
-  63.9 ps at TT and register skew 123.1 ps at SS on full-8. Full-7's tree met
-  the first two and missed skew by 0.3 ps. The tree without buffers under the
-  compact gate copies and without the ungated-leaf offset read 51 ps in its
-  trial and 90.2 ps at full-8's tree stage, where registers on the tree's
-  delay buffers came latest; this is the first thing to take back or fix.
-- Hold -27.1 ps and 80 slew misses: full-8 left out the timing ECO, which
-  repairs both on extracted parasitics.
-- The floorplan check stops at its routing-layer rule on the routed
-  database. The reset simulation, which full-8's own checks could not
-  compile, passes on 94db090 (run alone, 20,084 cycles).
-- The hand-off context check: output hold in the models reads 14 to 23 ps
-  later than the flat block, so `make handoff` fails after writing the views.
+- Setup -50.4 ps at SS on full-9n, on the broadcast of
+  u_sequencer.g_split_own.lane_half to both lanes (one register, four BUFx24,
+  90 ps between the global-route estimate and extraction). The ECO of full-9
+  repairs it on extracted parasitics; the cause is in the RTL, where a
+  register per lane would remove the broadcast.
+- Hold -22.0 ps and 18 slew misses on full-9n, which left out the ECO that
+  repairs both.
+- Routing: one M3 spacing marker that full-9's stopped first detailed route
+  left, and that full-9n kept. Full-9's ECO routes every net again.
 - Mutants: 24 of 30 caught overall against the bar of 26. None of the six
   survivors can change a port (below), so no test can catch them.
 - The incremental ECO routes clean but lost 212 ps of setup in two attempts
-  (runs/eco-incremental.rst); the flow keeps the whole reroute.
+  (runs/eco-incremental.rst); the flow keeps the whole reroute, and a third
+  attempt was not run.
+- The release: there is no SIGNOFF PASS, so no release run was made.
 
 Known weaknesses:
 
@@ -151,8 +157,14 @@ Known weaknesses:
   their own only since 3d29bf0. Their earlier passing figures (full-3: skew
   62.6 ps, stall +398.5 ps) came from extraction inside the check's session,
   which reads setup about 140 ps too good, and are void.
-- The tree stage's balancing works from estimated wires. Full-8's tree read
-  90.2 ps of skew estimated and 123.1 ps extracted at SS.
+- The tree stage's balancing works from estimated wires. Full-9n's tree
+  read 39.5 ps of skew estimated and 52.1 ps extracted at SS (full-8: 90.2
+  and 123.1 ps). The second balancing round adds about as many buffers as the
+  first, and the latest leaves (u_reset_sync, the west end) are left as the
+  builder makes them.
+- The detailed router can spend its iterations on one marker; both routing
+  stages now stop after 20, and a marker left there is seen only by
+  sign-off's routing check.
 - The congestion map counts route guides, which cover more tracks than the
   wires take: it shows 6,460 tiles over 100% where the router reports none.
 - Four flops of the right-hand-side write queues hold constant ones
@@ -170,8 +182,8 @@ The test command, which CI runs on every landing:
 
     signoff run signoff/barinas_ltm.toml --only lock,design,bench,coverage,mutants
 
-CI aims at 20 minutes; its last recorded run, before coverage was added to
-it, took 670 s, and coverage took 67 s on its own. `bash .ci/run` runs it, then the flow through global placement, `signoff run
+CI aims at 20 minutes; its last recorded run, with coverage, took 1,176 s
+(the landing of commit 8448a3b). `bash .ci/run` runs it, then the flow through global placement, `signoff run
 --early` on the placed database, the floorplan and scan rule check, the
 stall-path slack and the scan shift simulation, each own check with its
 bad-input case.
@@ -195,7 +207,7 @@ The block is flat, so there is no hierarchy to time flat.
 
     make place          # synthesis, floorplan, placement (build/barinas_ltm)
     make gds            # clock tree, routing, timing ECO, ECO routing, fill and GDS
-    make handoff        # GDS, abstract LEF, netlist, SPEF, SDC and a Liberty model per corner
+    make handoff        # GDS, abstract LEF, netlist, SPEF, SDC, and a late and an early Liberty model per corner
     make signoff        # every stage, the whole sign-off run and the own checks
     python3 -m model.gen_cases    # regenerate tests/cases from the model
 
@@ -206,7 +218,8 @@ the routed database with extracted parasitics, removes every signal wire,
 routes the block globally again and repairs on those routes as the
 global-route stage does (6_1_eco). A session of its own then routes the
 whole block in detail (6_2_eco_route), because routing only the touched
-nets around the old wires stopped on DRT-1231 in all three trials.
+nets around the old wires stopped on DRT-1231 in all three trials. Both
+detailed routing stages stop after 20 iterations (flow/barinas_ltm/detail.tcl).
 `FLOW_NO_ECO=1` leaves the timing ECO out. `make congestion-map` and
 `make clock-detours` read the global routes. Stage times on this machine are in runs/.
 
