@@ -10,8 +10,8 @@ grid, and the VDD and VSS pins are the M9 straps. What the ports do is
 specified in doc/interface.rst. This page covers how you place, connect,
 power and time the block.
 
-Figures on this page come from run full-7 (commit 1b77bb0), the latest routed
-database. The block is not signed off, and the README lists what is open.
+Figures on this page come from run full-9n (commit a97984f), the latest routed
+database, unless a table names another run. The block is not signed off, and the README lists what is open.
 
 Outline and pins
 ----------------
@@ -107,35 +107,35 @@ signoff/barinas_ltm.bumps.toml. The strap pitch lets the array shift by any
 multiple of 7.2 um. If you place the block off this grid, or with a coarser
 bump pitch, the drop has to be recomputed.
 
-.. list-table:: Power and IR drop (full-7, commit 1b77bb0)
+.. list-table:: Power and IR drop (full-9n, commit a97984f)
    :header-rows: 1
 
    * - Figure
      - One block
      - Three blocks
    * - Power on the workload
-     - 96.6 mW
-     - 289.8 mW
+     - 88.1 mW
+     - 264.4 mW
    * - of which the ten macros (estimate)
-     - 46.4 mW
-     - 139.2 mW
+     - 28.4 mW
+     - 85.3 mW
    * - Supply current at 0.63 V, per rail
-     - 153 mA
-     - 460 mA
+     - 140 mA
+     - 420 mA
    * - Static IR drop at the bump points, worst rail
-     - 1.75% (12.2 mV) of the 2% limit
+     - 1.63% (11.4 mV) of the 2% limit
      - (per block)
 
 The macro power rests on the typical-only SRAM model and is an estimate. The
 IR analysis uses 1.8 mW per macro, as the specification sets, which is less
-than the 4.6 mW per macro of the workload, so the drop on the workload was
+than the 2.8 mW per macro of the workload, so the drop on the workload was
 not analysed.
 
 The block's drop is measured from ideal sources at the bump points, and the
 drop of the SoC's bumps and any metal above M9 adds to it. If the SoC holds
 the whole drop to 2% of the supply, the path from each bump to the straps
-may drop at most 0.25% (1.6 mV). With the current shared evenly by the
-eleven bumps of a rail (about 14 mA each), that is 0.11 ohm at most from each
+may drop at most 0.37% (2.3 mV). With the current shared evenly by the
+eleven bumps of a rail (about 12.7 mA each), that is 0.18 ohm at most from each
 bump to the straps under it.
 
 Port budgets and constraints
@@ -173,21 +173,21 @@ generated from (by the checksum of 6_final.odb). The clock is propagated in
 every file, so time the block with its netlist and SPEF or with its model,
 never with an ideal clock.
 
-.. list-table:: Mean clock arrival at the registers (full-7, commit 1b77bb0)
+.. list-table:: Mean clock arrival at the registers (full-9n, commit a97984f)
    :header-rows: 1
 
    * - Corner
      - Functional (ps)
      - Scan shift (ps)
    * - SS
-     - 495.5
-     - 520.5
+     - 449.3
+     - 442.9
    * - TT
-     - 380.5
-     - 398.3
+     - 346.0
+     - 342.5
    * - FF
-     - 315.6
-     - 330.0
+     - 287.7
+     - 286.1
 
 Each mode's files hold the mean arrival of that mode.
 
@@ -226,10 +226,10 @@ copies) gives each input's setup and hold requirement and each output's clock-to
 the worst bit of each bus, and the margin against the budget. The margins
 count the budget from the mean register arrival behind the clk pin (the mean
 arrival less the driver's delay) and include the clock uncertainty of 30 ps
-for setup and 8 ps for hold, without on-chip variation. The full-7 result
+for setup and 8 ps for hold, without on-chip variation. The full-9n result
 follows.
 
-.. list-table:: Port timing at SS (full-7, commit 1b77bb0): insertion delay 373.7 to 477.2 ps, mean register arrival 423.6 ps behind the clk pin
+.. list-table:: Port timing at SS (full-9n, commit a97984f): insertion delay 322.1 to 404.2 ps, mean register arrival 379.5 ps behind the clk pin
    :header-rows: 1
 
    * - Port
@@ -240,248 +240,122 @@ follows.
      - Hold margin (ps)
    * - m_gain_tdata[31:0]
      - out
-     - 694.9 [7]
-     - 541.0 [27]
-     - 298.7
-     - 109.4
+     - 621.8 [7]
+     - 465.3 [25]
+     - 327.7
+     - 77.8
    * - m_gain_tlast
      - out
-     - 606.8
-     - 587.1
-     - 386.8
-     - 155.5
+     - 510.8
+     - 494.8
+     - 438.7
+     - 107.3
    * - m_gain_tready
      - in
-     - -82.6
-     - 290.3
-     - 249.0
-     - 125.3
+     - -19.7
+     - 233.5
+     - 230.2
+     - 138.0
    * - m_gain_tuser
      - out
-     - 653.7
-     - 632.3
-     - 339.9
-     - 200.7
+     - 548.0
+     - 530.1
+     - 401.5
+     - 142.6
    * - m_gain_tvalid
      - out
-     - 638.1
-     - 616.3
-     - 355.5
-     - 184.7
+     - 561.0
+     - 544.7
+     - 388.5
+     - 157.2
    * - rst_n
      - in
-     - -173.0
-     - 216.9
-     - 339.4
-     - 198.7
+     - -171.2
+     - 208.4
+     - 381.7
+     - 163.1
    * - s_grid_tdata[63:0]
      - in
-     - -187.4 [17]
-     - 264.3 [56]
-     - 353.8
-     - 151.3
+     - -124.9 [49]
+     - 217.6 [50]
+     - 335.4
+     - 153.9
    * - s_grid_tready
      - out
-     - 656.8
-     - 628.8
-     - 336.8
-     - 197.2
+     - 546.8
+     - 527.9
+     - 402.7
+     - 140.4
    * - s_grid_tuser
      - in
-     - -8.9
-     - 287.3
-     - 175.3
-     - 128.3
+     - 83.6
+     - 212.2
+     - 126.9
+     - 159.3
    * - s_grid_tvalid
      - in
-     - -9.6
-     - 268.1
-     - 176.0
-     - 147.5
+     - 72.0
+     - 222.0
+     - 138.5
+     - 149.5
    * - s_pix_tdata[31:0]
      - in
-     - -188.8 [27]
-     - 293.0 [31]
-     - 355.2
-     - 122.6
+     - -157.8 [3]
+     - 235.8 [5]
+     - 368.3
+     - 135.7
    * - s_pix_tlast
      - in
-     - -225.5
-     - 278.2
-     - 391.9
-     - 137.4
-   * - s_pix_tready
-     - out
-     - 656.7
-     - 631.4
-     - 336.9
-     - 199.8
-   * - s_pix_tuser
-     - in
-     - -214.0
-     - 283.8
-     - 380.4
-     - 131.8
-   * - s_pix_tvalid
-     - in
-     - -108.1
-     - 298.2
-     - 274.5
-     - 117.4
-   * - scan_en (estimate)
-     - in
-     - 931.8
-     - 159.9
-     - 8234.6
-     - 255.7
-   * - scan_in[11:0]
-     - in
-     - -170.8 [9]
-     - 357.0 [3]
-     - 337.2
-     - 58.6
-   * - scan_out[11:0]
-     - out
-     - 854.9 [11]
-     - 563.7 [0]
-     - 138.7
-     - 132.1
-   * - solve_done
-     - out
-     - 622.4
-     - 605.5
-     - 371.2
-     - 173.9
-
-No arc at SS: s_grid_tlast (unread, see the sign-off configuration).
-
-.. list-table:: Port timing at TT (full-7, commit 1b77bb0): insertion delay 292.3 to 371.8 ps, mean register arrival 333.1 ps behind the clk pin
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Setup or clock-to-output, max (ps)
-     - Hold or clock-to-output, min (ps)
-     - Setup margin (ps)
-     - Hold margin (ps)
-   * - m_gain_tdata[31:0]
-     - out
-     - 518.4 [7]
-     - 426.2 [27]
-     - 384.7
-     - 85.1
-   * - m_gain_tlast
-     - out
-     - 458.5
-     - 458.2
-     - 444.6
-     - 117.1
-   * - m_gain_tready
-     - in
-     - -89.0
-     - 237.1
-     - 345.9
-     - 88.0
-   * - m_gain_tuser
-     - out
-     - 488.6
-     - 488.2
-     - 414.5
+     - -174.1
+     - 224.4
+     - 384.6
      - 147.1
-   * - m_gain_tvalid
-     - out
-     - 480.8
-     - 480.0
-     - 422.3
-     - 138.9
-   * - rst_n
-     - in
-     - -160.1
-     - 185.7
-     - 417.0
-     - 139.4
-   * - s_grid_tdata[63:0]
-     - in
-     - -166.5 [17]
-     - 220.1 [56]
-     - 423.4
-     - 105.0
-   * - s_grid_tready
-     - out
-     - 490.1
-     - 487.8
-     - 413.0
-     - 146.7
-   * - s_grid_tuser
-     - in
-     - -29.9
-     - 234.0
-     - 286.8
-     - 91.1
-   * - s_grid_tvalid
-     - in
-     - -29.0
-     - 220.8
-     - 285.9
-     - 104.3
-   * - s_pix_tdata[31:0]
-     - in
-     - -174.7 [27]
-     - 246.2 [31]
-     - 431.6
-     - 78.9
-   * - s_pix_tlast
-     - in
-     - -192.1
-     - 232.4
-     - 449.0
-     - 92.7
    * - s_pix_tready
      - out
-     - 492.3
-     - 491.3
-     - 410.8
-     - 150.2
+     - 543.6
+     - 522.3
+     - 405.9
+     - 134.8
    * - s_pix_tuser
      - in
-     - -192.8
-     - 237.1
-     - 449.7
-     - 88.0
+     - -174.0
+     - 224.3
+     - 384.5
+     - 147.2
    * - s_pix_tvalid
      - in
-     - -105.2
-     - 242.0
-     - 362.1
-     - 83.1
+     - -61.1
+     - 242.3
+     - 271.6
+     - 129.2
    * - scan_en (estimate)
      - in
-     - 837.7
-     - 133.4
-     - 8419.2
-     - 191.7
+     - 682.9
+     - 116.4
+     - 8527.6
+     - 255.1
    * - scan_in[11:0]
      - in
-     - -115.7 [9]
-     - 274.5 [3]
-     - 372.6
-     - 50.6
+     - -104.6 [9]
+     - 344.8 [2]
+     - 315.1
+     - 26.7
    * - scan_out[11:0]
      - out
-     - 688.4 [11]
-     - 447.6 [0]
-     - 214.7
-     - 106.5
+     - 731.4 [11]
+     - 533.4 [1]
+     - 218.1
+     - 145.9
    * - solve_done
      - out
-     - 470.3
-     - 469.7
-     - 432.8
-     - 128.6
+     - 564.8
+     - 545.2
+     - 384.7
+     - 157.7
 
-No arc at TT: s_grid_tlast (unread, see the sign-off configuration).
+No arc at SS: s_grid_tlast.
 
-.. list-table:: Port timing at FF (full-7, commit 1b77bb0): insertion delay 247.6 to 316.4 ps, mean register arrival 281.8 ps behind the clk pin
+.. list-table:: Port timing at TT (full-9n, commit a97984f): insertion delay 256.0 to 326.3 ps, mean register arrival 300.0 ps behind the clk pin
    :header-rows: 1
 
    * - Port
@@ -492,120 +366,246 @@ No arc at TT: s_grid_tlast (unread, see the sign-off configuration).
      - Hold margin (ps)
    * - m_gain_tdata[31:0]
      - out
-     - 419.2 [7]
-     - 351.1 [27]
-     - 432.6
-     - 61.3
+     - 463.0 [7]
+     - 360.3 [25]
+     - 407.0
+     - 52.3
    * - m_gain_tlast
      - out
-     - 375.1
-     - 374.7
-     - 476.7
-     - 84.9
+     - 392.6
+     - 381.1
+     - 477.4
+     - 73.1
    * - m_gain_tready
      - in
-     - -90.6
-     - 209.4
-     - 398.8
-     - 64.4
+     - -46.8
+     - 197.2
+     - 336.8
+     - 94.8
    * - m_gain_tuser
      - out
-     - 396.1
-     - 395.3
-     - 455.7
-     - 105.5
+     - 414.8
+     - 403.4
+     - 455.2
+     - 95.4
    * - m_gain_tvalid
      - out
-     - 391.5
-     - 391.4
-     - 460.3
-     - 101.6
+     - 426.3
+     - 415.4
+     - 443.7
+     - 107.4
    * - rst_n
      - in
-     - -149.8
-     - 172.2
-     - 458.0
-     - 101.6
+     - -168.9
+     - 193.5
+     - 458.9
+     - 98.5
    * - s_grid_tdata[63:0]
      - in
-     - -152.1 [17]
-     - 198.3 [56]
-     - 460.3
-     - 75.5
+     - -128.5 [49]
+     - 196.7 [58]
+     - 418.5
+     - 95.3
    * - s_grid_tready
      - out
-     - 397.6
-     - 397.0
-     - 454.2
-     - 107.2
+     - 419.5
+     - 406.8
+     - 450.5
+     - 98.8
    * - s_grid_tuser
      - in
-     - -37.8
-     - 205.6
-     - 346.0
-     - 68.2
+     - 20.9
+     - 183.4
+     - 269.1
+     - 108.6
    * - s_grid_tvalid
      - in
-     - -36.7
-     - 195.3
-     - 344.9
-     - 78.5
+     - 13.7
+     - 190.1
+     - 276.3
+     - 101.9
    * - s_pix_tdata[31:0]
      - in
-     - -162.5 [9]
-     - 222.1 [31]
-     - 470.7
-     - 51.7
+     - -147.2 [3]
+     - 202.8 [11]
+     - 437.2
+     - 89.2
    * - s_pix_tlast
      - in
-     - -173.4
-     - 209.0
-     - 481.6
-     - 64.8
+     - -160.6
+     - 193.9
+     - 450.6
+     - 98.1
    * - s_pix_tready
      - out
-     - 400.5
-     - 399.9
-     - 451.3
-     - 110.1
+     - 419.0
+     - 403.9
+     - 451.0
+     - 95.9
    * - s_pix_tuser
      - in
-     - -178.3
-     - 215.6
-     - 486.5
-     - 58.2
+     - -161.1
+     - 194.1
+     - 451.1
+     - 97.9
    * - s_pix_tvalid
      - in
-     - -102.5
-     - 213.2
-     - 410.7
-     - 60.6
+     - -68.2
+     - 201.8
+     - 358.2
+     - 90.2
    * - scan_en (estimate)
      - in
-     - 780.1
-     - 120.5
-     - 8528.1
-     - 153.3
+     - 583.1
+     - 93.7
+     - 8706.9
+     - 198.3
    * - scan_in[11:0]
      - in
-     - -85.0 [9]
-     - 228.7 [3]
-     - 393.2
-     - 45.1
+     - -52.1 [9]
+     - 266.4 [2]
+     - 342.1
+     - 25.6
    * - scan_out[11:0]
      - out
-     - 591.5 [11]
-     - 371.4 [0]
-     - 260.3
-     - 81.6
+     - 584.4 [11]
+     - 411.8 [1]
+     - 285.6
+     - 103.8
    * - solve_done
      - out
-     - 384.3
-     - 383.6
-     - 467.5
-     - 93.8
+     - 424.3
+     - 413.6
+     - 445.7
+     - 105.6
 
-No arc at FF: s_grid_tlast (unread, see the sign-off configuration).
+No arc at TT: s_grid_tlast.
+
+.. list-table:: Port timing at FF (full-9n, commit a97984f): insertion delay 218.9 to 285.0 ps, mean register arrival 254.9 ps behind the clk pin
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Setup or clock-to-output, max (ps)
+     - Hold or clock-to-output, min (ps)
+     - Setup margin (ps)
+     - Hold margin (ps)
+   * - m_gain_tdata[31:0]
+     - out
+     - 373.3 [7]
+     - 299.5 [25]
+     - 451.6
+     - 36.6
+   * - m_gain_tlast
+     - out
+     - 325.3
+     - 316.6
+     - 499.6
+     - 53.7
+   * - m_gain_tready
+     - in
+     - -58.2
+     - 177.1
+     - 393.3
+     - 69.8
+   * - m_gain_tuser
+     - out
+     - 339.8
+     - 330.6
+     - 485.1
+     - 67.7
+   * - m_gain_tvalid
+     - out
+     - 349.7
+     - 341.2
+     - 475.2
+     - 78.3
+   * - rst_n
+     - in
+     - -164.3
+     - 185.6
+     - 499.4
+     - 61.3
+   * - s_grid_tdata[63:0]
+     - in
+     - -127.1 [49]
+     - 187.2 [58]
+     - 462.2
+     - 59.7
+   * - s_grid_tready
+     - out
+     - 348.1
+     - 337.4
+     - 476.8
+     - 74.5
+   * - s_grid_tuser
+     - in
+     - -11.9
+     - 170.3
+     - 347.0
+     - 76.6
+   * - s_grid_tvalid
+     - in
+     - -17.6
+     - 174.4
+     - 352.7
+     - 72.5
+   * - s_pix_tdata[31:0]
+     - in
+     - -138.8 [3]
+     - 186.7 [11]
+     - 473.9
+     - 60.2
+   * - s_pix_tlast
+     - in
+     - -150.2
+     - 179.7
+     - 485.3
+     - 67.2
+   * - s_pix_tready
+     - out
+     - 349.1
+     - 337.4
+     - 475.8
+     - 74.5
+   * - s_pix_tuser
+     - in
+     - -151.0
+     - 180.2
+     - 486.1
+     - 66.7
+   * - s_pix_tvalid
+     - in
+     - -69.5
+     - 181.0
+     - 404.6
+     - 65.9
+   * - scan_en (estimate)
+     - in
+     - 525.1
+     - 94.4
+     - 8810.0
+     - 152.5
+   * - scan_in[11:0]
+     - in
+     - -23.4 [9]
+     - 223.4 [2]
+     - 358.5
+     - 23.5
+   * - scan_out[11:0]
+     - out
+     - 497.6 [11]
+     - 342.4 [1]
+     - 327.3
+     - 79.5
+   * - solve_done
+     - out
+     - 346.6
+     - 337.3
+     - 478.3
+     - 74.4
+
+No arc at FF: s_grid_tlast.
 
 Context check
 -------------
@@ -624,7 +624,7 @@ signoff/barinas_ltm.bumps.toml on an M9 pin of its rail.
 moves m_gain_tvalid to the north edge, and requires the check to fail on
 both.
 
-.. list-table:: Model against flat block, worst difference of slack (full-7, commit 1b77bb0)
+.. list-table:: Model against flat block, worst difference of slack, model less flat (full-9n, commit a97984f)
    :header-rows: 1
 
    * - Corner
@@ -633,34 +633,32 @@ both.
      - Output setup (ps)
      - Output hold (ps)
    * - SS
-     - +4.9 (s_grid_tdata[46])
-     - -4.9 (s_grid_tdata[46])
-     - +0.6 (m_gain_tdata[7])
-     - +23.1 (scan_out[11])
+     - +5.0 (s_grid_tvalid)
+     - -4.8 (s_grid_tdata[42])
+     - +0.5 (m_gain_tdata[5])
+     - -0.5 (m_gain_tdata[14])
    * - TT
-     - +3.3 (s_grid_tdata[44])
-     - -3.1 (s_grid_tdata[46])
-     - +0.6 (m_gain_tdata[7])
-     - +17.8 (scan_out[11])
+     - +3.2 (s_grid_tdata[42])
+     - -3.1 (s_grid_tdata[40])
+     - +0.5 (m_gain_tdata[5])
+     - -0.5 (m_gain_tdata[14])
    * - FF
-     - +2.1 (s_grid_tdata[44])
-     - -2.2 (s_grid_tdata[44])
-     - +0.7 (m_gain_tdata[7])
-     - +14.3 (scan_out[11])
+     - +2.1 (s_grid_tdata[40])
+     - -2.2 (s_grid_tdata[40])
+     - +0.5 (m_gain_tdata[14])
+     - -0.5 (m_gain_tdata[5])
 
-On full-7's views the inputs and the output setup agreed within 5 ps at
-every corner, and output hold did not (14 to 23 ps, the single late arc
-above). With the early model read for hold, the check passed on full-8's
-views at every corner, with a worst difference of 4.8 ps at SS, 3.1 ps at TT
-and 2.1 ps at FF. The table above gives the final database's figures.
+Every port agrees within 5 ps at every corner, and the check passes. On
+full-7's views output hold did not agree (14 to 23 ps, the single late arc
+above); the early models close that gap.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes every view into build/barinas_ltm/handoff/ and then
 runs the constraint writer, the context check and the port table. A failing
-check fails the target. The views of full-7 were written from its database
-(commit 1b77bb0).
+check fails the target. The views of full-9n were written from its database
+(commit a97984f), and `make handoff` passed on them.
 
 .. list-table::
    :header-rows: 1

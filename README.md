@@ -102,8 +102,9 @@ Closed:
 - The hand-off scripts: stand-alone constraints per mode and corner, the port
   timing table and the context check of models and abstract (`make
   handoff`). Each corner now has an early model for hold, whose output arcs
-  follow the earliest path; with it, the context check passed on full-8's
-  views at every corner (worst 4.8 ps against 10 ps).
+  follow the earliest path. `make handoff` passes on full-9n's database:
+  every port of every model agrees with the flat block within 5.0 ps (10 ps
+  allowed), and the port table meets every budget (doc/integration.rst).
 
 Open (signoff/pending lists slack, electrical, mutants and the incremental
 ECO with their figures):
