@@ -121,5 +121,75 @@ Full-9: the ECO and sign-off
 ----------------------------
 
 The ECO on full-9's routed database read -50.4 ps of setup and -13.9 ps of
-hold before repair, added or resized 1,496 cells and touched 2,961 nets,
-and routed 98,603 nets again.
+hold before repair, added or resized 1,496 cells, touched 2,961 nets, and
+routed 98,603 nets again; the ECO's detailed route ended with no marker.
+
+.. code-block:: text
+
+   SIGNOFF OPEN barinas_ltm (not signed off): 25 passed; open: mutants, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail hold/func/FF: -0.002903 ns (at least 0), g_lane[1].u_lane.stall$_DFF_P_/QN to u_window_black.solution[567]$_DFF_P_/SI; 10 of 30434 endpoints miss, by 0.01466 ns in all
+   fail slew/func/SS: 11 pins over; worst clkbuf_0_clk/A 0.3595 ns (at most 0.32), gain2708/A 0.3495 ns (at most 0.32)
+   fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+   port_skew/func/SS/clk pass 0.041429 ns (at most 0.05), u_grid_in.pin_data[51]$_DFF_P_/CLK at 0.4179, mean 0.4594; 0 of 379 port registers over
+   slew/func/TT pass 37.499 ps (at most 60)
+   ir drop/VDD pass 1.6071 % (at most 2); ir drop/VSS pass 1.5826 % (at most 2)
+   figures: synth_cells=79691 die_area_um2=43133 cell_area_um2=15041 wire_length_um=1.0486e+06 power_mw=88.214 setup_slack_ns=0.014004 hold_slack_ns=-0.002903 solve_lane_cycles=36766
+
+Every failure is on its pending row. Own checks (scripts/own_checks.sh on
+6_final), all pass:
+
+.. code-block:: text
+
+   floorplan PASS utilization 54.6%; routing-layers ok; slvt-share (1.3% of 98085 cells, 28% at most)
+   clock_skew_slow PASS clock_skew_slow_ps 62.2; port_register_offset_slow_ps -41.4
+   clock_skew_fast PASS clock_skew_fast_ps 34.1; port_register_offset_fast_ps -19.8
+   stall_slack PASS stall_slack_ps 98.7
+   scan_shift PASS; reset_xcheck PASS; sweep_time PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-9n (no ECO)
+     - full-9 (ECO)
+   * - setup, sign-off SS
+     - -50.4 ps
+     - +14.0 ps
+   * - hold, sign-off (worst)
+     - -22.0 ps (SS)
+     - -2.9 ps (FF, 10 endpoints)
+   * - slew misses SS / TT / FF
+     - 18 / 18 / 25
+     - 11 / 10 / 12
+   * - skew SS / FF (own check)
+     - 52.1 / 41.5 ps
+     - 62.2 / 34.1 ps
+   * - port registers from the mean, SS
+     - 33.6 ps
+     - 41.4 ps
+   * - clock slew, TT
+     - 37.7 ps
+     - 37.5 ps
+   * - stall path (own check)
+     - +38.0 ps
+     - +98.7 ps
+   * - utilization, routed; cells
+     - 54.3%; 96,504
+     - 54.6%; 98,085
+   * - IR drop VDD / VSS; power
+     - 1.63% / 1.58%; 88.1 mW
+     - 1.61% / 1.58%; 88.2 mW
+   * - router markers
+     - 1
+     - 0
+
+The ECO met setup on extracted parasitics and routing kept it (+14.0 ps).
+Hold repair aimed 12 ps above zero, and the whole reroute then left 10 scan
+inputs at FF up to 2.9 ps short. The ECO's resizing moved skew at SS from
+52.1 to 62.2 ps (17.8 ps in hand) and port registers to 41.4 ps. Of the 11
+slew misses at SS, the worst is the clock pin's own wire into the root
+buffer (clkbuf_0_clk/A, 360 ps), which design repair leaves alone because it
+is a clock net, and the next is the lane_half broadcast.
+
+Not run on full-9: `make handoff` (run on full-9n, where it passes; the
+stages up to 5_2 are the same).

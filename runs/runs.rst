@@ -244,3 +244,14 @@ cts.rst.
      - 79,691 / 83,488
      - 54.3%
      - SIGNOFF FAIL on routing (one marker), clocks (a stale pending row; every clock item passes) and record; skew 52.1 ps and every own check pass (full-9.rst)
+   * - full-9 (routed, ECO, sign-off)
+     - a97984f (started at c1d0865)
+     - every stage with the timing ECO, GDS, sign-off
+     - +14.0
+     - 0
+     - -2.9
+     - 0 tiles
+     - 0 router, 0 deck
+     - 79,691 / 83,488
+     - 54.6%
+     - SIGNOFF OPEN: every failure on its pending row (slack: hold -2.9 ps; electrical: 11 slew pins; mutants); clocks pass; every own check passes, skew 62.2 ps (full-9.rst)

@@ -8,9 +8,9 @@ every pixel, two pixels per clock, through bilinear upsampling and an
 8-segment compression curve. It is one flat block on ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) with ten fakeram_256x64 macros.
 
-![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-9n-route.png)
+![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-9-route.png)
 
-The picture shows the routed block of run full-9n (464.4 x 92.9 um): standard
+The picture shows the routed block of run full-9 (464.4 x 92.9 um): standard
 cells in blue, the macros in dark red, the M9 power straps in green and the
 routed wires of the clock nets in black (scripts/layout_png.py on
 6_final.def).
@@ -18,17 +18,17 @@ routed wires of the clock nets in black (scripts/layout_png.py on
 **The block is not signed off.** Run full-9 is `make signoff
 SIGNOFF_FLAGS=--record` from an empty build folder, started at c1d0865 and
 continued at a97984f after its first detailed route was stopped (it spent 40
-iterations on one marker). Run full-9n takes full-9's routed stages and
-runs `FLOW_NO_ECO=1 make signoff` at a97984f. Its verdict is SIGNOFF FAIL: on
-routing (the one marker that the stopped route left, which full-9's ECO
-routes again), on clocks only because the full-8 pending row had nothing
-left under it, and on the record check against full-8's figures. Setup
-(-50.4 ps on the lane_half broadcast), hold (-22.0 ps), slew (18 pins) and
-mutants are open on their pending rows. Every clock item passes (port
-registers 33.6 ps from the mean, clock slew 37.7 ps), and so do all the own
-checks: skew 52.1 ps at SS and 41.5 ps at FF, utilization 54.3%, the stall
-path at +38.0 ps, the floorplan rules, scan shift, the reset simulation and
-the sweep time. runs/full-9.rst has the record.
+iterations on one marker; a97984f stops both routing stages after 20). The
+README, pending rows and records of the later commits do not change any
+stage's inputs. Its verdict is SIGNOFF OPEN: 25 checks pass, and every
+failure is on its pending row: hold -2.9 ps at FF on 10 scan inputs, 11
+pins over the slew limit at SS, and mutants 24 of 30. Setup passes at +14.0
+ps, every clock item passes (port registers 41.4 ps from the mean, clock
+slew 37.5 ps), routing and DRC are clean, and every own check passes: skew
+62.2 ps at SS and 34.1 ps at FF, utilization 54.6%, the stall path at +98.7
+ps, the floorplan rules, scan shift, the reset simulation and the sweep
+time. Run full-9n (the same stages with the ECO left out) gave the hand-off
+views, and `make handoff` passes on them. runs/full-9.rst has both records.
 
 **RTL freeze.** The RTL is frozen at commit 94db090 (full-9 synthesized it
 to 79,691 cells, LANES = 2). It differs from the earlier freeze (7532b07) by
@@ -44,34 +44,34 @@ doc/spec.rst (Outline) derives.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | -50.4 ps, 2 endpoints, lane_half broadcast (listed miss; no ECO in this run) | full-9n, a97984f |
-| Hold, 8 ps uncertainty | slack 0 or more | -22.0 ps at SS, -11.4 ps at FF, 19 endpoints at FF, scan inputs (listed miss; no ECO in this run) | full-9n, a97984f |
-| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-9n, a97984f |
-| Port register arrival | within 50 ps of the mean | 33.6 ps at SS, 23.2 ps at TT, 27.4 ps at FF (pass) | full-9n, a97984f |
-| Stall path | positive slack at SS to every enable | +38.0 ps, extracted (own script) | full-9n, a97984f |
-| Skew | 80 ps | 52.1 ps at SS, 41.5 ps at FF, extracted (own script, pass) | full-9n, a97984f |
-| Clock slew | 60 ps | 37.7 ps at TT (pass) | full-9n, a97984f |
-| Slew, capacitance | Liberty and SDC limits | 18 pins over 320 ps at SS, 25 at FF (listed miss; no ECO in this run) | full-9n, a97984f |
-| SLVT share | 28% of cells at most | 1.0% | full-9n, a97984f |
-| Utilization | 53% +/- 2 | 50.7% placed; 54.3% routed (pass) | full-9n, a97984f |
-| Die area | at most 43,134 um2 | 43,133 um2 (goals pass) | full-9n, a97984f |
-| Static IR drop | 2% per rail, 1.8 mW per macro | 1.63% VDD, 1.58% VSS (estimate: typical-only macro model) | full-9n, a97984f |
-| Power | (reported) | 88.1 mW on the workload (estimate) | full-9n, a97984f |
-| Routing, DRC, LVS | no marker, no open or short | 1 router marker (M3 spacing, left by the stopped detailed route; fails); drc, lvs, placement and grid pass | full-9n, a97984f |
-| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-9n, a97984f |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 79,691 synthesized, 96,504 routed, with LANES = 2 | full-9n, a97984f |
-| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-9n sign-off run |
-| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-9n own checks |
-| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-9n sign-off run |
-| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass, on the RTL and on both netlists (gatesim) | full-9n sign-off run |
-| Coverage | 90% of lines and branches | pass | full-9n sign-off run |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (listed miss); control passes | full-9n sign-off run |
-| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | full-9n own checks (94db090) |
-| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,199 to 1,200 flops; a pattern shifts through every chain of the final netlist | full-9n own checks |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | +14.0 ps (pass) | full-9, a97984f |
+| Hold, 8 ps uncertainty | slack 0 or more | -2.9 ps at FF, 10 endpoints, scan inputs (listed miss) | full-9, a97984f |
+| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-9, a97984f |
+| Port register arrival | within 50 ps of the mean | 41.4 ps at SS, 27.8 ps at TT, 19.8 ps at FF (pass) | full-9, a97984f |
+| Stall path | positive slack at SS to every enable | +98.7 ps, extracted (own script) | full-9, a97984f |
+| Skew | 80 ps | 62.2 ps at SS, 34.1 ps at FF, extracted (own script, pass) | full-9, a97984f |
+| Clock slew | 60 ps | 37.5 ps at TT (pass) | full-9, a97984f |
+| Slew, capacitance | Liberty and SDC limits | 11 pins over 320 ps at SS, 12 at FF, worst the clk pin's wire into the root buffer (listed miss); capacitance passes | full-9, a97984f |
+| SLVT share | 28% of cells at most | 1.3% | full-9, a97984f |
+| Utilization | 53% +/- 2 | 50.7% placed; 54.6% routed (pass) | full-9, a97984f |
+| Die area | at most 43,134 um2 | 43,133 um2 (goals pass) | full-9, a97984f |
+| Static IR drop | 2% per rail, 1.8 mW per macro | 1.61% VDD, 1.58% VSS (estimate: typical-only macro model) | full-9, a97984f |
+| Power | (reported) | 88.2 mW on the workload (estimate) | full-9, a97984f |
+| Routing, DRC, LVS | no marker, no open or short | 0 router markers; routing, drc, lvs, placement and grid pass | full-9, a97984f |
+| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-9, a97984f |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 79,691 synthesized, 98,085 routed, with LANES = 2 | full-9, a97984f |
+| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-9 sign-off run |
+| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-9 own checks |
+| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-9 sign-off run |
+| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass, on the RTL and on both netlists (gatesim) | full-9 sign-off run |
+| Coverage | 90% of lines and branches | pass | full-9 sign-off run |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (listed miss); control passes | full-9 sign-off run |
+| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | full-9 own checks (94db090) |
+| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,199 to 1,200 flops; a pattern shifts through every chain of the final netlist | full-9 own checks |
 
 The randomized back-pressure run gives a gain stream identical, bit for bit,
 to the unstalled run: on the RTL in the bench item of the sign-off run, and
-on the synthesized and final netlists in its gatesim item (full-9n).
+on the synthesized and final netlists in its gatesim item (full-9).
 
 ## What is closed and what is open
 
@@ -84,20 +84,22 @@ Closed:
   every unit of the plan, frozen at 94db090.
 - The self-checking bench of twelve runs, the sweep and macro-wrapper unit
   tests and coverage, all passing; coverage now runs in CI.
-- The stall path (+38.0 ps extracted on full-9n; +107.7 ps on full-8). The
+- Setup at sign-off (+14.0 ps on full-9) and the stall path (+98.7 ps). The
   stall terms come from look-ahead registers, +143.9 ps into the stall
   registers at placement against -24.0 ps on full-7's netlist.
 - Clocks and skew (runs/tree-balance.rst). Every gate copy drives a compact
   cluster with no tree of its own, each SRAM has its own leaf buffer, and
-  leaf balancing runs again once the tree is legal. On full-9n every clock
-  item of the sign-off passes, and skew reads 52.1 ps at SS and 41.5 ps at
+  leaf balancing runs again once the tree is legal. On full-9 every clock
+  item of the sign-off passes, and skew reads 62.2 ps at SS and 34.1 ps at
   FF (full-8: 123.1 and 75.7 ps).
-- Utilization 54.3% routed, after the buffer on every flop output was
+- Utilization 54.6% routed, after the buffer on every flop output was
   removed at its cause (runs/tree-area-skew.rst).
 - The fixed outline, zones sized from the units' area (runs/zones.rst), and
   the estimate's layer capacitance from extraction
   (runs/estimate-vs-extraction.rst).
-- The floorplan check reads routed wires, passes on full-9n's routed
+- Routing: the ECO's detailed route and sign-off's routing and DRC checks
+  are clean on full-9.
+- The floorplan check reads routed wires, passes on full-9's routed
   database, and its bad input now also routes a net on M8.
 - The hand-off scripts: stand-alone constraints per mode and corner, the port
   timing table and the context check of models and abstract (`make
@@ -109,15 +111,15 @@ Closed:
 Open (signoff/pending lists slack, electrical, mutants and the incremental
 ECO with their figures):
 
-- Setup -50.4 ps at SS on full-9n, on the broadcast of
-  u_sequencer.g_split_own.lane_half to both lanes (one register, four BUFx24,
-  90 ps between the global-route estimate and extraction). The ECO of full-9
-  repairs it on extracted parasitics; the cause is in the RTL, where a
-  register per lane would remove the broadcast.
-- Hold -22.0 ps and 18 slew misses on full-9n, which left out the ECO that
-  repairs both.
-- Routing: one M3 spacing marker that full-9's stopped first detailed route
-  left, and that full-9n kept. Full-9's ECO routes every net again.
+- Hold -2.9 ps at FF on 10 scan inputs of u_window_black (full-9). The ECO
+  repairs hold with a 12 ps margin on extracted parasitics, and its whole
+  reroute then took that margin and 2.9 ps more.
+- Slew: 11 pins over 320 ps at SS (full-9). The worst is the clk pin's own
+  wire into the root buffer (360 ps), which repair leaves alone as a clock
+  net; the next is the broadcast of u_sequencer.g_split_own.lane_half to
+  both lanes, one register behind four BUFx24. That broadcast also set
+  full-9n's setup (-50.4 ps before the ECO); a register per lane in the RTL
+  would remove it.
 - Mutants: 24 of 30 caught overall against the bar of 26. None of the six
   survivors can change a port (below), so no test can catch them.
 - The incremental ECO routes clean but lost 212 ps of setup in two attempts
@@ -158,9 +160,9 @@ Known weaknesses:
   their own only since 3d29bf0. Their earlier passing figures (full-3: skew
   62.6 ps, stall +398.5 ps) came from extraction inside the check's session,
   which reads setup about 140 ps too good, and are void.
-- The tree stage's balancing works from estimated wires. Full-9n's tree
-  read 39.5 ps of skew estimated and 52.1 ps extracted at SS (full-8: 90.2
-  and 123.1 ps). The second balancing round adds about as many buffers as the
+- The tree stage's balancing works from estimated wires. Full-9's tree
+  read 39.5 ps of skew estimated, 52.1 ps extracted before the ECO and 62.2
+  ps after it at SS (full-8: 90.2 and 123.1 ps). The second balancing round adds about as many buffers as the
   first, and the latest leaves (u_reset_sync, the west end) are left as the
   builder makes them.
 - The detailed router can spend its iterations on one marker; both routing
