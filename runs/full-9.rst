@@ -191,5 +191,8 @@ slew misses at SS, the worst is the clock pin's own wire into the root
 buffer (clkbuf_0_clk/A, 360 ps), which design repair leaves alone because it
 is a clock net, and the next is the lane_half broadcast.
 
-Not run on full-9: `make handoff` (run on full-9n, where it passes; the
-stages up to 5_2 are the same).
+`make handoff` on full-9's database (at commit 6e33c78, which reuses every
+stage) passes: the models agree with the flat block within 5.1 ps at SS,
+3.2 ps at TT and 2.1 ps at FF, and the port table meets every budget
+(worst hold margin 30.3 ps at FF, m_gain_tdata[25]). doc/integration.rst
+carries full-9n's tables, written before full-9 finished.

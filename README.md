@@ -27,8 +27,10 @@ ps, every clock item passes (port registers 41.4 ps from the mean, clock
 slew 37.5 ps), routing and DRC are clean, and every own check passes: skew
 62.2 ps at SS and 34.1 ps at FF, utilization 54.6%, the stall path at +98.7
 ps, the floorplan rules, scan shift, the reset simulation and the sweep
-time. Run full-9n (the same stages with the ECO left out) gave the hand-off
-views, and `make handoff` passes on them. runs/full-9.rst has both records.
+time. `make handoff` passes on full-9's database (models within 5.1 ps of
+the flat block). Run full-9n (the same stages with the ECO left out) gave a
+verdict before the ECO ended, and doc/integration.rst carries its tables.
+runs/full-9.rst has both records.
 
 **RTL freeze.** The RTL is frozen at commit 94db090 (full-9 synthesized it
 to 79,691 cells, LANES = 2). It differs from the earlier freeze (7532b07) by
@@ -104,7 +106,8 @@ Closed:
 - The hand-off scripts: stand-alone constraints per mode and corner, the port
   timing table and the context check of models and abstract (`make
   handoff`). Each corner now has an early model for hold, whose output arcs
-  follow the earliest path. `make handoff` passes on full-9n's database:
+  follow the earliest path. `make handoff` passes on full-9's and full-9n's
+  databases; on full-9n:
   every port of every model agrees with the flat block within 5.0 ps (10 ps
   allowed), and the port table meets every budget (doc/integration.rst).
 
