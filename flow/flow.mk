@@ -27,7 +27,7 @@ LIBRARY := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/$(BLOC
 CONSTRAINTS := $(FLOW_FUNC_SDC) $(FLOW_SHIFT_SDC)
 ROUTING := flow/lib/routing.tcl flow/$(BLOCK)/route.tcl
 
-.PHONY: synth floorplan place cts grt route eco eco_route final gds FORCE
+.PHONY: synth floorplan place cts grt route eco eco_route fix fix_route final gds FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
@@ -36,6 +36,8 @@ grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/6_1_eco.odb
 eco_route: $(BUILD)/6_2_eco_route.odb
+fix: $(BUILD)/6_3_fix.odb
+fix_route: $(BUILD)/6_4_fix_route.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 FORCE:
@@ -127,9 +129,28 @@ $(BUILD)/6_2_eco_route.odb: $(BUILD)/6_2_eco_route.key
 	rm -f $@
 	$(OPENROAD) flow/lib/eco_route.tcl $(call logged,6_2_eco_route)
 
+# Last ECO on the routed database: slew, capacitance, hold and the clock input wire, repaired on
+# extracted parasitics, with global routes of the nets that it frees
+$(BUILD)/6_3_fix.key: $(BUILD)/6_2_eco_route.odb FORCE
+	@$(STAMP) --text "eco $(if $(FLOW_NO_ECO),left out,on)" $(BUILD)/6_2_eco_route.odb $(LIBRARY) flow/lib/eco_fix.tcl flow/lib/eco_edit.tcl flow/lib/extracted.tcl flow/lib/extract.tcl $(ROUTING) flow/$(BLOCK)/fix.tcl $(FLOW_SETUP) $(CONSTRAINTS)
+
+$(BUILD)/6_3_fix.odb: $(BUILD)/6_3_fix.key
+	@echo "flow: last ECO of $(BLOCK)"
+	rm -f $@
+	$(OPENROAD) flow/lib/eco_fix.tcl $(call logged,6_3_fix)
+
+# Detailed routing of the freed nets around the kept wires, in a session of its own
+$(BUILD)/6_4_fix_route.key: $(BUILD)/6_3_fix.odb FORCE
+	@$(STAMP) $(BUILD)/6_3_fix.odb $(LIBRARY) flow/lib/fix_route.tcl $(ROUTING) flow/$(BLOCK)/detail.tcl $(FLOW_SETUP)
+
+$(BUILD)/6_4_fix_route.odb: $(BUILD)/6_4_fix_route.key
+	@echo "flow: detailed routing of the last ECO of $(BLOCK)"
+	rm -f $@
+	$(OPENROAD) flow/lib/fix_route.tcl $(call logged,6_4_fix_route)
+
 # fill, DEF and netlist
-$(BUILD)/6_final.key: $(BUILD)/6_2_eco_route.odb FORCE
-	@$(STAMP) $(BUILD)/6_2_eco_route.odb $(LIBRARY) flow/lib/final.tcl flow/lib/extracted.tcl flow/lib/extract.tcl $(ROUTING) $(FLOW_SETUP) $(CONSTRAINTS)
+$(BUILD)/6_final.key: $(BUILD)/6_4_fix_route.odb FORCE
+	@$(STAMP) $(BUILD)/6_4_fix_route.odb $(LIBRARY) flow/lib/final.tcl flow/lib/extracted.tcl flow/lib/extract.tcl $(ROUTING) $(FLOW_SETUP) $(CONSTRAINTS)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.key
 	@echo "flow: fill and views of $(BLOCK)"

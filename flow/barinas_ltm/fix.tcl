@@ -1,0 +1,25 @@
+# Barinas-LTM settings of the last ECO on the routed database (flow/lib/eco_fix.tcl)
+
+# Hold margin on extracted parasitics. This ECO routes only the nets that it changes, and the
+# nets whose wires meet a pin across a gcell line, around every other wire. Such a route moved
+# hold by 4.8 ps in full-7's incremental trial (runs/eco-incremental.rst) and by 6.7 ps in the
+# first trial of this stage on full-9 (runs/eco-fix.rst), so the margin is 10 ps.
+set fix_hold_margin 10
+set fix_hold_buffer_percent 1
+
+# Longest clock input wire before a buffer. Full-9's clk pin on the west edge fed the two tree
+# roots 213 and 266 um away over one wire, 360 ps of slew at SS at the far root.
+set fix_clock_wire_length 100
+set fix_clock_buffer BUFx12f_ASAP7_75t_L
+
+# Longest signal wire that design repair leaves unbuffered here. Full-9's lane_half broadcast
+# kept one BUFx24 on 350 um of wire and 36 loads, 350 ps of slew at the far loads, which design
+# repair without a bound left alone; at 220 um it splits that net and no other net gains a
+# buffer, at 150 um it buffered 46 more nets and cost setup 16 ps (runs/eco-fix.rst).
+set fix_max_wire_length 220
+set fix_split_buffer BUFx12f_ASAP7_75t_L
+
+# Global routing of the freed nets keeps no reserve for the detailed router: the kept wires
+# already take their tracks in the router's capacity, and with the flow's 0.25 the freed nets
+# needed 33 passes to clear overflow, and one scan hop grew from 49 to 126 um (full-9 trial).
+set fix_routing_adjustment 0.0

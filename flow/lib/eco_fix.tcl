@@ -1,0 +1,93 @@
+# Last ECO on the routed database: slew, capacitance, hold and the clock input wire, repaired on
+# the extracted parasitics of the final route, and routed again only where the edit needs it.
+#
+# The timing ECO before it (eco_repair.tcl, eco_route.tcl) routes every net again, which moves
+# slack and slew after its repair: on full-9 it left hold at -2.9 ps at FF and 11 pins over the
+# slew limit. This stage keeps every wire that it does not have to change, so its repair holds.
+
+set flow_lib [file dirname [info script]]
+source $flow_lib/common.tcl
+source $flow_lib/checks.tcl
+source $flow_lib/routing.tcl
+source $flow_lib/extracted.tcl
+source $flow_lib/eco_edit.tcl
+source $block_dir/route.tcl
+source $block_dir/fix.tcl
+
+step "loading the routed ECO database"
+set ::clock_tree_built 1
+load_stage 6_2_eco_route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+if {[info exists ::env(FLOW_NO_ECO)]} {
+  puts "eco: left out for a view of the routed database as it stands"
+  save_stage 6_3_fix
+  exit 0
+}
+
+# Estimate from placement before the SPEF is read, so that the resizer re-estimates each net
+# that it changes (EST-0027 otherwise).
+estimate_parasitics -placement
+read_extracted 6_2_eco_route
+report_slow_slack $build/reports/6_fix_before_slack.txt
+proc report_electrical {label} {
+  puts [format "eco: %s: %d slew and %d capacitance violations" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+report_electrical before
+
+step "last ECO"
+set before [net_signatures]
+set masters [cell_masters]
+
+# The clock input wire: the tree's roots sit at the middle of their sinks, far from the clk pin,
+# and repair_design leaves clock nets alone. repair_clock_nets also buffered four long wires
+# inside the balanced tree, which moved hold by up to 10 ps after routing (runs/eco-fix.rst), so
+# only the input wire gets buffers here.
+buffer_clock_input $clock_port $fix_clock_buffer $fix_clock_wire_length
+
+# Slew and capacitance on the final wires, then setup (a no-op while it is met) and hold. Design
+# repair judges a net's wire from its own estimate, so a long net whose extracted resistance
+# alone sets its far loads' slew gets a wire-length bound, and a net whose loads stay over the
+# limit is split in two behind buffers.
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -max_wire_length $fix_max_wire_length
+puts "eco: [split_slow_nets $build/reports/6_fix_slew.txt $fix_split_buffer] buffers split slow nets"
+repair_timing -setup -setup_margin $setup_slack_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
+repair_timing -hold -hold_margin $fix_hold_margin -max_buffer_percent $fix_hold_buffer_percent
+report_electrical after
+
+# Legalize only the new and resized cells.
+legalize_changed $masters
+
+# Free the touched nets, and the kept nets whose wires the router could not keep.
+set touched [changed_nets $before [net_signatures]]
+puts "eco: [llength $touched] nets touched"
+set split [split_pin_nets $min_routing_layer]
+puts "eco: [llength $split] nets with a wire along a pin across a gcell line"
+set block [ord::get_db_block]
+set freed {}
+foreach name [lsort -unique [concat $touched $split]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend freed $net
+}
+set out [open $build/reports/6_fix_nets.txt w]
+puts $out [join [lsort [lmap net $freed {$net getName}]] \n]
+close $out
+puts "eco: [llength $freed] nets to route again"
+
+# Global routes of the freed nets only, around the kept wires, resistance-aware as in the
+# global-route stage, so that a long net keeps to the upper layers.
+step "global routing of the freed nets"
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $fix_routing_adjustment
+foreach net $freed {
+  grt::add_net_to_route $net
+}
+global_route -resistance_aware -verbose -congestion_iterations 50 -congestion_report_file $build/reports/6_fix_congestion.rpt
+report_overflow $build/reports/6_fix_congestion.rpt $build/reports/6_fix_overflow.txt
+save_stage 6_3_fix

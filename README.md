@@ -212,7 +212,7 @@ The block is flat, so there is no hierarchy to time flat.
 ## Build
 
     make place          # synthesis, floorplan, placement (build/barinas_ltm)
-    make gds            # clock tree, routing, timing ECO, ECO routing, fill and GDS
+    make gds            # clock tree, routing, timing ECO, last ECO, fill and GDS
     make handoff        # GDS, abstract LEF, netlist, SPEF, SDC, and a late and an early Liberty model per corner
     make signoff        # every stage, the whole sign-off run and the own checks
     python3 -m model.gen_cases    # regenerate tests/cases from the model
@@ -223,10 +223,15 @@ threads, and 14 for pin access and detailed routing. The timing ECO repairs
 the routed database with extracted parasitics, removes every signal wire,
 routes the block globally again and repairs on those routes as the
 global-route stage does (6_1_eco). A session of its own then routes the
-whole block in detail (6_2_eco_route), because routing only the touched
-nets around the old wires stopped on DRT-1231 in all three trials. Both
-detailed routing stages stop after 20 iterations (flow/barinas_ltm/detail.tcl).
-`FLOW_NO_ECO=1` leaves the timing ECO out. `make congestion-map` and
+whole block in detail (6_2_eco_route). The last ECO (6_3_fix) repairs that
+route on its own extracted parasitics: two buffers on the clk input wire,
+slew and capacitance with a 220 um wire bound, a split of each net whose
+loads stay over the slew limit, and hold with a 10 ps margin. It frees only
+the touched nets and the nets whose wires run along a pin across a gcell
+line, and 6_4_fix_route routes those around every kept wire
+(runs/eco-fix.rst). Both detailed routing stages of the whole block stop
+after 20 iterations (flow/barinas_ltm/detail.tcl).
+`FLOW_NO_ECO=1` leaves both ECOs out. `make congestion-map` and
 `make clock-detours` read the global routes. Stage times on this machine are in runs/.
 
 ## Tools
