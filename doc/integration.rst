@@ -10,7 +10,7 @@ grid, and the VDD and VSS pins are the M9 straps. What the ports do is
 specified in doc/interface.rst. This page covers how you place, connect,
 power and time the block.
 
-Figures on this page come from run full-9n (commit a97984f), the latest routed
+Figures on this page come from run full-10 (commit c29caff), the latest routed
 database, unless a table names another run. The block is not signed off, and the README lists what is open.
 
 Outline and pins
@@ -69,10 +69,11 @@ Clock, reset and scan
 ---------------------
 
 clk is the only clock, 1.0 GHz in functional mode and 100 MHz in scan shift.
-The block's own tree starts at the clk pin, and the pin's load is a long wire
-to the tree's roots (53.5 fF at SS in the model). Drive clk from a buffer at
-least as strong as BUFx4, placed near the pin, because the port budgets and
-the timing models assume that driver.
+The block's own tree starts at the clk pin. The pin drives 80 um of wire
+to the first of two BUFx12f that carry the clock to the tree's roots
+(11.2 fF at SS in the model). Drive clk from a buffer at least as strong as
+BUFx4, placed near the pin, because the port budgets and the timing models
+assume that driver.
 
 rst_n is asynchronous and active low. It is synchronized inside the block,
 and it is still timed as a functional input against the 380 ps budget, so
@@ -107,15 +108,15 @@ signoff/barinas_ltm.bumps.toml. The strap pitch lets the array shift by any
 multiple of 7.2 um. If you place the block off this grid, or with a coarser
 bump pitch, the drop has to be recomputed.
 
-.. list-table:: Power and IR drop (full-9n, commit a97984f)
+.. list-table:: Power and IR drop (full-10, commit c29caff)
    :header-rows: 1
 
    * - Figure
      - One block
      - Three blocks
    * - Power on the workload
-     - 88.1 mW
-     - 264.4 mW
+     - 88.3 mW
+     - 264.8 mW
    * - of which the ten macros (estimate)
      - 28.4 mW
      - 85.3 mW
@@ -123,7 +124,7 @@ bump pitch, the drop has to be recomputed.
      - 140 mA
      - 420 mA
    * - Static IR drop at the bump points, worst rail
-     - 1.63% (11.4 mV) of the 2% limit
+     - 1.61% (11.3 mV) of the 2% limit
      - (per block)
 
 The macro power rests on the typical-only SRAM model and is an estimate. The
@@ -134,8 +135,8 @@ not analysed.
 The block's drop is measured from ideal sources at the bump points, and the
 drop of the SoC's bumps and any metal above M9 adds to it. If the SoC holds
 the whole drop to 2% of the supply, the path from each bump to the straps
-may drop at most 0.37% (2.3 mV). With the current shared evenly by the
-eleven bumps of a rail (about 12.7 mA each), that is 0.18 ohm at most from each
+may drop at most 0.39% (2.5 mV). With the current shared evenly by the
+eleven bumps of a rail (about 12.7 mA each), that is 0.19 ohm at most from each
 bump to the straps under it.
 
 Port budgets and constraints
@@ -173,21 +174,21 @@ generated from (by the checksum of 6_final.odb). The clock is propagated in
 every file, so time the block with its netlist and SPEF or with its model,
 never with an ideal clock.
 
-.. list-table:: Mean clock arrival at the registers (full-9n, commit a97984f)
+.. list-table:: Mean clock arrival at the registers (full-10, commit c29caff)
    :header-rows: 1
 
    * - Corner
      - Functional (ps)
      - Scan shift (ps)
    * - SS
-     - 449.3
-     - 442.9
+     - 447.4
+     - 436.7
    * - TT
-     - 346.0
-     - 342.5
+     - 346.8
+     - 340.0
    * - FF
-     - 287.7
-     - 286.1
+     - 288.2
+     - 283.8
 
 Each mode's files hold the mean arrival of that mode.
 
@@ -226,10 +227,10 @@ copies) gives each input's setup and hold requirement and each output's clock-to
 the worst bit of each bus, and the margin against the budget. The margins
 count the budget from the mean register arrival behind the clk pin (the mean
 arrival less the driver's delay) and include the clock uncertainty of 30 ps
-for setup and 8 ps for hold, without on-chip variation. The full-9n result
+for setup and 8 ps for hold, without on-chip variation. The full-10 result
 follows.
 
-.. list-table:: Port timing at SS (full-9n, commit a97984f): insertion delay 322.1 to 404.2 ps, mean register arrival 379.5 ps behind the clk pin
+.. list-table:: Port timing at SS (full-10, commit c29caff): insertion delay 372.2 to 458.3 ps, mean register arrival 430.3 ps behind the clk pin
    :header-rows: 1
 
    * - Port
@@ -240,122 +241,122 @@ follows.
      - Hold margin (ps)
    * - m_gain_tdata[31:0]
      - out
-     - 621.8 [7]
-     - 465.3 [25]
-     - 327.7
-     - 77.8
+     - 660.9 [7]
+     - 502.0 [25]
+     - 339.4
+     - 63.7
    * - m_gain_tlast
      - out
-     - 510.8
-     - 494.8
-     - 438.7
-     - 107.3
+     - 546.8
+     - 528.0
+     - 453.5
+     - 89.7
    * - m_gain_tready
      - in
-     - -19.7
-     - 233.5
-     - 230.2
-     - 138.0
+     - -59.0
+     - 277.8
+     - 218.7
+     - 144.5
    * - m_gain_tuser
      - out
-     - 548.0
-     - 530.1
-     - 401.5
-     - 142.6
+     - 576.9
+     - 559.6
+     - 423.4
+     - 121.3
    * - m_gain_tvalid
      - out
-     - 561.0
-     - 544.7
-     - 388.5
-     - 157.2
+     - 620.2
+     - 599.5
+     - 380.1
+     - 161.2
    * - rst_n
      - in
-     - -171.2
-     - 208.4
-     - 381.7
-     - 163.1
+     - -205.5
+     - 245.5
+     - 365.2
+     - 176.8
    * - s_grid_tdata[63:0]
      - in
-     - -124.9 [49]
-     - 217.6 [50]
-     - 335.4
-     - 153.9
+     - -174.2 [30]
+     - 260.2 [40]
+     - 333.9
+     - 162.1
    * - s_grid_tready
      - out
-     - 546.8
-     - 527.9
-     - 402.7
-     - 140.4
+     - 619.4
+     - 595.7
+     - 380.9
+     - 157.4
    * - s_grid_tuser
      - in
-     - 83.6
-     - 212.2
-     - 126.9
-     - 159.3
+     - -9.3
+     - 273.7
+     - 169.0
+     - 148.6
    * - s_grid_tvalid
      - in
-     - 72.0
-     - 222.0
-     - 138.5
-     - 149.5
+     - -5.6
+     - 262.5
+     - 165.3
+     - 159.8
    * - s_pix_tdata[31:0]
      - in
-     - -157.8 [3]
-     - 235.8 [5]
-     - 368.3
-     - 135.7
+     - -205.2 [3]
+     - 286.5 [12]
+     - 364.9
+     - 135.8
    * - s_pix_tlast
      - in
-     - -174.1
-     - 224.4
-     - 384.6
-     - 147.1
+     - -220.7
+     - 273.7
+     - 380.4
+     - 148.6
    * - s_pix_tready
      - out
-     - 543.6
-     - 522.3
-     - 405.9
-     - 134.8
+     - 595.3
+     - 571.7
+     - 405.0
+     - 133.4
    * - s_pix_tuser
      - in
-     - -174.0
-     - 224.3
-     - 384.5
-     - 147.2
+     - -219.3
+     - 273.0
+     - 379.0
+     - 149.3
    * - s_pix_tvalid
      - in
-     - -61.1
-     - 242.3
-     - 271.6
-     - 129.2
+     - -108.9
+     - 292.4
+     - 268.6
+     - 129.9
    * - scan_en (estimate)
      - in
-     - 682.9
-     - 116.4
-     - 8527.6
-     - 255.1
+     - 771.9
+     - 159.0
+     - 8387.8
+     - 263.3
    * - scan_in[11:0]
      - in
-     - -104.6 [9]
-     - 344.8 [2]
-     - 315.1
-     - 26.7
+     - -156.9 [10]
+     - 342.5 [5]
+     - 316.6
+     - 79.8
    * - scan_out[11:0]
      - out
-     - 731.4 [11]
-     - 533.4 [1]
-     - 218.1
-     - 145.9
+     - 802.9 [11]
+     - 587.4 [1]
+     - 197.4
+     - 149.1
    * - solve_done
      - out
-     - 564.8
-     - 545.2
-     - 384.7
-     - 157.7
+     - 584.7
+     - 566.7
+     - 415.6
+     - 128.4
 
 No arc at SS: s_grid_tlast.
 
-.. list-table:: Port timing at TT (full-9n, commit a97984f): insertion delay 256.0 to 326.3 ps, mean register arrival 300.0 ps behind the clk pin
+.. list-table:: Port timing at TT (full-10, commit c29caff): insertion delay 290.3 to 356.1 ps, mean register arrival 335.2 ps behind the clk pin
    :header-rows: 1
 
    * - Port
@@ -366,122 +367,122 @@ No arc at SS: s_grid_tlast.
      - Hold margin (ps)
    * - m_gain_tdata[31:0]
      - out
-     - 463.0 [7]
-     - 360.3 [25]
-     - 407.0
-     - 52.3
+     - 489.2 [7]
+     - 384.0 [25]
+     - 416.0
+     - 40.8
    * - m_gain_tlast
      - out
-     - 392.6
-     - 381.1
-     - 477.4
-     - 73.1
+     - 416.2
+     - 403.2
+     - 489.0
+     - 60.0
    * - m_gain_tready
      - in
-     - -46.8
-     - 197.2
-     - 336.8
-     - 94.8
+     - -71.6
+     - 226.2
+     - 326.4
+     - 101.0
    * - m_gain_tuser
      - out
-     - 414.8
-     - 403.4
-     - 455.2
-     - 95.4
+     - 436.1
+     - 423.3
+     - 469.1
+     - 80.1
    * - m_gain_tvalid
      - out
-     - 426.3
-     - 415.4
-     - 443.7
-     - 107.4
+     - 466.0
+     - 452.5
+     - 439.2
+     - 109.3
    * - rst_n
      - in
-     - -168.9
-     - 193.5
-     - 458.9
-     - 98.5
+     - -189.4
+     - 216.2
+     - 444.2
+     - 111.0
    * - s_grid_tdata[63:0]
      - in
-     - -128.5 [49]
-     - 196.7 [58]
-     - 418.5
-     - 95.3
+     - -158.3 [30]
+     - 222.6 [58]
+     - 413.1
+     - 104.6
    * - s_grid_tready
      - out
-     - 419.5
-     - 406.8
-     - 450.5
-     - 98.8
+     - 468.8
+     - 453.9
+     - 436.4
+     - 110.7
    * - s_grid_tuser
      - in
-     - 20.9
-     - 183.4
-     - 269.1
-     - 108.6
+     - -33.0
+     - 225.8
+     - 287.8
+     - 101.4
    * - s_grid_tvalid
      - in
-     - 13.7
-     - 190.1
-     - 276.3
-     - 101.9
+     - -34.0
+     - 217.1
+     - 288.8
+     - 110.1
    * - s_pix_tdata[31:0]
      - in
-     - -147.2 [3]
-     - 202.8 [11]
-     - 437.2
-     - 89.2
+     - -180.6 [3]
+     - 237.8 [12]
+     - 435.4
+     - 89.4
    * - s_pix_tlast
      - in
-     - -160.6
-     - 193.9
-     - 450.6
-     - 98.1
+     - -193.3
+     - 228.6
+     - 448.1
+     - 98.6
    * - s_pix_tready
      - out
-     - 419.0
-     - 403.9
-     - 451.0
-     - 95.9
+     - 455.8
+     - 438.8
+     - 449.4
+     - 95.6
    * - s_pix_tuser
      - in
-     - -161.1
-     - 194.1
-     - 451.1
-     - 97.9
+     - -192.7
+     - 228.2
+     - 447.5
+     - 99.0
    * - s_pix_tvalid
      - in
-     - -68.2
-     - 201.8
-     - 358.2
-     - 90.2
+     - -102.9
+     - 237.3
+     - 357.7
+     - 89.9
    * - scan_en (estimate)
      - in
-     - 583.1
-     - 93.7
-     - 8706.9
-     - 198.3
+     - 669.6
+     - 121.4
+     - 8585.2
+     - 205.8
    * - scan_in[11:0]
      - in
-     - -52.1 [9]
-     - 266.4 [2]
-     - 342.1
-     - 25.6
+     - -91.9 [10]
+     - 257.3 [5]
+     - 346.7
+     - 69.9
    * - scan_out[11:0]
      - out
-     - 584.4 [11]
-     - 411.8 [1]
-     - 285.6
-     - 103.8
+     - 641.7 [11]
+     - 449.0 [1]
+     - 263.5
+     - 105.8
    * - solve_done
      - out
-     - 424.3
-     - 413.6
-     - 445.7
-     - 105.6
+     - 440.1
+     - 428.1
+     - 465.1
+     - 84.9
 
 No arc at TT: s_grid_tlast.
 
-.. list-table:: Port timing at FF (full-9n, commit a97984f): insertion delay 218.9 to 285.0 ps, mean register arrival 254.9 ps behind the clk pin
+.. list-table:: Port timing at FF (full-10, commit c29caff): insertion delay 242.9 to 298.2 ps, mean register arrival 279.7 ps behind the clk pin
    :header-rows: 1
 
    * - Port
@@ -492,118 +493,118 @@ No arc at TT: s_grid_tlast.
      - Hold margin (ps)
    * - m_gain_tdata[31:0]
      - out
-     - 373.3 [7]
-     - 299.5 [25]
-     - 451.6
-     - 36.6
+     - 390.6 [7]
+     - 314.9 [25]
+     - 459.1
+     - 27.2
    * - m_gain_tlast
      - out
-     - 325.3
-     - 316.6
-     - 499.6
-     - 53.7
+     - 341.0
+     - 331.1
+     - 508.7
+     - 43.4
    * - m_gain_tready
      - in
-     - -58.2
-     - 177.1
-     - 393.3
-     - 69.8
+     - -74.5
+     - 196.6
+     - 384.8
+     - 75.1
    * - m_gain_tuser
      - out
-     - 339.8
-     - 330.6
-     - 485.1
-     - 67.7
+     - 354.9
+     - 344.8
+     - 494.8
+     - 57.1
    * - m_gain_tvalid
      - out
-     - 349.7
-     - 341.2
-     - 475.2
-     - 78.3
+     - 377.2
+     - 367.2
+     - 472.5
+     - 79.5
    * - rst_n
      - in
-     - -164.3
-     - 185.6
-     - 499.4
-     - 61.3
+     - -175.9
+     - 198.8
+     - 486.2
+     - 72.9
    * - s_grid_tdata[63:0]
      - in
-     - -127.1 [49]
-     - 187.2 [58]
-     - 462.2
-     - 59.7
+     - -145.6 [30]
+     - 203.4 [58]
+     - 455.9
+     - 68.3
    * - s_grid_tready
      - out
-     - 348.1
-     - 337.4
-     - 476.8
-     - 74.5
+     - 383.0
+     - 370.6
+     - 466.7
+     - 82.9
    * - s_grid_tuser
      - in
-     - -11.9
-     - 170.3
-     - 347.0
-     - 76.6
+     - -41.1
+     - 197.3
+     - 351.4
+     - 74.4
    * - s_grid_tvalid
      - in
-     - -17.6
-     - 174.4
-     - 352.7
-     - 72.5
+     - -45.8
+     - 192.0
+     - 356.1
+     - 79.7
    * - s_pix_tdata[31:0]
      - in
-     - -138.8 [3]
-     - 186.7 [11]
-     - 473.9
-     - 60.2
+     - -162.5 [3]
+     - 211.0 [11]
+     - 472.8
+     - 60.7
    * - s_pix_tlast
      - in
-     - -150.2
-     - 179.7
-     - 485.3
-     - 67.2
+     - -173.3
+     - 204.3
+     - 483.6
+     - 67.4
    * - s_pix_tready
      - out
-     - 349.1
-     - 337.4
-     - 475.8
+     - 375.5
+     - 362.2
+     - 474.2
      - 74.5
    * - s_pix_tuser
      - in
-     - -151.0
-     - 180.2
-     - 486.1
-     - 66.7
+     - -173.2
+     - 204.2
+     - 483.5
+     - 67.5
    * - s_pix_tvalid
      - in
-     - -69.5
-     - 181.0
-     - 404.6
-     - 65.9
+     - -95.2
+     - 206.5
+     - 405.5
+     - 65.2
    * - scan_en (estimate)
      - in
-     - 525.1
-     - 94.4
-     - 8810.0
-     - 152.5
+     - 613.1
+     - 108.9
+     - 8697.2
+     - 162.8
    * - scan_in[11:0]
      - in
-     - -23.4 [9]
-     - 223.4 [2]
-     - 358.5
-     - 23.5
+     - -56.7 [10]
+     - 214.7 [1]
+     - 367.0
+     - 57.0
    * - scan_out[11:0]
      - out
-     - 497.6 [11]
-     - 342.4 [1]
-     - 327.3
-     - 79.5
+     - 544.8 [11]
+     - 368.6 [1]
+     - 304.9
+     - 80.9
    * - solve_done
      - out
-     - 346.6
-     - 337.3
-     - 478.3
-     - 74.4
+     - 357.0
+     - 346.9
+     - 492.7
+     - 59.2
 
 No arc at FF: s_grid_tlast.
 
@@ -624,7 +625,7 @@ signoff/barinas_ltm.bumps.toml on an M9 pin of its rail.
 moves m_gain_tvalid to the north edge, and requires the check to fail on
 both.
 
-.. list-table:: Model against flat block, worst difference of slack, model less flat (full-9n, commit a97984f)
+.. list-table:: Model against flat block, worst difference of slack, model less flat (full-10, commit c29caff)
    :header-rows: 1
 
    * - Corner
@@ -633,22 +634,22 @@ both.
      - Output setup (ps)
      - Output hold (ps)
    * - SS
-     - +5.0 (s_grid_tvalid)
-     - -4.8 (s_grid_tdata[42])
-     - +0.5 (m_gain_tdata[5])
-     - -0.5 (m_gain_tdata[14])
+     - +5.1 (s_grid_tvalid)
+     - -4.8 (s_grid_tdata[63:0])
+     - +0.6 (s_grid_tready)
+     - -0.5 (m_gain_tdata[31:0])
    * - TT
-     - +3.2 (s_grid_tdata[42])
-     - -3.1 (s_grid_tdata[40])
-     - +0.5 (m_gain_tdata[5])
-     - -0.5 (m_gain_tdata[14])
+     - +3.2 (s_grid_tdata[63:0])
+     - -3.0 (s_grid_tdata[63:0])
+     - +0.5 (m_gain_tdata[31:0])
+     - -0.5 (m_gain_tdata[31:0])
    * - FF
-     - +2.1 (s_grid_tdata[40])
-     - -2.2 (s_grid_tdata[40])
-     - +0.5 (m_gain_tdata[14])
-     - -0.5 (m_gain_tdata[5])
+     - +2.0 (s_grid_tdata[63:0])
+     - -2.1 (s_grid_tdata[63:0])
+     - +0.6 (m_gain_tdata[31:0])
+     - -0.5 (m_gain_tdata[31:0])
 
-Every port agrees within 5 ps at every corner, and the check passes. On
+Every port agrees within 5.1 ps at every corner, and the check passes. On
 full-7's views output hold did not agree (14 to 23 ps, the single late arc
 above); the early models close that gap.
 
@@ -657,8 +658,8 @@ Hand-off views
 
 ``make handoff`` writes every view into build/barinas_ltm/handoff/ and then
 runs the constraint writer, the context check and the port table. A failing
-check fails the target. The views of full-9n were written from its database
-(commit a97984f), and `make handoff` passed on them.
+check fails the target. The views of full-10 were written from its database
+(commit c29caff), and `make handoff` passed on them.
 
 .. list-table::
    :header-rows: 1

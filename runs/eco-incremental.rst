@@ -236,3 +236,15 @@ What was not checked
   line. A via that lands on a pin shape away from all of the pin's access
   points could stop the router in the same way. The router places its vias
   at access points, and no such stop was seen, but no check looks for it.
+
+Third attempt
+-------------
+
+The third attempt is the last ECO of runs/eco-fix.rst. It follows the plan
+above: the freed nets are routed globally with ``-resistance_aware`` and
+the split-pin rule is kept. It repairs before that route, not after it, and
+runs after the timing ECO's whole reroute instead of replacing it. On
+full-10 it freed 1,409 nets and routed them clean around the kept wires,
+with no DRT-1231 stop, and setup came out at +24.0 ps. The timing ECO
+itself (1,496 cells) was not tried with this routing, so its whole reroute
+stays, with its row in signoff/pending.

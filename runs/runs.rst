@@ -255,3 +255,14 @@ cts.rst.
      - 79,691 / 83,488
      - 54.6%
      - SIGNOFF OPEN: every failure on its pending row (slack: hold -2.9 ps; electrical: 11 slew pins; mutants); clocks pass; every own check passes, skew 62.2 ps (full-9.rst)
+   * - full-10 (routed, both ECOs, sign-off)
+     - c29caff (stages 1 to 6_2 built at d71c101)
+     - every stage with the timing ECO and the last ECO, GDS, sign-off, from an empty build folder
+     - +24.0
+     - 0
+     - +3.1
+     - 0 tiles
+     - 0 router, 0 deck
+     - 79,691 / 83,488
+     - 54.6%
+     - SIGNOFF OPEN on mutants alone; slack, electrical and clocks pass with no pending row; every own check passes, skew 65.2 ps (full-10.rst, eco-fix.rst)

@@ -8,31 +8,29 @@ every pixel, two pixels per clock, through bilinear upsampling and an
 8-segment compression curve. It is one flat block on ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) with ten fakeram_256x64 macros.
 
-![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-9-route.png)
+![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-10-route.png)
 
-The picture shows the routed block of run full-9 (464.4 x 92.9 um): standard
+The picture shows the routed block of run full-10 (464.4 x 92.9 um): standard
 cells in blue, the macros in dark red, the M9 power straps in green and the
 routed wires of the clock nets in black (scripts/layout_png.py on
 6_final.def).
 
-**The block is not signed off.** Run full-9 is `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder, started at c1d0865 and
-continued at a97984f after its first detailed route was stopped (it spent 40
-iterations on one marker; a97984f stops both routing stages after 20). The
-README, pending rows and records of the later commits do not change any
-stage's inputs. Its verdict is SIGNOFF OPEN: 25 checks pass, and every
-failure is on its pending row: hold -2.9 ps at FF on 10 scan inputs, 11
-pins over the slew limit at SS, and mutants 24 of 30. Setup passes at +14.0
-ps, every clock item passes (port registers 41.4 ps from the mean, clock
-slew 37.5 ps), routing and DRC are clean, and every own check passes: skew
-62.2 ps at SS and 34.1 ps at FF, utilization 54.6%, the stall path at +98.7
-ps, the floorplan rules, scan shift, the reset simulation and the sweep
-time. `make handoff` passes on full-9's database (models within 5.1 ps of
-the flat block). Run full-9n (the same stages with the ECO left out) gave a
-verdict before the ECO ended, and doc/integration.rst carries its tables.
-runs/full-9.rst has both records.
+**The block is not signed off.** Run full-10 is a clean checkout with an
+empty build folder: `make eco_route` built stages 1 to 6_2 at d71c101, and
+`make signoff SIGNOFF_FLAGS=--record` went on at c29caff, which adds the
+last ECO on the routed database and changes no earlier stage's inputs. Its
+verdict is SIGNOFF OPEN: 27 checks pass, and the one open item is mutants
+(24 of 30 caught, 26 needed), on its pending row. Setup passes at +24.0 ps,
+hold at +3.1 ps, and no pin is over the slew limit at any corner. Every
+clock item passes (port registers 43.7 ps from the mean, clock slew 37.5
+ps), routing, DRC and LVS are clean, and every own check passes: skew 65.2
+ps at SS and 36.7 ps at FF, utilization 54.6%, the stall path at +111.7 ps,
+the floorplan rules, scan shift, the reset simulation and the sweep time.
+`make handoff` passes on full-10's database (models within 5.1 ps of the
+flat block), and doc/integration.rst carries its tables. runs/full-10.rst has the record, and runs/eco-fix.rst
+the last ECO and its trials.
 
-**RTL freeze.** The RTL is frozen at commit 94db090 (full-9 synthesized it
+**RTL freeze.** The RTL is frozen at commit 94db090 (full-10 synthesized it
 to 79,691 cells, LANES = 2). It differs from the earlier freeze (7532b07) by
 the stall terms, which now come from look-ahead registers next to their
 buffers, equal cycle for cycle to the old rule (full-7's report of -49.3 ps
@@ -46,34 +44,34 @@ doc/spec.rst (Outline) derives.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | +14.0 ps (pass) | full-9, a97984f |
-| Hold, 8 ps uncertainty | slack 0 or more | -2.9 ps at FF, 10 endpoints, scan inputs (listed miss) | full-9, a97984f |
-| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-9, a97984f |
-| Port register arrival | within 50 ps of the mean | 41.4 ps at SS, 27.8 ps at TT, 19.8 ps at FF (pass) | full-9, a97984f |
-| Stall path | positive slack at SS to every enable | +98.7 ps, extracted (own script) | full-9, a97984f |
-| Skew | 80 ps | 62.2 ps at SS, 34.1 ps at FF, extracted (own script, pass) | full-9, a97984f |
-| Clock slew | 60 ps | 37.5 ps at TT (pass) | full-9, a97984f |
-| Slew, capacitance | Liberty and SDC limits | 11 pins over 320 ps at SS, 12 at FF, worst the clk pin's wire into the root buffer (listed miss); capacitance passes | full-9, a97984f |
-| SLVT share | 28% of cells at most | 1.3% | full-9, a97984f |
-| Utilization | 53% +/- 2 | 50.7% placed; 54.6% routed (pass) | full-9, a97984f |
-| Die area | at most 43,134 um2 | 43,133 um2 (goals pass) | full-9, a97984f |
-| Static IR drop | 2% per rail, 1.8 mW per macro | 1.61% VDD, 1.58% VSS (estimate: typical-only macro model) | full-9, a97984f |
-| Power | (reported) | 88.2 mW on the workload (estimate) | full-9, a97984f |
-| Routing, DRC, LVS | no marker, no open or short | 0 router markers; routing, drc, lvs, placement and grid pass | full-9, a97984f |
-| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-9, a97984f |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 79,691 synthesized, 98,085 routed, with LANES = 2 | full-9, a97984f |
-| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-9 sign-off run |
-| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-9 own checks |
-| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-9 sign-off run |
-| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass, on the RTL and on both netlists (gatesim) | full-9 sign-off run |
-| Coverage | 90% of lines and branches | pass | full-9 sign-off run |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (listed miss); control passes | full-9 sign-off run |
-| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | full-9 own checks (94db090) |
-| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,199 to 1,200 flops; a pattern shifts through every chain of the final netlist | full-9 own checks |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | +24.0 ps (pass) | full-10, c29caff |
+| Hold, 8 ps uncertainty | slack 0 or more | +3.1 ps at FF (pass) | full-10, c29caff |
+| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-10, c29caff |
+| Port register arrival | within 50 ps of the mean | 43.7 ps at SS, 29.8 ps at TT, 21.7 ps at FF (pass) | full-10, c29caff |
+| Stall path | positive slack at SS to every enable | +111.7 ps, extracted (own script) | full-10, c29caff |
+| Skew | 80 ps | 65.2 ps at SS, 36.7 ps at FF, extracted (own script, pass) | full-10, c29caff |
+| Clock slew | 60 ps | 37.5 ps at TT (pass) | full-10, c29caff |
+| Slew, capacitance | Liberty and SDC limits | no pin over at any corner; worst slew 317.9 ps at FF against 320 (pass) | full-10, c29caff |
+| SLVT share | 28% of cells at most | 1.3% | full-10, c29caff |
+| Utilization | 53% +/- 2 | 50.7% placed; 54.6% routed (pass) | full-10, c29caff |
+| Die area | at most 43,134 um2 | 43,133 um2 (goals pass) | full-10, c29caff |
+| Static IR drop | 2% per rail, 1.8 mW per macro | 1.61% VDD, 1.58% VSS (estimate: typical-only macro model) | full-10, c29caff |
+| Power | (reported) | 88.3 mW on the workload (estimate) | full-10, c29caff |
+| Routing, DRC, LVS | no marker, no open or short | 0 router markers; routing, drc, lvs, placement and grid pass | full-10, c29caff |
+| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-10, c29caff |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 79,691 synthesized, 98,203 routed, with LANES = 2 | full-10, c29caff |
+| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-10 sign-off run |
+| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-10 own checks |
+| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-10 sign-off run |
+| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass, on the RTL and on both netlists (gatesim) | full-10 sign-off run |
+| Coverage | 90% of lines and branches | pass | full-10 sign-off run |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (listed miss); control passes | full-10 sign-off run |
+| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | full-10 own checks |
+| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,199 to 1,200 flops; a pattern shifts through every chain of the final netlist | full-10 own checks |
 
 The randomized back-pressure run gives a gain stream identical, bit for bit,
 to the unstalled run: on the RTL in the bench item of the sign-off run, and
-on the synthesized and final netlists in its gatesim item (full-9).
+on the synthesized and final netlists in its gatesim item (full-10).
 
 ## What is closed and what is open
 
@@ -86,52 +84,54 @@ Closed:
   every unit of the plan, frozen at 94db090.
 - The self-checking bench of twelve runs, the sweep and macro-wrapper unit
   tests and coverage, all passing; coverage now runs in CI.
-- Setup at sign-off (+14.0 ps on full-9) and the stall path (+98.7 ps). The
-  stall terms come from look-ahead registers, +143.9 ps into the stall
+- Setup at sign-off (+24.0 ps on full-10) and the stall path (+111.7 ps).
+  The stall terms come from look-ahead registers, +143.9 ps into the stall
   registers at placement against -24.0 ps on full-7's netlist.
+- Hold (+3.1 ps at FF) and slew (no pin over at any corner) on full-10,
+  closed in the last ECO on the final route's extracted parasitics
+  (runs/eco-fix.rst). Its causes: the timing ECO's whole reroute after its
+  repair (full-9: -2.9 ps on 10 scan inputs), the clk pin's wire alone to
+  both tree roots 213 and 266 um away (360 ps), and two broadcast nets whose
+  wire resistance design repair did not see in its own estimate.
 - Clocks and skew (runs/tree-balance.rst). Every gate copy drives a compact
   cluster with no tree of its own, each SRAM has its own leaf buffer, and
-  leaf balancing runs again once the tree is legal. On full-9 every clock
-  item of the sign-off passes, and skew reads 62.2 ps at SS and 34.1 ps at
+  leaf balancing runs again once the tree is legal. On full-10 every clock
+  item of the sign-off passes, and skew reads 65.2 ps at SS and 36.7 ps at
   FF (full-8: 123.1 and 75.7 ps).
 - Utilization 54.6% routed, after the buffer on every flop output was
   removed at its cause (runs/tree-area-skew.rst).
 - The fixed outline, zones sized from the units' area (runs/zones.rst), and
   the estimate's layer capacitance from extraction
   (runs/estimate-vs-extraction.rst).
-- Routing: the ECO's detailed route and sign-off's routing and DRC checks
-  are clean on full-9.
-- The floorplan check reads routed wires, passes on full-9's routed
-  database, and its bad input now also routes a net on M8.
+- Routing: both ECOs' detailed routes and sign-off's routing, DRC and LVS
+  checks are clean on full-10. The last ECO routes only the nets it frees
+  (1,409 on full-10) around the kept wires, with no DRT-1231 stop.
+- The floorplan check reads routed wires, passes on full-10's routed
+  database, and its bad input also routes a net on M8.
 - The hand-off scripts: stand-alone constraints per mode and corner, the port
   timing table and the context check of models and abstract (`make
-  handoff`). Each corner now has an early model for hold, whose output arcs
-  follow the earliest path. `make handoff` passes on full-9's and full-9n's
-  databases; on full-9n:
-  every port of every model agrees with the flat block within 5.0 ps (10 ps
-  allowed), and the port table meets every budget (doc/integration.rst).
+  handoff`), with a late and an early model per corner. `make handoff`
+  passes on full-10: every port of every model agrees with the flat block
+  within 5.1 ps (10 ps allowed), and the port table meets every budget
+  (worst hold margin 27.2 ps at FF, doc/integration.rst).
 
-Open (signoff/pending lists slack, electrical, mutants and the incremental
-ECO with their figures):
+Open (signoff/pending lists mutants and the incremental timing ECO with
+their figures):
 
-- Hold -2.9 ps at FF on 10 scan inputs of u_window_black (full-9). The ECO
-  repairs hold with a 12 ps margin on extracted parasitics, and its whole
-  reroute then took that margin and 2.9 ps more.
-- Slew: 11 pins over 320 ps at SS (full-9). The worst is the clk pin's own
-  wire into the root buffer (360 ps), which repair leaves alone as a clock
-  net; the next is the broadcast of u_sequencer.g_split_own.lane_half to
-  both lanes, one register behind four BUFx24. That broadcast also set
-  full-9n's setup (-50.4 ps before the ECO); a register per lane in the RTL
-  would remove it.
 - Mutants: 24 of 30 caught overall against the bar of 26. None of the six
   survivors can change a port (below), so no test can catch them.
-- The incremental ECO routes clean but lost 212 ps of setup in two attempts
-  (runs/eco-incremental.rst); the flow keeps the whole reroute, and a third
-  attempt was not run.
+- The timing ECO (1,496 cells on full-10) still routes every net again; only
+  the last ECO routes incrementally. The timing ECO itself was not tried
+  with the last ECO's routing, so its whole reroute stays
+  (runs/eco-incremental.rst, runs/eco-fix.rst).
 - The release: there is no SIGNOFF PASS, so no release run was made.
 
 Known weaknesses:
 
+- The lane_half broadcast of u_sequencer.g_split_own: one register drives
+  both lanes. It set setup to -50.4 ps before the timing ECO (full-9n) and
+  needed a wire-length bound in the last ECO for slew. A register per lane
+  in the RTL would remove it; the RTL was not changed.
 - The mutants check misses its bar on the default draw: 24 of 30 caught
   overall against 26 (control logic passes, 18 of 20). None of the six
   survivors can change a port with LANES = 2. Two are equivalent in
@@ -153,7 +153,19 @@ Known weaknesses:
   earlier stage of full-6. The cause of full-5's failure was not found.
 - The timing ECO repairs with extracted parasitics, but its detailed routing
   redoes every net along a new global route, so the repaired nets do not
-  keep their extracted wires.
+  keep their extracted wires; the last ECO repairs after it for that reason.
+- Hold and slew pass with little in hand on full-10: 3.1 ps of hold at FF
+  (the last ECO aimed at 10 ps) and the worst slew 2.1 ps under 320 ps at
+  FF. The last ECO's route of its freed nets moved hold by 6.7 to 10.6 ps in
+  its trials, so a later change anywhere before it can reopen both.
+- The last ECO splits slow nets by a database edit, so its repair session
+  reads the new nets as ideal wires until they are routed; sign-off judges
+  them on the final extraction. Its clk input buffers are BUFx12f in LVT,
+  while the tree uses BUFx12 and BUFx8.
+- flow/lib/eco_repair.tcl and eco_route.tcl keep their own copies of the
+  net and placement procs that flow/lib/eco_edit.tcl now holds for the last
+  ECO. Moving them changes the timing ECO's stage keys, so it waits for a
+  run that redoes those stages anyway.
 - The stage's overflow count reads the router's congestion report, which
   the router writes only when tiles overflow (full-1 wrote none, and the
   router's own final report on the same database showed no overflow). The
@@ -164,8 +176,9 @@ Known weaknesses:
   62.6 ps, stall +398.5 ps) came from extraction inside the check's session,
   which reads setup about 140 ps too good, and are void.
 - The tree stage's balancing works from estimated wires. Full-9's tree
-  read 39.5 ps of skew estimated, 52.1 ps extracted before the ECO and 62.2
-  ps after it at SS (full-8: 90.2 and 123.1 ps). The second balancing round adds about as many buffers as the
+  (the same as full-10's) read 39.5 ps of skew estimated, 52.1 ps extracted
+  before the ECO and 62.2 ps after it at SS, and 65.2 ps after the last ECO
+  on full-10 (full-8: 90.2 and 123.1 ps). The second balancing round adds about as many buffers as the
   first, and the latest leaves (u_reset_sync, the west end) are left as the
   builder makes them.
 - The detailed router can spend its iterations on one marker; both routing
@@ -188,8 +201,8 @@ The test command, which CI runs on every landing:
 
     signoff run signoff/barinas_ltm.toml --only lock,design,bench,coverage,mutants
 
-CI aims at 20 minutes; its last recorded run, with coverage, took 1,176 s
-(the landing of commit 8448a3b). `bash .ci/run` runs it, then the flow through global placement, `signoff run
+CI aims at 20 minutes; its last recorded run, with coverage, took 626 s
+(the landing of commit d71c101). `bash .ci/run` runs it, then the flow through global placement, `signoff run
 --early` on the placed database, the floorplan and scan rule check, the
 stall-path slack and the scan shift simulation, each own check with its
 bad-input case.
