@@ -28,7 +28,8 @@ ps at SS and 36.7 ps at FF, utilization 54.6%, the stall path at +111.7 ps,
 the floorplan rules, scan shift, the reset simulation and the sweep time.
 `make handoff` passes on full-10's database (models within 5.1 ps of the
 flat block), and doc/integration.rst carries its tables. runs/full-10.rst has the record, and runs/eco-fix.rst
-the last ECO and its trials.
+the last ECO and its trials. The later commits change only records and the
+wording of a pending row, not any stage's inputs.
 
 **RTL freeze.** The RTL is frozen at commit 94db090 (full-10 synthesized it
 to 79,691 cells, LANES = 2). It differs from the earlier freeze (7532b07) by
