@@ -19,7 +19,7 @@ moves slack and slew after its repair. Two new stages follow it:
 * 6_4_fix_route (flow/lib/fix_route.tcl) routes the freed nets in detail
   around every kept wire.
 
-This is the third attempt at an incremental ECO route (issue 12, item 3).
+This is the third attempt at an incremental ECO route (runs/eco-incremental.rst).
 It routed clean in every trial below, with no DRT-1231 stop.
 
 Every trial ran on full-9's stages 1 to 6_2_eco_route, copied with their
