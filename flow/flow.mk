@@ -111,23 +111,24 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.key
 	rm -f $@
 	$(OPENROAD) flow/lib/detail_route.tcl $(call logged,5_2_route)
 
-# timing ECO on the routed database: repair and global routes of the touched nets
+# timing ECO on the routed database: repair on extracted parasitics, with global routes of the
+# nets that it frees
 $(BUILD)/6_1_eco.key: $(BUILD)/5_2_route.odb FORCE
-	@$(STAMP) --text "eco $(if $(FLOW_NO_ECO),left out,on)" $(BUILD)/5_2_route.odb $(LIBRARY) flow/lib/eco_repair.tcl flow/lib/extracted.tcl flow/lib/extract.tcl $(ROUTING) flow/$(BLOCK)/eco.tcl $(FLOW_SETUP) $(CONSTRAINTS)
+	@$(STAMP) --text "eco $(if $(FLOW_NO_ECO),left out,on)" $(BUILD)/5_2_route.odb $(LIBRARY) flow/lib/eco_repair.tcl flow/lib/eco_edit.tcl flow/lib/extracted.tcl flow/lib/extract.tcl $(ROUTING) flow/$(BLOCK)/eco.tcl $(FLOW_SETUP) $(CONSTRAINTS)
 
 $(BUILD)/6_1_eco.odb: $(BUILD)/6_1_eco.key
 	@echo "flow: timing ECO of $(BLOCK)"
 	rm -f $@
 	$(OPENROAD) flow/lib/eco_repair.tcl $(call logged,6_1_eco)
 
-# Route the ECO in a session of its own: the whole block again along its global routes.
+# Detailed routing of the freed nets around the kept wires, in a session of its own
 $(BUILD)/6_2_eco_route.key: $(BUILD)/6_1_eco.odb FORCE
-	@$(STAMP) $(BUILD)/6_1_eco.odb $(LIBRARY) flow/lib/eco_route.tcl $(ROUTING) flow/$(BLOCK)/detail.tcl $(FLOW_SETUP)
+	@$(STAMP) $(BUILD)/6_1_eco.odb $(LIBRARY) flow/lib/route_freed.tcl flow/lib/eco_edit.tcl $(ROUTING) flow/$(BLOCK)/detail.tcl $(FLOW_SETUP)
 
 $(BUILD)/6_2_eco_route.odb: $(BUILD)/6_2_eco_route.key
 	@echo "flow: detailed routing of the ECO of $(BLOCK)"
 	rm -f $@
-	$(OPENROAD) flow/lib/eco_route.tcl $(call logged,6_2_eco_route)
+	FLOW_FREED_LABEL=eco $(OPENROAD) flow/lib/route_freed.tcl $(call logged,6_2_eco_route)
 
 # Last ECO on the routed database: slew, capacitance, hold and the clock input wire, repaired on
 # extracted parasitics, with global routes of the nets that it frees
@@ -141,12 +142,12 @@ $(BUILD)/6_3_fix.odb: $(BUILD)/6_3_fix.key
 
 # Detailed routing of the freed nets around the kept wires, in a session of its own
 $(BUILD)/6_4_fix_route.key: $(BUILD)/6_3_fix.odb FORCE
-	@$(STAMP) $(BUILD)/6_3_fix.odb $(LIBRARY) flow/lib/fix_route.tcl $(ROUTING) flow/$(BLOCK)/detail.tcl $(FLOW_SETUP)
+	@$(STAMP) $(BUILD)/6_3_fix.odb $(LIBRARY) flow/lib/route_freed.tcl flow/lib/eco_edit.tcl $(ROUTING) flow/$(BLOCK)/detail.tcl $(FLOW_SETUP)
 
 $(BUILD)/6_4_fix_route.odb: $(BUILD)/6_4_fix_route.key
 	@echo "flow: detailed routing of the last ECO of $(BLOCK)"
 	rm -f $@
-	$(OPENROAD) flow/lib/fix_route.tcl $(call logged,6_4_fix_route)
+	FLOW_FREED_LABEL=fix $(OPENROAD) flow/lib/route_freed.tcl $(call logged,6_4_fix_route)
 
 # fill, DEF and netlist
 $(BUILD)/6_final.key: $(BUILD)/6_4_fix_route.odb FORCE

@@ -355,3 +355,130 @@ proc buffer_clock_input {port buffer_cell max_length} {
   }
   return $count
 }
+
+# Net names of every marker in a detailed router's report (-output_drc), and of every signal
+# net with a wire within window microns of a marker on the marker's layer or the layers next
+# to it. Clock nets keep their wires, so that the balanced tree stays as it is. A missing
+# report stops the stage, since the route before it always writes one. The neighbours are
+# freed with the marker's own net because a route around kept wires has no room to move it:
+# full-10's 5_2_route left one spacing marker on M3 between net1135 and a VSS via stack over
+# the pin of its load, and a route of net1135 alone around the kept wires left the same marker
+# through all 20 passes.
+proc marker_nets {report window} {
+  if {![file exists $report]} {
+    fail "no marker report $report"
+  }
+  set stream [open $report]
+  set names {}
+  set windows {}
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend names $name
+      }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      set level [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
+      set layers {}
+      foreach tech_layer [[ord::get_db_tech] getLayers] {
+        if {[$tech_layer getType] eq "ROUTING" && abs([$tech_layer getRoutingLevel] - $level) <= 1} {
+          lappend layers [$tech_layer getName]
+        }
+      }
+      lappend windows [concat [lmap value [list [expr {$x1 - $window}] [expr {$y1 - $window}] \
+        [expr {$x2 + $window}] [expr {$y2 + $window}]] {expr {round($value * 1000)}}] [list $layers]]
+    }
+  }
+  close $stream
+  if {[llength $windows] == 0} {
+    return [lsort -unique $names]
+  }
+  # Nets whose pins come within 10 um of a window, then their wires' boxes.
+  set reach 10000
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set near 0
+    foreach w $windows {
+      lassign $w wx1 wy1 wx2 wy2 layers
+      if {[tcl::mathfunc::min {*}$xs] - $reach <= $wx2 && [tcl::mathfunc::max {*}$xs] + $reach >= $wx1 &&
+          [tcl::mathfunc::min {*}$ys] - $reach <= $wy2 && [tcl::mathfunc::max {*}$ys] + $reach >= $wy1} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach box [wire_boxes [$net getWire]] {
+      lassign $box box_layer bx1 by1 bx2 by2
+      foreach w $windows {
+        lassign $w wx1 wy1 wx2 wy2 layers
+        if {$box_layer in $layers && $bx1 <= $wx2 && $bx2 >= $wx1 && $by1 <= $wy2 && $by2 >= $wy1} {
+          lappend names [$net getName]
+          set near 2
+          break
+        }
+      }
+      if {$near == 2} {
+        break
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+# Free the nets that an edit touched since net_signatures gave before, the kept nets with a
+# wire along a pin across a gcell line, and the nets of every marker that the route before
+# left (its report in markers) with their neighbours within 1 um, list them in
+# reports/6_<label>_nets.txt, and route them globally around every kept wire. The route is
+# resistance-aware, as in the global-route stage, so that a rebuffered long net keeps to the
+# upper layers: routed without it, full-7's trial put the lane_half broadcast on 536 um of M4
+# to M6 in place of 120 um of M6 and M7 and lost 212 ps (runs/eco-incremental.rst).
+proc reroute_changed {before label adjustment markers} {
+  global build min_routing_layer max_routing_layer
+  set touched [changed_nets $before [net_signatures]]
+  puts "eco: [llength $touched] nets touched"
+  set split [split_pin_nets $min_routing_layer]
+  puts "eco: [llength $split] nets with a wire along a pin across a gcell line"
+  set marked [marker_nets $markers 1.0]
+  puts "eco: [llength $marked] nets at or within 1 um of the markers of [file tail $markers]"
+  set block [ord::get_db_block]
+  set freed {}
+  foreach name [lsort -unique [concat $touched $split $marked]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend freed $net
+  }
+  set out [open $build/reports/6_${label}_nets.txt w]
+  puts $out [join [lsort [lmap net $freed {$net getName}]] \n]
+  close $out
+  puts "eco: [llength $freed] nets to route again"
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $adjustment
+  foreach net $freed {
+    grt::add_net_to_route $net
+  }
+  global_route -resistance_aware -verbose -congestion_iterations 50 \
+    -congestion_report_file $build/reports/6_${label}_congestion.rpt
+  report_overflow $build/reports/6_${label}_congestion.rpt $build/reports/6_${label}_overflow.txt
+}

@@ -1,9 +1,9 @@
 # Last ECO on the routed database: slew, capacitance, hold and the clock input wire, repaired on
 # the extracted parasitics of the final route, and routed again only where the edit needs it.
 #
-# The timing ECO before it (eco_repair.tcl, eco_route.tcl) routes every net again, which moves
-# slack and slew after its repair: on full-9 it left hold at -2.9 ps at FF and 11 pins over the
-# slew limit. This stage keeps every wire that it does not have to change, so its repair holds.
+# The timing ECO before it (eco_repair.tcl, route_freed.tcl) repairs setup on the extracted
+# parasitics of the first route and judges the nets that it changes on placement estimates, so
+# this stage repairs once more on the extraction of the ECO's own route.
 
 set flow_lib [file dirname [info script]]
 source $flow_lib/common.tcl
@@ -59,35 +59,7 @@ report_electrical after
 # Legalize only the new and resized cells.
 legalize_changed $masters
 
-# Free the touched nets, and the kept nets whose wires the router could not keep.
-set touched [changed_nets $before [net_signatures]]
-puts "eco: [llength $touched] nets touched"
-set split [split_pin_nets $min_routing_layer]
-puts "eco: [llength $split] nets with a wire along a pin across a gcell line"
-set block [ord::get_db_block]
-set freed {}
-foreach name [lsort -unique [concat $touched $split]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  lappend freed $net
-}
-set out [open $build/reports/6_fix_nets.txt w]
-puts $out [join [lsort [lmap net $freed {$net getName}]] \n]
-close $out
-puts "eco: [llength $freed] nets to route again"
-
-# Global routes of the freed nets only, around the kept wires, resistance-aware as in the
-# global-route stage, so that a long net keeps to the upper layers.
+# Route again only the touched nets and the kept nets whose wires the router could not keep.
 step "global routing of the freed nets"
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $fix_routing_adjustment
-foreach net $freed {
-  grt::add_net_to_route $net
-}
-global_route -resistance_aware -verbose -congestion_iterations 50 -congestion_report_file $build/reports/6_fix_congestion.rpt
-report_overflow $build/reports/6_fix_congestion.rpt $build/reports/6_fix_overflow.txt
+reroute_changed $before fix $fix_routing_adjustment $build/reports/6_eco_drc.rpt
 save_stage 6_3_fix

@@ -1,10 +1,12 @@
-# Timing ECO on the routed database: repair, then a new global route
+# Timing ECO on the routed database: repair on the extracted parasitics, then global routes of
+# only the nets that the repair frees, around every kept wire
 
 set flow_lib [file dirname [info script]]
 source $flow_lib/common.tcl
 source $flow_lib/checks.tcl
 source $flow_lib/routing.tcl
 source $flow_lib/extracted.tcl
+source $flow_lib/eco_edit.tcl
 source $block_dir/route.tcl
 source $block_dir/eco.tcl
 
@@ -12,45 +14,6 @@ step "loading the routed database"
 set ::clock_tree_built 1
 load_stage 5_2_route
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-
-# Pins, cells and places of every signal net, to find the nets that an edit touches: a
-# resized cell keeps its place but not its pin shapes, so the master counts too.
-proc net_signatures {} {
-  set signatures {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
-# Names and masters of the placed standard cells, to tell unchanged cells from resized ones.
-proc cell_masters {} {
-  set masters {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-  }
-  return $masters
-}
-
-proc set_placement_status {names from to} {
-  set block [ord::get_db_block]
-  foreach name $names {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] eq $from} {
-      $inst setPlacementStatus $to
-    }
-  }
-}
 
 # FLOW_NO_ECO=1 passes the routed database on as it stands, for a first look.
 if {[info exists ::env(FLOW_NO_ECO)]} {
@@ -79,63 +42,14 @@ set masters [cell_masters]
 
 # Slew and capacitance first: long routed nets that global-route estimates did not see.
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $setup_slack_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
 
 # Legalize only the new and resized cells.
-set unchanged {}
-dict for {name master} [cell_masters] {
-  if {[dict exists $masters $name] && [dict get $masters $name] eq $master} {
-    lappend unchanged $name
-  }
-}
-puts "eco: [expr {[dict size [cell_masters]] - [llength $unchanged]}] cells added or resized"
-set_placement_status $unchanged PLACED LOCKED
-detailed_placement
-set_placement_status $unchanged LOCKED PLACED
-check_placement -verbose
-global_connect
+legalize_changed $masters
 
-# Count the nets whose pins changed
-set touched 0
-dict for {name pins} [net_signatures] {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    incr touched
-  }
-}
-puts "eco: $touched nets touched"
-
-# Remove every signal wire and route the whole block globally again, since the ECO's detailed
-# routing redoes every net. An incremental global route in this session stopped on GRT-0703
-# once the resizer re-estimated changed nets from its routes.
-step "global routing of the ECO"
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-set_thread_count $route_threads
-pin_access
-set_thread_count $threads
-global_route -resistance_aware -verbose -congestion_iterations 50 -congestion_report_file $build/reports/6_eco_congestion.rpt
-report_overflow $build/reports/6_eco_congestion.rpt $build/reports/6_eco_overflow.txt
-
-# Repair again on the new global routes, as the global-route stage does. Without it the new
-# routes left setup at -62.1 ps on the stall nets (-39.1 ps before the ECO) and 458 pins over
-# the slew limit at sign-off (full-6).
-step "repair with the new global routes"
-estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion_timing.rpt
-report_overflow $build/reports/6_eco_congestion_timing.rpt $build/reports/6_eco_overflow.txt
-check_placement -verbose
-global_connect
+# Route again only the touched nets and the kept nets whose wires the router could not keep.
+# Every other net keeps its wires, so the repair made on their extracted parasitics stands.
+step "global routing of the freed nets"
+reroute_changed $before eco $eco_routing_adjustment $build/reports/5_2_route_drc.rpt
 save_stage 6_1_eco
