@@ -111,8 +111,8 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.key
 	rm -f $@
 	$(OPENROAD) flow/lib/detail_route.tcl $(call logged,5_2_route)
 
-# timing ECO on the routed database: repair on extracted parasitics, with global routes of the
-# nets that it frees
+# timing ECO on the routed database: repair on extracted parasitics, and a new global route of
+# the whole block with a repair on it
 $(BUILD)/6_1_eco.key: $(BUILD)/5_2_route.odb FORCE
 	@$(STAMP) --text "eco $(if $(FLOW_NO_ECO),left out,on)" $(BUILD)/5_2_route.odb $(LIBRARY) flow/lib/eco_repair.tcl flow/lib/eco_edit.tcl flow/lib/extracted.tcl flow/lib/extract.tcl $(ROUTING) flow/$(BLOCK)/eco.tcl $(FLOW_SETUP) $(CONSTRAINTS)
 
@@ -121,14 +121,14 @@ $(BUILD)/6_1_eco.odb: $(BUILD)/6_1_eco.key
 	rm -f $@
 	$(OPENROAD) flow/lib/eco_repair.tcl $(call logged,6_1_eco)
 
-# Detailed routing of the freed nets around the kept wires, in a session of its own
+# Route the ECO in a session of its own: the whole block again along its global routes.
 $(BUILD)/6_2_eco_route.key: $(BUILD)/6_1_eco.odb FORCE
-	@$(STAMP) $(BUILD)/6_1_eco.odb $(LIBRARY) flow/lib/route_freed.tcl flow/lib/eco_edit.tcl $(ROUTING) flow/$(BLOCK)/detail.tcl $(FLOW_SETUP)
+	@$(STAMP) $(BUILD)/6_1_eco.odb $(LIBRARY) flow/lib/eco_route.tcl flow/lib/eco_edit.tcl $(ROUTING) flow/$(BLOCK)/detail.tcl $(FLOW_SETUP)
 
 $(BUILD)/6_2_eco_route.odb: $(BUILD)/6_2_eco_route.key
 	@echo "flow: detailed routing of the ECO of $(BLOCK)"
 	rm -f $@
-	FLOW_FREED_LABEL=eco $(OPENROAD) flow/lib/route_freed.tcl $(call logged,6_2_eco_route)
+	$(OPENROAD) flow/lib/eco_route.tcl $(call logged,6_2_eco_route)
 
 # Last ECO on the routed database: slew, capacitance, hold and the clock input wire, repaired on
 # extracted parasitics, with global routes of the nets that it frees

@@ -1,9 +1,9 @@
 # Last ECO on the routed database: slew, capacitance, hold and the clock input wire, repaired on
 # the extracted parasitics of the final route, and routed again only where the edit needs it.
 #
-# The timing ECO before it (eco_repair.tcl, route_freed.tcl) repairs setup on the extracted
-# parasitics of the first route and judges the nets that it changes on placement estimates, so
-# this stage repairs once more on the extraction of the ECO's own route.
+# The timing ECO before it (eco_repair.tcl, eco_route.tcl) routes every net again, which moves
+# slack and slew after its repair: on full-9 it left hold at -2.9 ps at FF and 11 pins over the
+# slew limit. This stage keeps every wire that it does not have to change, so its repair holds.
 
 set flow_lib [file dirname [info script]]
 source $flow_lib/common.tcl

@@ -1,5 +1,4 @@
-# Timing ECO on the routed database: repair on the extracted parasitics, then global routes of
-# only the nets that the repair frees, around every kept wire
+# Timing ECO on the routed database: repair, then a new global route
 
 set flow_lib [file dirname [info script]]
 source $flow_lib/common.tcl
@@ -42,14 +41,48 @@ set masters [cell_masters]
 
 # Slew and capacitance first: long routed nets that global-route estimates did not see.
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
+repair_timing -setup -setup_margin $setup_slack_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffer_percent
 
 # Legalize only the new and resized cells.
 legalize_changed $masters
 
-# Route again only the touched nets and the kept nets whose wires the router could not keep.
-# Every other net keeps its wires, so the repair made on their extracted parasitics stands.
-step "global routing of the freed nets"
-reroute_changed $before eco $eco_routing_adjustment $build/reports/5_2_route_drc.rpt
+puts "eco: [llength [changed_nets $before [net_signatures]]] nets touched"
+
+# Remove every signal wire and route the whole block globally again, since the ECO's detailed
+# routing redoes every net. An incremental global route in this session stopped on GRT-0703
+# once the resizer re-estimated changed nets from its routes. Routing only the freed nets
+# around the kept wires, with no repair on their new routes, left setup at -52.4 ps and 28
+# pins over the slew limit at sign-off after the last ECO (runs/eco-incremental.rst, fourth
+# attempt).
+step "global routing of the ECO"
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_thread_count $route_threads
+pin_access
+set_thread_count $threads
+global_route -resistance_aware -verbose -congestion_iterations 50 -congestion_report_file $build/reports/6_eco_congestion.rpt
+report_overflow $build/reports/6_eco_congestion.rpt $build/reports/6_eco_overflow.txt
+
+# Repair again on the new global routes, as the global-route stage does. Without it the new
+# routes left setup at -62.1 ps on the stall nets (-39.1 ps before the ECO) and 458 pins over
+# the slew limit at sign-off (full-6).
+step "repair with the new global routes"
+estimate_parasitics -global_routing
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $repair_tns_percent -max_passes $repair_passes
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion_timing.rpt
+report_overflow $build/reports/6_eco_congestion_timing.rpt $build/reports/6_eco_overflow.txt
+check_placement -verbose
+global_connect
 save_stage 6_1_eco
