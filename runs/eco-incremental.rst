@@ -248,3 +248,135 @@ full-10 it freed 1,409 nets and routed them clean around the kept wires,
 with no DRT-1231 stop, and setup came out at +24.0 ps. The timing ECO
 itself (1,496 cells) was not tried with this routing, so its whole reroute
 stays, with its row in signoff/pending.
+
+Fourth attempt: the timing ECO routed incrementally
+---------------------------------------------------
+
+The fourth attempt gave the timing ECO the last ECO's routing (commit
+9ab4cf7). 6_1_eco repaired 5_2_route on its extraction as before, but with
+margins of 10 ps for setup and for hold. It then legalized the new and
+resized cells, and freed three sets of nets:
+
+* the touched nets;
+* the nets with a wire along a pin across a gcell line;
+* the nets of 5_2_route's markers.
+
+Those nets were routed globally with ``-resistance_aware``, and
+6_2_eco_route routed them in detail around every kept wire. The repair on
+new global routes of the whole block was dropped. Trial E ran these scripts
+on full-10's stages 1 to 5_2, copied into a build folder of their own, on
+to sign-off. Its scripts differ from 9ab4cf7 in one rule: a marker freed
+only its own nets.
+
+.. code-block:: text
+
+   setup_wns_ps -50.4        (5_2_route, extracted, before the ECO)
+   hold_wns_fast_ps -13.9
+   [INFO RSZ-0038] Inserted 50 buffers in 67 nets.
+   [INFO RSZ-0051] Resized 4 instances: 0 up, 0 up match, 0 down, 4 VT
+   [INFO RSZ-0032] Inserted 640 hold buffers.
+   eco: 694 cells added or resized
+   eco: 1381 nets touched
+   eco: 1160 nets with a wire along a pin across a gcell line
+   eco: 2 nets in the markers of 5_2_route_drc.rpt
+   eco: 2541 nets to route again
+
+The ECO's own setup reading after its repair was +12.7 ps, with the
+changed nets read from placement estimates. The stage took 6 minutes, and
+its detailed route 30 minutes (full-10's whole reroute: 19 and 47).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-10, whole reroute
+     - trial E, incremental
+   * - cells added or resized by the timing ECO
+     - 1,496 (hold margin 12 ps)
+     - 694 (hold margin 10 ps)
+   * - nets routed again by the timing ECO
+     - 98,603 (every signal net)
+     - 2,541
+   * - router markers after the timing ECO's route
+     - 0
+     - 1 (net1135 against VSS on M3, kept through 20 passes)
+   * - setup at SS, extracted, before the last ECO
+     - +14.0 ps
+     - -174.1 ps (TNS -714 ps)
+   * - hold at FF, extracted, before the last ECO
+     - -2.9 ps
+     - +9.3 ps
+   * - slew violations before the last ECO
+     - 14
+     - 82
+   * - sign-off setup at SS after the last ECO
+     - +24.0 ps
+     - -52.4 ps, 2 endpoints
+   * - sign-off hold at FF
+     - +3.1 ps
+     - +8.3 ps
+   * - sign-off slew
+     - no pin over
+     - 28 pins over at SS, 30 at FF (worst 351.2 and 361.6 ps)
+
+The worst path before the last ECO is the lane_half broadcast again:
+
+.. code-block:: text
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        9   28.1   31.9   99.6  879.9 v gain2711/Y (BUFx24_ASAP7_75t_L)
+       17   55.1   41.0   46.5  926.5 v gain2710/Y (BUFx24_ASAP7_75t_L)
+       36   97.9   27.2   80.6 1007.1 v gain2709/Y (BUFx24_ASAP7_75t_L)
+       37   91.7   64.8  269.4 1276.5 v gain2708/Y (BUFx24_ASAP7_75t_SL)
+        1   13.1  229.1  255.7 1532.2 ^ _097257_/Y (AOI21x1_ASAP7_75t_SL)
+                             -174.1   slack (VIOLATED)
+
+Design repair in the timing ECO rebuffered this broadcast, judged on
+placement estimates. The new nets were then routed, resistance-aware, but
+nothing timed them on their routes before the last ECO. The last ECO
+repaired slew, and split five nets of this kind in two (ten buffers). It
+then read "No setup violations found", because the split nets have no
+parasitics in its session and read as ideal wires. Sign-off read the
+split nets on their routes at -52.4 ps. In the whole reroute, the repair on
+the new global routes of every net (with the 40 ps margin of the
+global-route stage) times the rebuffered broadcast on an estimate of its
+route before it is routed, and that is what the incremental route lacks.
+Hold came out better (+8.3 ps against +3.1 ps). Fewer wires moved after
+the hold repair, which is the likely reason, but that was not measured.
+
+The marker. Full-10's 5_2_route leaves one spacing marker on M3 between
+net1135 and a VSS via stack (the M5 strap at x = 348.0 um) that sits over
+the A2 pin of net1135's load _106665_. The whole reroute clears it. Routed
+alone around the kept wires, net1135 came back to the same marker in 6_2
+and again in the last ECO's route. Commit 9ab4cf7 therefore also frees every signal net
+with a wire within 1 um of a marker, on the marker's layer and the layers
+next to it; clock nets keep their wires. The clean checkout of full-11
+ran 6_1 and 6_2 at 9ab4cf7 on its own stages 1 to 5_2. That freed 132
+nets at the marker (2,669 in all), and the route ended with 0 markers
+after 14 passes. It was stopped in 6_3, since trial E had already shown the
+timing.
+
+Outcome of the fourth attempt
+-----------------------------
+
+The timing ECO keeps its whole reroute (commit 5153d93), and the
+eco-incremental row stays in signoff/pending. The incremental route keeps
+hold, but it leaves the broadcast nets that the ECO rebuffers untimed on
+their routes, and setup misses by 52.4 ps. Two parts of the trial stay in
+the flow. The timing ECO's scripts now use the procs of
+flow/lib/eco_edit.tcl, with no copies of their own. The last ECO also
+frees the nets at and next to the markers that the timing ECO's route
+leaves. On full-10 that route left none, so this changes nothing there.
+A register per lane for lane_half in the RTL would remove the broadcast
+that this attempt failed on, but the RTL was not changed.
+
+What was not run or checked in the fourth attempt:
+
+* Trial E's sign-off run was stopped after its clocks, constrained and
+  sdc items, so routing, drc and mutants were not read. Its routing would
+  have failed on the one marker.
+* The marker rule with neighbours was measured only in the timing ECO's
+  route of full-11 (0 markers). It was not run through the last ECO or
+  sign-off.
+* Trial E's stages 1 to 5_2 were copies of full-10's, in the same content,
+  not built in its own folder.

@@ -28,8 +28,9 @@ ps at SS and 36.7 ps at FF, utilization 54.6%, the stall path at +111.7 ps,
 the floorplan rules, scan shift, the reset simulation and the sweep time.
 `make handoff` passes on full-10's database (models within 5.1 ps of the
 flat block), and doc/integration.rst carries its tables. runs/full-10.rst has the record, and runs/eco-fix.rst
-the last ECO and its trials. The later commits change only records and the
-wording of a pending row, not any stage's inputs.
+the last ECO and its trials. Of the later commits, 9ab4cf7 and 5153d93
+change the ECO scripts (the fourth attempt of runs/eco-incremental.rst), so
+full-10's figures come from the scripts before them.
 
 **RTL freeze.** The RTL is frozen at commit 94db090 (full-10 synthesized it
 to 79,691 cells, LANES = 2). It differs from the earlier freeze (7532b07) by
@@ -121,10 +122,12 @@ their figures):
 
 - Mutants: 24 of 30 caught overall against the bar of 26. None of the six
   survivors can change a port (below), so no test can catch them.
-- The timing ECO (1,496 cells on full-10) still routes every net again; only
-  the last ECO routes incrementally. The timing ECO itself was not tried
-  with the last ECO's routing, so its whole reroute stays
-  (runs/eco-incremental.rst, runs/eco-fix.rst).
+- The timing ECO still routes every net again; only the last ECO routes
+  incrementally. Given the last ECO's routing (the fourth attempt, trial E
+  on full-10's stages), the timing ECO kept hold (+8.3 ps) but missed setup
+  by 52.4 ps and left 28 pins over the slew limit at sign-off: the
+  lane_half broadcast that it rebuffers is not timed on its new routes
+  before the last ECO (runs/eco-incremental.rst).
 - The release: there is no SIGNOFF PASS, so no release run was made.
 
 Known weaknesses:
@@ -163,10 +166,6 @@ Known weaknesses:
   reads the new nets as ideal wires until they are routed; sign-off judges
   them on the final extraction. Its clk input buffers are BUFx12f in LVT,
   while the tree uses BUFx12 and BUFx8.
-- flow/lib/eco_repair.tcl and eco_route.tcl keep their own copies of the
-  net and placement procs that flow/lib/eco_edit.tcl now holds for the last
-  ECO. Moving them changes the timing ECO's stage keys, so it waits for a
-  run that redoes those stages anyway.
 - The stage's overflow count reads the router's congestion report, which
   the router writes only when tiles overflow (full-1 wrote none, and the
   router's own final report on the same database showed no overflow). The
@@ -241,9 +240,10 @@ whole block in detail (6_2_eco_route). The last ECO (6_3_fix) repairs that
 route on its own extracted parasitics: two buffers on the clk input wire,
 slew and capacitance with a 220 um wire bound, a split of each net whose
 loads stay over the slew limit, and hold with a 10 ps margin. It frees only
-the touched nets and the nets whose wires run along a pin across a gcell
-line, and 6_4_fix_route routes those around every kept wire
-(runs/eco-fix.rst). Both detailed routing stages of the whole block stop
+the touched nets, the nets whose wires run along a pin across a gcell line
+and the nets at or within 1 um of a marker that the timing ECO's route
+left. 6_4_fix_route routes those around every kept wire
+(runs/eco-fix.rst, runs/eco-incremental.rst). Both detailed routing stages of the whole block stop
 after 20 iterations (flow/barinas_ltm/detail.tcl).
 `FLOW_NO_ECO=1` leaves both ECOs out. `make congestion-map` and
 `make clock-detours` read the global routes. Stage times on this machine are in runs/.
