@@ -266,3 +266,25 @@ cts.rst.
      - 79,691 / 83,488
      - 54.6%
      - SIGNOFF OPEN on mutants alone; slack, electrical and clocks pass with no pending row; every own check passes, skew 65.2 ps (full-10.rst, eco-fix.rst)
+   * - trial E (timing ECO routed incrementally)
+     - 9ab4cf7 less its marker-neighbour rule, on full-10's stages 1 to 5_2
+     - sign-off, stopped after its clocks, constrained and sdc items
+     - -52.4
+     - -103.6
+     - +8.3
+     - 0 tiles
+     - 1 router (net1135), deck not run
+     - 79,691 / not read
+     - not read
+     - the timing ECO keeps its whole reroute: the rebuffered lane_half broadcast is not timed on its new routes, and 28 pins go over the slew limit (eco-incremental.rst, fourth attempt)
+   * - full-11 (routed, both ECOs, sign-off)
+     - 5153d93 (stages 1 to 5_2 built at 5133a9b)
+     - every stage from an empty build folder, GDS, sign-off, hand-off
+     - +24.0
+     - 0
+     - +3.1
+     - 0 tiles
+     - 0 router, 0 deck
+     - 79,691 / 83,488
+     - 54.6%
+     - SIGNOFF OPEN on mutants alone, every figure equal to full-10's; the rebuild is exact at pinned threads (full-11.rst)

@@ -10,29 +10,31 @@ every pixel, two pixels per clock, through bilinear upsampling and an
 
 ![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-10-route.png)
 
-The picture shows the routed block of run full-10 (464.4 x 92.9 um): standard
+The picture shows the routed block of run full-11 (464.4 x 92.9 um): standard
 cells in blue, the macros in dark red, the M9 power straps in green and the
 routed wires of the clock nets in black (scripts/layout_png.py on
-6_final.def).
+6_final.def). It was drawn from full-10, and full-11's picture is the same
+file, byte for byte.
 
-**The block is not signed off.** Run full-10 is a clean checkout with an
-empty build folder: `make eco_route` built stages 1 to 6_2 at d71c101, and
-`make signoff SIGNOFF_FLAGS=--record` went on at c29caff, which adds the
-last ECO on the routed database and changes no earlier stage's inputs. Its
-verdict is SIGNOFF OPEN: 27 checks pass, and the one open item is mutants
-(24 of 30 caught, 26 needed), on its pending row. Setup passes at +24.0 ps,
-hold at +3.1 ps, and no pin is over the slew limit at any corner. Every
-clock item passes (port registers 43.7 ps from the mean, clock slew 37.5
-ps), routing, DRC and LVS are clean, and every own check passes: skew 65.2
-ps at SS and 36.7 ps at FF, utilization 54.6%, the stall path at +111.7 ps,
-the floorplan rules, scan shift, the reset simulation and the sweep time.
-`make handoff` passes on full-10's database (models within 5.1 ps of the
-flat block), and doc/integration.rst carries its tables. runs/full-10.rst has the record, and runs/eco-fix.rst
-the last ECO and its trials. Of the later commits, 9ab4cf7 and 5153d93
-change the ECO scripts (the fourth attempt of runs/eco-incremental.rst), so
-full-10's figures come from the scripts before them.
+**The block is not signed off.** Run full-11 is a clean checkout with an
+empty build folder. `make route` built stages 1 to 5_2 at 5133a9b, and
+`make signoff SIGNOFF_FLAGS=--record` went on from the timing ECO at
+5153d93. Its verdict is SIGNOFF OPEN: 27 checks pass, and the one open item
+is mutants (24 of 30 caught, 26 needed), on its pending row. Every figure
+equals full-10's, so the rebuild is exact at the pinned thread counts.
+Setup passes at +24.0 ps, hold at +3.1 ps, and no pin is over the slew
+limit at any corner. Every clock item passes (port registers 43.7 ps from
+the mean, clock slew 37.5 ps), and routing, DRC and LVS are clean. Every
+own check passes: skew 65.2 ps at SS and 36.7 ps at FF, utilization 54.6%,
+the stall path at +111.7 ps, the floorplan rules, scan shift, the reset
+simulation and the sweep time. `make handoff` passes on full-11's database,
+and its port table, context table, models and constraints equal full-10's
+(models within 5.1 ps of the flat block, worst hold margin 27.2 ps at FF);
+doc/integration.rst carries the tables. runs/full-11.rst has the record,
+runs/eco-fix.rst the last ECO and runs/eco-incremental.rst the attempts at
+an incremental timing ECO. The later commits change only records.
 
-**RTL freeze.** The RTL is frozen at commit 94db090 (full-10 synthesized it
+**RTL freeze.** The RTL is frozen at commit 94db090 (full-11 synthesized it
 to 79,691 cells, LANES = 2). It differs from the earlier freeze (7532b07) by
 the stall terms, which now come from look-ahead registers next to their
 buffers, equal cycle for cycle to the old rule (full-7's report of -49.3 ps
@@ -46,34 +48,34 @@ doc/spec.rst (Outline) derives.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | +24.0 ps (pass) | full-10, c29caff |
-| Hold, 8 ps uncertainty | slack 0 or more | +3.1 ps at FF (pass) | full-10, c29caff |
-| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-10, c29caff |
-| Port register arrival | within 50 ps of the mean | 43.7 ps at SS, 29.8 ps at TT, 21.7 ps at FF (pass) | full-10, c29caff |
-| Stall path | positive slack at SS to every enable | +111.7 ps, extracted (own script) | full-10, c29caff |
-| Skew | 80 ps | 65.2 ps at SS, 36.7 ps at FF, extracted (own script, pass) | full-10, c29caff |
-| Clock slew | 60 ps | 37.5 ps at TT (pass) | full-10, c29caff |
-| Slew, capacitance | Liberty and SDC limits | no pin over at any corner; worst slew 317.9 ps at FF against 320 (pass) | full-10, c29caff |
-| SLVT share | 28% of cells at most | 1.3% | full-10, c29caff |
-| Utilization | 53% +/- 2 | 50.7% placed; 54.6% routed (pass) | full-10, c29caff |
-| Die area | at most 43,134 um2 | 43,133 um2 (goals pass) | full-10, c29caff |
-| Static IR drop | 2% per rail, 1.8 mW per macro | 1.61% VDD, 1.58% VSS (estimate: typical-only macro model) | full-10, c29caff |
-| Power | (reported) | 88.3 mW on the workload (estimate) | full-10, c29caff |
-| Routing, DRC, LVS | no marker, no open or short | 0 router markers; routing, drc, lvs, placement and grid pass | full-10, c29caff |
-| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-10, c29caff |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 79,691 synthesized, 98,203 routed, with LANES = 2 | full-10, c29caff |
-| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-10 sign-off run |
-| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-10 own checks |
-| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-10 sign-off run |
-| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass, on the RTL and on both netlists (gatesim) | full-10 sign-off run |
-| Coverage | 90% of lines and branches | pass | full-10 sign-off run |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (listed miss); control passes | full-10 sign-off run |
-| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | full-10 own checks |
-| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,199 to 1,200 flops; a pattern shifts through every chain of the final netlist | full-10 own checks |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | +24.0 ps (pass) | full-11, 5153d93 |
+| Hold, 8 ps uncertainty | slack 0 or more | +3.1 ps at FF (pass) | full-11, 5153d93 |
+| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-11, 5153d93 |
+| Port register arrival | within 50 ps of the mean | 43.7 ps at SS, 29.8 ps at TT, 21.7 ps at FF (pass) | full-11, 5153d93 |
+| Stall path | positive slack at SS to every enable | +111.7 ps, extracted (own script) | full-11, 5153d93 |
+| Skew | 80 ps | 65.2 ps at SS, 36.7 ps at FF, extracted (own script, pass) | full-11, 5153d93 |
+| Clock slew | 60 ps | 37.5 ps at TT (pass) | full-11, 5153d93 |
+| Slew, capacitance | Liberty and SDC limits | no pin over at any corner; worst slew 317.9 ps at FF against 320 (pass) | full-11, 5153d93 |
+| SLVT share | 28% of cells at most | 1.3% | full-11, 5153d93 |
+| Utilization | 53% +/- 2 | 50.7% placed; 54.6% routed (pass) | full-11, 5153d93 |
+| Die area | at most 43,134 um2 | 43,133 um2 (goals pass) | full-11, 5153d93 |
+| Static IR drop | 2% per rail, 1.8 mW per macro | 1.61% VDD, 1.58% VSS (estimate: typical-only macro model) | full-11, 5153d93 |
+| Power | (reported) | 88.3 mW on the workload (estimate) | full-11, 5153d93 |
+| Routing, DRC, LVS | no marker, no open or short | 0 router markers; routing, drc, lvs, placement and grid pass | full-11, 5153d93 |
+| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-11, 5153d93 |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 79,691 synthesized, 98,203 routed, with LANES = 2 | full-11, 5153d93 |
+| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-11 sign-off run |
+| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-11 own checks |
+| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-11 sign-off run |
+| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass, on the RTL and on both netlists (gatesim) | full-11 sign-off run |
+| Coverage | 90% of lines and branches | pass | full-11 sign-off run |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (listed miss); control passes | full-11 sign-off run |
+| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | full-11 own checks |
+| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,199 to 1,200 flops; a pattern shifts through every chain of the final netlist | full-11 own checks |
 
 The randomized back-pressure run gives a gain stream identical, bit for bit,
 to the unstalled run: on the RTL in the bench item of the sign-off run, and
-on the synthesized and final netlists in its gatesim item (full-10).
+on the synthesized and final netlists in its gatesim item (full-11).
 
 ## What is closed and what is open
 
@@ -86,10 +88,10 @@ Closed:
   every unit of the plan, frozen at 94db090.
 - The self-checking bench of twelve runs, the sweep and macro-wrapper unit
   tests and coverage, all passing; coverage now runs in CI.
-- Setup at sign-off (+24.0 ps on full-10) and the stall path (+111.7 ps).
+- Setup at sign-off (+24.0 ps on full-10 and full-11) and the stall path (+111.7 ps).
   The stall terms come from look-ahead registers, +143.9 ps into the stall
   registers at placement against -24.0 ps on full-7's netlist.
-- Hold (+3.1 ps at FF) and slew (no pin over at any corner) on full-10,
+- Hold (+3.1 ps at FF) and slew (no pin over at any corner) on full-10 and full-11,
   closed in the last ECO on the final route's extracted parasitics
   (runs/eco-fix.rst). Its causes: the timing ECO's whole reroute after its
   repair (full-9: -2.9 ps on 10 scan inputs), the clk pin's wire alone to
@@ -158,7 +160,7 @@ Known weaknesses:
 - The timing ECO repairs with extracted parasitics, but its detailed routing
   redoes every net along a new global route, so the repaired nets do not
   keep their extracted wires; the last ECO repairs after it for that reason.
-- Hold and slew pass with little in hand on full-10: 3.1 ps of hold at FF
+- Hold and slew pass with little in hand on full-11 (as on full-10): 3.1 ps of hold at FF
   (the last ECO aimed at 10 ps) and the worst slew 2.1 ps under 320 ps at
   FF. The last ECO's route of its freed nets moved hold by 6.7 to 10.6 ps in
   its trials, so a later change anywhere before it can reopen both.
