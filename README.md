@@ -203,8 +203,9 @@ The test command, which CI runs on every landing:
 
     signoff run signoff/barinas_ltm.toml --only lock,design,bench,coverage,mutants
 
-CI aims at 20 minutes; its last recorded run, with coverage, took 626 s
-(the landing of commit d71c101). `bash .ci/run` runs it, then the flow through global placement, `signoff run
+CI aims at 20 minutes; its last landed run, with coverage, took 661 s
+(the landing of commit 5133a9b), and `.ci/run` in a fresh clone of 61f9930
+with an empty HOME took 1,039 s and passed 13 of 13 steps. `bash .ci/run` runs it, then the flow through global placement, `signoff run
 --early` on the placed database, the floorplan and scan rule check, the
 stall-path slack and the scan shift simulation, each own check with its
 bad-input case.
