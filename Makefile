@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_JOBS ?= 11
 SIGNOFF_FLAGS ?=
 
-.PHONY: all bumps congestion-map clock-detours check-floorplan test-check-floorplan early stall-slack test-stall-slack clock-skew test-clock-skew scan-shift test-scan-shift signoff handoff
+.PHONY: all bumps congestion-map clock-detours check-floorplan test-check-floorplan early stall-slack test-stall-slack clock-skew test-clock-skew scan-shift test-scan-shift mutant-equiv test-mutant-equiv signoff handoff
 
 all: place
 
@@ -66,6 +66,23 @@ test-clock-skew: $(BUILD)/4_cts.odb
 	  echo "test-clock-skew: the check passed a 1 ps limit"; exit 1; fi
 	@grep -E '^clock_skew' $(BUILD)/reports/clock_skew_bad.txt
 	@echo "test-clock-skew: the check rejects the tightened limit"
+
+# original and mutated reciprocal and edge weight units over every input pair
+MUTANT_EQUIV_DIR ?= build/mutant_equiv
+
+mutant-equiv:
+	BUILD_DIR=$(MUTANT_EQUIV_DIR) bash scripts/mutant_equiv.sh
+
+# Apply two mutations that change the outputs and require the check to fail on both.
+test-mutant-equiv:
+	@mkdir -p $(MUTANT_EQUIV_DIR)
+	@if BUILD_DIR=$(MUTANT_EQUIV_DIR) bash scripts/mutant_equiv.sh --bad > $(MUTANT_EQUIV_DIR)/bad.txt 2>&1; then \
+	  echo "test-mutant-equiv: the check passed two mutations that change the outputs"; exit 1; fi
+	@grep -E '^mutant-equiv: .*(changed|FAIL)' $(MUTANT_EQUIV_DIR)/bad.txt
+	@while read -r expected; do \
+	  grep -qF "$$expected" $(MUTANT_EQUIV_DIR)/bad.txt || { echo "test-mutant-equiv: missing '$$expected'"; exit 1; }; \
+	done < tests/cases/mutant_equiv_bad.expect
+	@echo "test-mutant-equiv: the check rejects both mutations"
 
 # Whole sign-off: every stage to GDS, the sign-off run in both modes at every corner, and the
 # project's own checks beside it on 4 threads. SIGNOFF_FLAGS=--record renews runs/signoff.csv. The verdict of each stays in its report; the
