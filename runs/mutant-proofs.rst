@@ -1,0 +1,88 @@
+Mutant proofs under the sign-off command's time limit
+=====================================================
+
+The mutants check replaces a drawn mutant when a proof shows that it
+changes no output. On the default draw two mutants were replaced that way
+(16 and 29), and six stay survivors (3, 4, 8, 14, 20 and 30), which leaves
+24 of 30 caught against the bar of 26. Mutants 4 and 20 are equivalent by
+reasoning about their units, so this record asks why the proof did not
+replace them.
+
+Each survivor's proof runs under a CPU limit of 20 s. The command line
+comes from the check's own mutants/proofs/proof4.log.cmd (commit d061988,
+run full-11), and its log is empty:
+
+.. code-block:: text
+
+   prlimit --cpu=20 --core=0 yosys-abc -c 'read_blif proof4.blif; strash; miter proof.aig; scleanup;
+       &get; &lcorr; &scl; &scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500'
+
+The command's help says that `patience = N` multiplies every tool's time-out
+on a large design. With `patience = 10` added to a copy of
+signoff/barinas_ltm.toml, `signoff run --only mutants` gave the same
+verdict, the same six survivors and the same limit of 20 s in every
+proof's command line, in 194 s. The setting was not committed.
+
+The proof files exist only while the check runs. They were copied out of a
+second such run, and the command line above was run on them by hand with
+`--cpu=1500` in place of `--cpu=20`, one core each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Given 20 s
+     - Given 1,500 s
+   * - 4
+     - u_setup.u_reciprocal.g_stage[3].minus_one[12] stuck at 0
+     - undecided
+     - "Networks are equivalent", 40.1 s of CPU
+   * - 20
+     - bit 4 of entry * strength stuck at 1 in u_setup.u_east_weight
+     - undecided
+     - "Networks are equivalent", 41.6 s of CPU
+   * - 14
+     - u_prolong.rst stuck at 0 in one block's load
+     - undecided
+     - undecided at dprove's own 60 s limit in frame 40, 95 s of CPU
+   * - 30
+     - op_macro.color == c stuck at 0 in u_sequencer.aux_queue
+     - undecided
+     - undecided at dprove's own 60 s limit in frame 31, 1,159 s of CPU
+   * - 3
+     - phase[1] stuck at 1 in phase == IDLE, u_mem_red_sol's inputs
+     - undecided
+     - "NOT EQUIVALENT", output asserted in frame 11, 579 s of CPU
+   * - 8
+     - u_queue_red_rhs.shift stuck at 0
+     - undecided
+     - stopped at the 1,500 s limit, undecided
+
+For 4 and 20, dprove itself reports 3.2 s and 4.4 s. The rest of the 40 s
+goes to reading the design and to the reductions before dprove (&lcorr and
+&scorr), so 20 s can't decide either of them on this block, and the limit
+does not follow `patience`. Mutants 4 and 20 are therefore not replaced on this
+design, although the check's own proof shows them equivalent when it is
+given the time. The mutants row in signoff/pending starts with 'tool:' for
+that reason. With both replaced, the bar would be judged on two new draws,
+which only the command can make, so the row stays open.
+
+Mutant 3 differs in the proof because the proof cuts the macros out and
+takes their read data as free inputs. In the block, the setup unit's
+writes to u_mem_red_sol in the idle phase are never read: a red update
+does not read its own old value, and every red word that a solve reads was
+written earlier in that solve (doc/spec.rst, Solver arithmetic).
+
+`make mutant-equiv` stands in for the proof of 4 and 20 (commit bf30f4c).
+It applies each mutation to a copy of its unit by a sed case in
+tests/cases/, simulates the original and the mutated unit side by side in
+Icarus over all 8,192 divisors and all 65,536 pairs of table entry and
+strength, and compares every output in every cycle. Both are equal on
+every case (18 s). `make test-mutant-equiv` shows it fail on two mutations
+that change the outputs (bit 11 of the same difference, and bit 6 of the
+product). Both run in CI.
+
+Not checked: the queue monitors behind the analysis of survivors 3, 8, 14
+and 30 (signoff/pending) were runs of the bench with watch-only monitors on
+the queues, and they are not committed.

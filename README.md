@@ -20,7 +20,9 @@ file, byte for byte.
 empty build folder. `make route` built stages 1 to 5_2 at 5133a9b, and
 `make signoff SIGNOFF_FLAGS=--record` went on from the timing ECO at
 5153d93. Its verdict is SIGNOFF OPEN: 27 checks pass, and the one open item
-is mutants (24 of 30 caught, 26 needed), on its pending row. Every figure
+is mutants (24 of 30 caught, 26 needed), on a pending row that starts with
+'tool:', since the command's proof stops at 20 s before it can replace two
+equivalent survivors (runs/mutant-proofs.rst). Every figure
 equals full-10's, so the rebuild is exact at the pinned thread counts.
 Setup passes at +24.0 ps, hold at +3.1 ps, and no pin is over the slew
 limit at any corner. Every clock item passes (port registers 43.7 ps from
@@ -69,7 +71,7 @@ doc/spec.rst (Outline) derives.
 | Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-11 sign-off run |
 | Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass, on the RTL and on both netlists (gatesim) | full-11 sign-off run |
 | Coverage | 90% of lines and branches | pass | full-11 sign-off run |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (listed miss); control passes | full-11 sign-off run |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (open, 'tool:' row); control passes | full-11 sign-off run |
 | Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | full-11 own checks |
 | Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,199 to 1,200 flops; a pattern shifts through every chain of the final netlist | full-11 own checks |
 
@@ -122,8 +124,13 @@ Closed:
 Open (signoff/pending lists mutants and the incremental timing ECO with
 their figures):
 
-- Mutants: 24 of 30 caught overall against the bar of 26. None of the six
-  survivors can change a port (below), so no test can catch them.
+- Mutants: 24 of 30 caught overall against the bar of 26, on a 'tool:'
+  row. The check's proof runs under a CPU limit of 20 s, which `patience`
+  does not raise. Given 1,500 s, the same proof shows survivors 4 and 20
+  equivalent in about 40 s each, so on this block the command can't
+  replace them with new draws (runs/mutant-proofs.rst). `make mutant-equiv`
+  stands in for that proof. None of the six survivors can change a port
+  (below), so no test can catch them.
 - The timing ECO still routes every net again; only the last ECO routes
   incrementally. Given the last ECO's routing (the fourth attempt, trial E
   on full-10's stages), the timing ECO kept hold (+8.3 ps) but missed setup
@@ -140,16 +147,17 @@ Known weaknesses:
   in the RTL would remove it; the RTL was not changed.
 - The mutants check misses its bar on the default draw: 24 of 30 caught
   overall against 26 (control logic passes, 18 of 20). None of the six
-  survivors can change a port with LANES = 2. Two are equivalent in
-  exhaustive model runs (a reciprocal bit over every 13-bit divisor, a
-  product bit over all 65,536 table and strength pairs), which the tool's
-  proof gives up on at this size. The solve schedule depends only on the
-  stall and reset, and with monitors on the queues over all twelve runs, the
-  red right-hand-side queue never held an entry (mutant 8), no read found its
-  word still queued (29), and every red solution read was of a word written
-  in the same solve (3). Resets forced onto the coarse-row fetch that mutant
-  13 needs changed no port. On redrawn samples (seeds 2 to 5) the bench
-  catches 27 or 28 of 30.
+  survivors can change a port with LANES = 2. Mutants 4 and 20 equal the
+  original on every output of their unit for all 8,192 divisors and all
+  65,536 table and strength pairs (`make mutant-equiv`), and the check's
+  own proof shows both equivalent when given 40 s instead of its 20 s. The
+  solve schedule depends only on the stall and reset, and with monitors on
+  the queues over all twelve runs, the red right-hand-side queue never held
+  an entry (mutant 8), no residual read found its word still queued (30),
+  and every red solution read was of a word written in the same solve (3).
+  Resets forced onto the coarse-row fetch that mutant 14 needs changed no
+  port. Those monitor runs are not committed. On redrawn samples (seeds 2
+  to 5) the bench catches 27 or 28 of 30.
 - With two lanes the write queues never hold more than one entry, so the
   sequencer's over-full holds (rtl/ltm_sequencer.sv, the room checks on the
   solution and right-hand-side loads) never fire. The lines that coverage
@@ -203,15 +211,18 @@ The test command, which CI runs on every landing:
 
     signoff run signoff/barinas_ltm.toml --only lock,design,bench,coverage,mutants
 
-CI aims at 20 minutes; its last landed run, with coverage, took 661 s
-(the landing of commit 5133a9b), and `.ci/run` in a fresh clone of 61f9930
-with an empty HOME took 1,039 s and passed 13 of 13 steps. `bash .ci/run` runs it, then the flow through global placement, `signoff run
---early` on the placed database, the floorplan and scan rule check, the
-stall-path slack and the scan shift simulation, each own check with its
-bad-input case.
+`bash .ci/run` runs it after the model test, then the unit tests, the
+reset simulation and the mutant check, the flow through global placement,
+`signoff run --early` on the placed database, the floorplan and scan rule
+check, the stall-path slack and the scan shift simulation, each own check
+with its bad-input case. CI aims at 20 minutes. Its last landed run took
+567 s (the landing of commit d061988, 13 steps), and `.ci/run` in a fresh
+clone of 61f9930 with an empty HOME took 1,039 s, 429 s of it to build the
+flow to placement from nothing.
 
-Other project checks. They cover only what `signoff` does not measure;
-`make signoff` runs them all on the final database (scripts/own_checks.sh).
+Other project checks. They cover only what `signoff` does not measure.
+`make signoff` runs every one but the model test and the mutant check on
+the final database (scripts/own_checks.sh), and CI runs those two.
 
 | Command | What it checks |
 |---|---|
@@ -222,6 +233,7 @@ Other project checks. They cover only what `signoff` does not measure;
 | `make check-floorplan` and `make test-check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan chains, routing layers and SLVT share, and that a damaged database fails |
 | `make clock-skew` and `make test-clock-skew` | register clock skew (80 ps) and port register arrivals against the mean after the tree, and that a 1 ps limit fails |
 | `make scan-shift` and `make test-scan-shift` | a pattern pushed through each of the twelve chains of the netlist to scan_out, and that two swapped chains fail |
+| `make mutant-equiv` and `make test-mutant-equiv` | mutants 4 and 20 against the original reciprocal and edge weight units over every input, in place of the proof that the sign-off command stops at 20 s, and that two mutations that change the outputs fail |
 
 The block is flat, so there is no hierarchy to time flat.
 
