@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_JOBS ?= 11
 SIGNOFF_FLAGS ?=
 
-.PHONY: all bumps congestion-map clock-detours check-floorplan test-check-floorplan early stall-slack test-stall-slack clock-skew test-clock-skew scan-shift test-scan-shift mutant-equiv test-mutant-equiv signoff handoff
+.PHONY: all bumps congestion-map clock-detours check-floorplan test-check-floorplan early stall-slack test-stall-slack clock-skew test-clock-skew scan-shift test-scan-shift mutant-equiv test-mutant-equiv survivor-monitors test-survivor-monitors signoff handoff
 
 all: place
 
@@ -83,6 +83,23 @@ test-mutant-equiv:
 	  grep -qF "$$expected" $(MUTANT_EQUIV_DIR)/bad.txt || { echo "test-mutant-equiv: missing '$$expected'"; exit 1; }; \
 	done < tests/cases/mutant_equiv_bad.expect
 	@echo "test-mutant-equiv: the check rejects both mutations"
+
+# watch-only monitors on the bench for survivors 3, 8, 14 and 30
+SURVIVOR_MONITORS_DIR ?= build/survivor_monitors
+
+survivor-monitors:
+	BUILD_DIR=$(SURVIVOR_MONITORS_DIR) bash scripts/survivor_monitors.sh
+
+# Weaken two of the monitors and require the check to fail on both in every run.
+test-survivor-monitors:
+	@mkdir -p $(SURVIVOR_MONITORS_DIR)
+	@if BUILD_DIR=$(SURVIVOR_MONITORS_DIR) bash scripts/survivor_monitors.sh --bad > $(SURVIVOR_MONITORS_DIR)/bad.txt 2>&1; then \
+	  echo "test-survivor-monitors: the check passed two weakened monitors"; exit 1; fi
+	@grep -E '^survivor-monitors: (bad case|FAIL [0-9]+ failures)' $(SURVIVOR_MONITORS_DIR)/bad.txt
+	@while read -r expected; do \
+	  grep -qF "$$expected" $(SURVIVOR_MONITORS_DIR)/bad.txt || { echo "test-survivor-monitors: missing '$$expected'"; exit 1; }; \
+	done < tests/cases/survivor_monitors_bad.expect
+	@echo "test-survivor-monitors: the check rejects both weakened monitors"
 
 # Whole sign-off: every stage to GDS, the sign-off run in both modes at every corner, and the
 # project's own checks beside it on 4 threads. SIGNOFF_FLAGS=--record renews runs/signoff.csv. The verdict of each stays in its report; the

@@ -83,6 +83,20 @@ every case (18 s). `make test-mutant-equiv` shows it fail on two mutations
 that change the outputs (bit 11 of the same difference, and bit 6 of the
 product). Both run in CI.
 
-Not checked: the queue monitors behind the analysis of survivors 3, 8, 14
-and 30 (signoff/pending) were runs of the bench with watch-only monitors on
-the queues, and they are not committed.
+`make survivor-monitors` backs the analysis of the other four survivors. It
+binds watch-only monitors into the unchanged bench and runs all twelve
+runs (15 s). In every run the red right-hand-side queue never shifts and
+never holds an entry (8), no residual own-solution select takes a queued
+word (30), and no red solution word taken from the macro during a solve was
+unwritten in that solve (3), while the setup unit's idle-phase writes that
+3 redirects number 150 to 1,049 per run. For 14, no bench reset lands on the
+fetch of block 1 of the odd coarse row, so the mutant is never activated.
+After each of the 16 resets that block is loaded again before any
+correction takes a value from it. A correction at level 2 does read it
+first, but only in slot 3 of word 1, which is padding and always zero.
+`make test-survivor-monitors` shows the check fail when two monitors are
+weakened.
+
+Not checked: a reset placed exactly on that fetch, which the bench can't
+time through rst_n and its synchronizer, so survivor 14 rests on the
+per-reset check above and on reasoning.

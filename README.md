@@ -151,13 +151,16 @@ Known weaknesses:
   original on every output of their unit for all 8,192 divisors and all
   65,536 table and strength pairs (`make mutant-equiv`), and the check's
   own proof shows both equivalent when given 40 s instead of its 20 s. The
-  solve schedule depends only on the stall and reset, and with monitors on
-  the queues over all twelve runs, the red right-hand-side queue never held
-  an entry (mutant 8), no residual read found its word still queued (30),
-  and every red solution read was of a word written in the same solve (3).
-  Resets forced onto the coarse-row fetch that mutant 14 needs changed no
-  port. Those monitor runs are not committed. On redrawn samples (seeds 2
-  to 5) the bench catches 27 or 28 of 30.
+  solve schedule depends only on the stall and reset, and with watch-only
+  monitors over all twelve runs (`make survivor-monitors`), the red
+  right-hand-side queue never held an entry (mutant 8), no residual read
+  found its word still queued (30), and every red solution word taken from
+  the macro during a solve was written earlier in that solve (3). No bench
+  reset lands on the coarse-row fetch that mutant 14 needs, and after each
+  of the 16 resets the block that it loads is loaded again before any
+  correction takes a value from it. The bench can't place a reset on that
+  fetch through the ports alone, so 14 is not activated by any run. On
+  redrawn samples (seeds 2 to 5) the bench catches 27 or 28 of 30.
 - With two lanes the write queues never hold more than one entry, so the
   sequencer's over-full holds (rtl/ltm_sequencer.sv, the room checks on the
   solution and right-hand-side loads) never fire. The lines that coverage
@@ -234,6 +237,7 @@ the final database (scripts/own_checks.sh), and CI runs those two.
 | `make clock-skew` and `make test-clock-skew` | register clock skew (80 ps) and port register arrivals against the mean after the tree, and that a 1 ps limit fails |
 | `make scan-shift` and `make test-scan-shift` | a pattern pushed through each of the twelve chains of the netlist to scan_out, and that two swapped chains fail |
 | `make mutant-equiv` and `make test-mutant-equiv` | mutants 4 and 20 against the original reciprocal and edge weight units over every input, in place of the proof that the sign-off command stops at 20 s, and that two mutations that change the outputs fail |
+| `make survivor-monitors` and `make test-survivor-monitors` | watch-only monitors bound into the bench over all twelve runs, which count the conditions that survivors 3, 8, 14 and 30 need to reach a port (a red solution word taken before the solve wrote it, a shift of the red right-hand-side queue, an own-solution word from a queue, block 1 of the odd coarse row read after a reset before it is loaded) and require each count to be zero, and that two weakened monitors fail |
 
 The block is flat, so there is no hierarchy to time flat.
 
