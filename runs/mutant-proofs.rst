@@ -97,6 +97,9 @@ first, but only in slot 3 of word 1, which is padding and always zero.
 `make test-survivor-monitors` shows the check fail when two monitors are
 weakened.
 
-Not checked: a reset placed exactly on that fetch, which the bench can't
-time through rst_n and its synchronizer, so survivor 14 rests on the
-per-reset check above and on reasoning.
+Not checked: no run places a reset exactly on that fetch. The schedule is
+fixed, so a run could time one through rst_n, but the bench already has its
+twelve runs. A probe on a copy of the RTL that loaded that block with other
+data in every reset cycle still passed all twelve runs. It is not
+committed, so survivor 14 rests on the per-reset check above, that probe
+and reasoning.

@@ -158,8 +158,9 @@ Known weaknesses:
   the macro during a solve was written earlier in that solve (3). No bench
   reset lands on the coarse-row fetch that mutant 14 needs, and after each
   of the 16 resets the block that it loads is loaded again before any
-  correction takes a value from it. The bench can't place a reset on that
-  fetch through the ports alone, so 14 is not activated by any run. On
+  correction takes a value from it. So no run activates 14, and a copy of
+  the RTL that loads that block with other data in every reset cycle still
+  passed all twelve runs (a probe, not committed). On
   redrawn samples (seeds 2 to 5) the bench catches 27 or 28 of 30.
 - With two lanes the write queues never hold more than one entry, so the
   sequencer's over-full holds (rtl/ltm_sequencer.sv, the room checks on the
