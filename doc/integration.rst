@@ -10,11 +10,14 @@ grid, and the VDD and VSS pins are the M9 straps. What the ports do is
 specified in doc/interface.rst. This page covers how you place, connect,
 power and time the block.
 
-Figures on this page come from run full-11 (commit 5153d93), the latest routed
-database, unless a table names another run. Full-11 rebuilt the block from
-an empty build folder. Its sign-off figures, hand-off port table, context
-table, timing models and constraints are equal to full-10's (commit c29caff).
-The table headings below name full-10, whose tables these are. The block is not signed off, and the README lists what is open.
+Figures on this page come from run full-12 (commit d061988), the latest
+routed database and the one that release 1.0 hands off (doc/release.rst),
+unless a table names another run. Full-12 built the block in one
+`make signoff` from a clean checkout. Its sign-off figures, hand-off port
+table, context table, timing models and constraints are equal to full-10's
+(commit c29caff) and full-11's, so the table headings below still name
+full-10, whose tables these are. The block is not signed off, and the
+README lists what is open.
 
 Outline and pins
 ----------------
@@ -661,8 +664,9 @@ Hand-off views
 
 ``make handoff`` writes every view into build/barinas_ltm/handoff/ and then
 runs the constraint writer, the context check and the port table. A failing
-check fails the target. The views of full-11 were written from its database
-(commit 5153d93), and `make handoff` passed on them, as it did on full-10's.
+check fails the target. The views of full-12 were written from its database
+(commit d061988), and `make handoff` passed on them, as it did on full-10's
+and full-11's.
 
 .. list-table::
    :header-rows: 1

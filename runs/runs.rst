@@ -288,3 +288,14 @@ cts.rst.
      - 79,691 / 83,488
      - 54.6%
      - SIGNOFF OPEN on mutants alone, every figure equal to full-10's; the rebuild is exact at pinned threads (full-11.rst)
+   * - full-12 (routed, both ECOs, sign-off)
+     - d061988
+     - one make signoff from a clean checkout and an empty build folder, hand-off
+     - +24.0
+     - 0
+     - +3.1
+     - 0 tiles
+     - 0 router, 0 deck
+     - 79,691 / 83,488
+     - 54.6%
+     - SIGNOFF OPEN on mutants alone ('tool:' row); final DEF and netlist equal to full-11's byte for byte; the release run fails on mutants alone (full-12.rst, doc/release.rst)

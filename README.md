@@ -10,33 +10,37 @@ every pixel, two pixels per clock, through bilinear upsampling and an
 
 ![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-10-route.png)
 
-The picture shows the routed block of run full-11 (464.4 x 92.9 um): standard
+The picture shows the routed block of run full-12 (464.4 x 92.9 um): standard
 cells in blue, the macros in dark red, the M9 power straps in green and the
 routed wires of the clock nets in black (scripts/layout_png.py on
-6_final.def). It was drawn from full-10, and full-11's picture is the same
-file, byte for byte.
+6_final.def). It was drawn from full-10, and the pictures of full-11 and
+full-12 are the same file, byte for byte.
 
-**The block is not signed off.** Run full-11 is a clean checkout with an
-empty build folder. `make route` built stages 1 to 5_2 at 5133a9b, and
-`make signoff SIGNOFF_FLAGS=--record` went on from the timing ECO at
-5153d93. Its verdict is SIGNOFF OPEN: 27 checks pass, and the one open item
-is mutants (24 of 30 caught, 26 needed), on a pending row that starts with
-'tool:', since the command's proof stops at 20 s before it can replace two
-equivalent survivors (runs/mutant-proofs.rst). Every figure
-equals full-10's, so the rebuild is exact at the pinned thread counts.
-Setup passes at +24.0 ps, hold at +3.1 ps, and no pin is over the slew
-limit at any corner. Every clock item passes (port registers 43.7 ps from
-the mean, clock slew 37.5 ps), and routing, DRC and LVS are clean. Every
-own check passes: skew 65.2 ps at SS and 36.7 ps at FF, utilization 54.6%,
-the stall path at +111.7 ps, the floorplan rules, scan shift, the reset
-simulation and the sweep time. `make handoff` passes on full-11's database,
-and its port table, context table, models and constraints equal full-10's
-(models within 5.1 ps of the flat block, worst hold margin 27.2 ps at FF);
-doc/integration.rst carries the tables. runs/full-11.rst has the record,
-runs/eco-fix.rst the last ECO and runs/eco-incremental.rst the attempts at
-an incremental timing ECO. The later commits change only records.
+**The block is not signed off.** Run full-12 is one
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
+d061988 with an empty build folder, which built every stage, both ECOs
+included, and ran the sign-off and the own checks in 2 h 46 min. Its
+verdict is SIGNOFF OPEN: 27 checks pass, and the one open item is mutants
+(24 of 30 caught, 26 needed), on a pending row that starts with 'tool:',
+since the command's proof stops at 20 s before it can replace two
+equivalent survivors (runs/mutant-proofs.rst). Its final DEF and netlist
+equal full-11's byte for byte. Setup passes at +24.0 ps, hold at +3.1 ps,
+and no pin is over the slew limit at any corner. Every clock item passes
+(port registers 43.7 ps from the mean, clock slew 37.5 ps), and routing,
+DRC and LVS are clean. Every own check passes: skew 65.2 ps at SS and
+36.7 ps at FF, utilization 54.6%, the stall path at +111.7 ps, the
+floorplan rules, scan shift, the reset simulation and the sweep time.
+`make handoff` passes on full-12's database (models within 5.1 ps of the
+flat block, worst hold margin 27.2 ps at FF), and doc/integration.rst
+carries its tables. runs/full-12.rst has the record, runs/eco-fix.rst the
+last ECO and runs/eco-incremental.rst the attempts at an incremental
+timing ECO.
 
-**RTL freeze.** The RTL is frozen at commit 94db090 (full-11 synthesized it
+**Release 1.0** (doc/release.rst) hands full-12's views to the integrator
+without sign-off: `signoff run --release` on full-12's database gives
+SIGNOFF FAIL on the mutants check alone, and every other check passes.
+
+**RTL freeze.** The RTL is frozen at commit 94db090 (full-12 synthesized it
 to 79,691 cells, LANES = 2). It differs from the earlier freeze (7532b07) by
 the stall terms, which now come from look-ahead registers next to their
 buffers, equal cycle for cycle to the old rule (full-7's report of -49.3 ps
@@ -50,34 +54,34 @@ doc/spec.rst (Outline) derives.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | +24.0 ps (pass) | full-11, 5153d93 |
-| Hold, 8 ps uncertainty | slack 0 or more | +3.1 ps at FF (pass) | full-11, 5153d93 |
-| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-11, 5153d93 |
-| Port register arrival | within 50 ps of the mean | 43.7 ps at SS, 29.8 ps at TT, 21.7 ps at FF (pass) | full-11, 5153d93 |
-| Stall path | positive slack at SS to every enable | +111.7 ps, extracted (own script) | full-11, 5153d93 |
-| Skew | 80 ps | 65.2 ps at SS, 36.7 ps at FF, extracted (own script, pass) | full-11, 5153d93 |
-| Clock slew | 60 ps | 37.5 ps at TT (pass) | full-11, 5153d93 |
-| Slew, capacitance | Liberty and SDC limits | no pin over at any corner; worst slew 317.9 ps at FF against 320 (pass) | full-11, 5153d93 |
-| SLVT share | 28% of cells at most | 1.3% | full-11, 5153d93 |
-| Utilization | 53% +/- 2 | 50.7% placed; 54.6% routed (pass) | full-11, 5153d93 |
-| Die area | at most 43,134 um2 | 43,133 um2 (goals pass) | full-11, 5153d93 |
-| Static IR drop | 2% per rail, 1.8 mW per macro | 1.61% VDD, 1.58% VSS (estimate: typical-only macro model) | full-11, 5153d93 |
-| Power | (reported) | 88.3 mW on the workload (estimate) | full-11, 5153d93 |
-| Routing, DRC, LVS | no marker, no open or short | 0 router markers; routing, drc, lvs, placement and grid pass | full-11, 5153d93 |
-| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-11, 5153d93 |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 79,691 synthesized, 98,203 routed, with LANES = 2 | full-11, 5153d93 |
-| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-11 sign-off run |
-| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-11 own checks |
-| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-11 sign-off run |
-| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass, on the RTL and on both netlists (gatesim) | full-11 sign-off run |
-| Coverage | 90% of lines and branches | pass | full-11 sign-off run |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (open, 'tool:' row); control passes | full-11 sign-off run |
-| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | full-11 own checks |
-| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,199 to 1,200 flops; a pattern shifts through every chain of the final netlist | full-11 own checks |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | +24.0 ps (pass) | full-12, d061988 |
+| Hold, 8 ps uncertainty | slack 0 or more | +3.1 ps at FF (pass) | full-12, d061988 |
+| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-12, d061988 |
+| Port register arrival | within 50 ps of the mean | 43.7 ps at SS, 29.8 ps at TT, 21.7 ps at FF (pass) | full-12, d061988 |
+| Stall path | positive slack at SS to every enable | +111.7 ps, extracted (own script) | full-12, d061988 |
+| Skew | 80 ps | 65.2 ps at SS, 36.7 ps at FF, extracted (own script, pass) | full-12, d061988 |
+| Clock slew | 60 ps | 37.5 ps at TT (pass) | full-12, d061988 |
+| Slew, capacitance | Liberty and SDC limits | no pin over at any corner; worst slew 317.9 ps at FF against 320 (pass) | full-12, d061988 |
+| SLVT share | 28% of cells at most | 1.3% | full-12, d061988 |
+| Utilization | 53% +/- 2 | 50.7% placed; 54.6% routed (pass) | full-12, d061988 |
+| Die area | at most 43,134 um2 | 43,133 um2 (goals pass) | full-12, d061988 |
+| Static IR drop | 2% per rail, 1.8 mW per macro | 1.61% VDD, 1.58% VSS (estimate: typical-only macro model) | full-12, d061988 |
+| Power | (reported) | 88.3 mW on the workload (estimate) | full-12, d061988 |
+| Routing, DRC, LVS | no marker, no open or short | 0 router markers; routing, drc, lvs, placement and grid pass | full-12, d061988 |
+| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-12, d061988 |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 79,691 synthesized, 98,203 routed, with LANES = 2 | full-12, d061988 |
+| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-12 sign-off run |
+| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-12 own checks |
+| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-12 sign-off run |
+| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass, on the RTL and on both netlists (gatesim) | full-12 sign-off run |
+| Coverage | 90% of lines and branches | pass | full-12 sign-off run |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (open, 'tool:' row); control passes | full-12 sign-off run |
+| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | full-12 own checks |
+| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,199 to 1,200 flops; a pattern shifts through every chain of the final netlist | full-12 own checks |
 
 The randomized back-pressure run gives a gain stream identical, bit for bit,
 to the unstalled run: on the RTL in the bench item of the sign-off run, and
-on the synthesized and final netlists in its gatesim item (full-11).
+on the synthesized and final netlists in its gatesim item (full-12).
 
 ## What is closed and what is open
 
@@ -85,15 +89,16 @@ Closed:
 
 - The specification (doc/spec.rst), port-level behaviour (doc/interface.rst),
   integration notes (doc/integration.rst) and the design review table
-  (doc/design_review.rst).
+  (doc/design_review.rst), and the release notes of release 1.0
+  (doc/release.rst).
 - The bit-exact Python model with its generated cases, and the full RTL of
   every unit of the plan, frozen at 94db090.
 - The self-checking bench of twelve runs, the sweep and macro-wrapper unit
   tests and coverage, all passing; coverage now runs in CI.
-- Setup at sign-off (+24.0 ps on full-10 and full-11) and the stall path (+111.7 ps).
+- Setup at sign-off (+24.0 ps on full-10 to full-12) and the stall path (+111.7 ps).
   The stall terms come from look-ahead registers, +143.9 ps into the stall
   registers at placement against -24.0 ps on full-7's netlist.
-- Hold (+3.1 ps at FF) and slew (no pin over at any corner) on full-10 and full-11,
+- Hold (+3.1 ps at FF) and slew (no pin over at any corner) on full-10 to full-12,
   closed in the last ECO on the final route's extracted parasitics
   (runs/eco-fix.rst). Its causes: the timing ECO's whole reroute after its
   repair (full-9: -2.9 ps on 10 scan inputs), the clk pin's wire alone to
@@ -117,7 +122,7 @@ Closed:
 - The hand-off scripts: stand-alone constraints per mode and corner, the port
   timing table and the context check of models and abstract (`make
   handoff`), with a late and an early model per corner. `make handoff`
-  passes on full-10: every port of every model agrees with the flat block
+  passes on full-10 to full-12: every port of every model agrees with the flat block
   within 5.1 ps (10 ps allowed), and the port table meets every budget
   (worst hold margin 27.2 ps at FF, doc/integration.rst).
 
@@ -137,7 +142,10 @@ their figures):
   by 52.4 ps and left 28 pins over the slew limit at sign-off: the
   lane_half broadcast that it rebuffers is not timed on its new routes
   before the last ECO (runs/eco-incremental.rst).
-- The release: there is no SIGNOFF PASS, so no release run was made.
+- Sign-off of the release: release 1.0 (doc/release.rst) went on from
+  full-12's database, as the block's requirements allow for a fault of the
+  sign-off command, and `signoff run --release` on it fails on the mutants
+  check alone.
 
 Known weaknesses:
 
@@ -172,7 +180,7 @@ Known weaknesses:
 - The timing ECO repairs with extracted parasitics, but its detailed routing
   redoes every net along a new global route, so the repaired nets do not
   keep their extracted wires; the last ECO repairs after it for that reason.
-- Hold and slew pass with little in hand on full-11 (as on full-10): 3.1 ps of hold at FF
+- Hold and slew pass with little in hand on full-12 (as on full-10 and full-11): 3.1 ps of hold at FF
   (the last ECO aimed at 10 ps) and the worst slew 2.1 ps under 320 ps at
   FF. The last ECO's route of its freed nets moved hold by 6.7 to 10.6 ps in
   its trials, so a later change anywhere before it can reopen both.
@@ -220,9 +228,11 @@ reset simulation and the mutant check, the flow through global placement,
 `signoff run --early` on the placed database, the floorplan and scan rule
 check, the stall-path slack and the scan shift simulation, each own check
 with its bad-input case. CI aims at 20 minutes. Its last landed run took
-567 s (the landing of commit d061988, 13 steps), and `.ci/run` in a fresh
-clone of 61f9930 with an empty HOME took 1,039 s, 429 s of it to build the
-flow to placement from nothing.
+567 s (the landing of commit d061988, 13 steps). `.ci/run` in a fresh clone
+of f6e0c43 with an empty HOME passed 17 of 17 steps in 570 s, with the
+placement stages kept from an earlier build by their content keys (3 s).
+Built from nothing, as in a clone of 61f9930 (1,039 s in all), the flow to
+placement takes 429 s instead.
 
 Other project checks. They cover only what `signoff` does not measure.
 `make signoff` runs every one but the model test and the mutant check on
@@ -279,7 +289,7 @@ Python 3.11 with pytest, and GNU make.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification (spec.rst), port-level behaviour (interface.rst), design review (design_review.rst) |
+| doc/ | specification (spec.rst), port-level behaviour (interface.rst), integration notes (integration.rst), release notes (release.rst), design review (design_review.rst) |
 | rtl/ | SystemVerilog RTL, one module per file, top barinas_ltm |
 | model/ | Python reference model and the case generator |
 | tb/ | the self-checking bench, unit tests and simulation models of the macro and clock gate |
