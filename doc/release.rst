@@ -5,7 +5,9 @@ Release 1.0 is the hand-off of Barinas-LTM to the SoC integrator: the
 views that ``make handoff`` writes, at the commit that this page is part
 of. The views come from run full-12, which built every stage of commit
 d061988 from a clean checkout and an empty build folder. No later commit up
-to this release changes an input of any stage. The integration notes
+to this release changes an input of any stage: at commit b91e4ca,
+``make gds`` on full-12's build folder found the inputs of every stage
+unchanged, and the commits after it change only documents. The integration notes
 (doc/integration.rst) tell you how to place, connect, power and time the
 block, and the interface page (doc/interface.rst) what its ports do.
 
@@ -14,7 +16,13 @@ SIGNOFF OPEN, and ``signoff run --release`` on the same database gives
 SIGNOFF FAIL, in both cases on the mutants check alone. Every other check
 passes. The mutants item stands in signoff/pending on a row that starts
 with 'tool:' (runs/mutant-proofs.rst), and none of its six survivors can
-change a port of the block.
+change a port of the block. The release run, from a checkout of commit
+f6e0c43 on full-12's database, ended as follows:
+
+.. code-block:: text
+
+   fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+   SIGNOFF FAIL barinas_ltm (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Views
 -----

@@ -64,3 +64,19 @@ not equal byte for byte).
    handoff_context: ok FF model against flat: worst difference 2.1 ps, tolerance 10.0 ps
    handoff_port_table: FF 167 ports, insertion 242.9 to 298.2 ps, worst setup margin 304.9 ps (scan_out[11]), worst hold margin 27.2 ps (m_gain_tdata[25])
    handoff_port_table: PASS
+
+Release run
+-----------
+
+`signoff run --release` from a checkout of commit f6e0c43 on full-12's
+database (`-D build=` naming it, 8 cores, 32 minutes) applies the release
+bars, under which a pending row excuses nothing:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1797 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL barinas_ltm (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passes, record included. Release 1.0 (doc/release.rst)
+went on from this database without sign-off.
