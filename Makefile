@@ -67,22 +67,28 @@ test-clock-skew: $(BUILD)/4_cts.odb
 	@grep -E '^clock_skew' $(BUILD)/reports/clock_skew_bad.txt
 	@echo "test-clock-skew: the check rejects the tightened limit"
 
+# Run an RTL check on its bad case and require it to fail with every line of the case's .expect file.
+# Arguments: check name, build folder, script, the lines to show, the .expect file.
+define bad_case
+	@mkdir -p $(2)
+	@if BUILD_DIR=$(2) bash scripts/$(3) --bad > $(2)/bad.txt 2>&1; then \
+	  echo "test-$(1): the check passed its bad case"; exit 1; fi
+	@grep -E '$(4)' $(2)/bad.txt
+	@while read -r expected; do \
+	  grep -qF "$$expected" $(2)/bad.txt || { echo "test-$(1): missing '$$expected'"; exit 1; }; \
+	done < $(5)
+	@echo "test-$(1): the check rejects its bad case"
+endef
+
 # original and mutated reciprocal and edge weight units over every input pair
 MUTANT_EQUIV_DIR ?= build/mutant_equiv
 
 mutant-equiv:
 	BUILD_DIR=$(MUTANT_EQUIV_DIR) bash scripts/mutant_equiv.sh
 
-# Apply two mutations that change the outputs and require the check to fail on both.
+# two mutations that change the outputs
 test-mutant-equiv:
-	@mkdir -p $(MUTANT_EQUIV_DIR)
-	@if BUILD_DIR=$(MUTANT_EQUIV_DIR) bash scripts/mutant_equiv.sh --bad > $(MUTANT_EQUIV_DIR)/bad.txt 2>&1; then \
-	  echo "test-mutant-equiv: the check passed two mutations that change the outputs"; exit 1; fi
-	@grep -E '^mutant-equiv: .*(changed|FAIL)' $(MUTANT_EQUIV_DIR)/bad.txt
-	@while read -r expected; do \
-	  grep -qF "$$expected" $(MUTANT_EQUIV_DIR)/bad.txt || { echo "test-mutant-equiv: missing '$$expected'"; exit 1; }; \
-	done < tests/cases/mutant_equiv_bad.expect
-	@echo "test-mutant-equiv: the check rejects both mutations"
+	$(call bad_case,mutant-equiv,$(MUTANT_EQUIV_DIR),mutant_equiv.sh,^mutant-equiv: .*(changed|FAIL),tests/cases/mutant_equiv_bad.expect)
 
 # watch-only monitors on the bench for survivors 3, 8, 14 and 30
 SURVIVOR_MONITORS_DIR ?= build/survivor_monitors
@@ -90,16 +96,9 @@ SURVIVOR_MONITORS_DIR ?= build/survivor_monitors
 survivor-monitors:
 	BUILD_DIR=$(SURVIVOR_MONITORS_DIR) bash scripts/survivor_monitors.sh
 
-# Weaken two of the monitors and require the check to fail on both in every run.
+# two monitors weakened, which must fail in every run
 test-survivor-monitors:
-	@mkdir -p $(SURVIVOR_MONITORS_DIR)
-	@if BUILD_DIR=$(SURVIVOR_MONITORS_DIR) bash scripts/survivor_monitors.sh --bad > $(SURVIVOR_MONITORS_DIR)/bad.txt 2>&1; then \
-	  echo "test-survivor-monitors: the check passed two weakened monitors"; exit 1; fi
-	@grep -E '^survivor-monitors: (bad case|FAIL [0-9]+ failures)' $(SURVIVOR_MONITORS_DIR)/bad.txt
-	@while read -r expected; do \
-	  grep -qF "$$expected" $(SURVIVOR_MONITORS_DIR)/bad.txt || { echo "test-survivor-monitors: missing '$$expected'"; exit 1; }; \
-	done < tests/cases/survivor_monitors_bad.expect
-	@echo "test-survivor-monitors: the check rejects both weakened monitors"
+	$(call bad_case,survivor-monitors,$(SURVIVOR_MONITORS_DIR),survivor_monitors.sh,^survivor-monitors: (bad case|FAIL [0-9]+ failures),tests/cases/survivor_monitors_bad.expect)
 
 # Whole sign-off: every stage to GDS, the sign-off run in both modes at every corner, and the
 # project's own checks beside it on 4 threads. SIGNOFF_FLAGS=--record renews runs/signoff.csv. The verdict of each stays in its report; the
