@@ -5,9 +5,9 @@ Release 1.0 is the hand-off of Barinas-LTM to the SoC integrator: the
 views that ``make handoff`` writes, at the commit that this page is part
 of. The views come from run full-12, which built every stage of commit
 d061988 from a clean checkout and an empty build folder. No later commit up
-to this release changes an input of any stage: at commit b91e4ca,
-``make gds`` on full-12's build folder found the inputs of every stage
-unchanged, and the commits after it change only documents. The integration notes
+to this release changes an input of any stage: at this commit,
+``make gds`` on full-12's build folder finds the inputs of every stage
+unchanged and remakes nothing. The integration notes
 (doc/integration.rst) tell you how to place, connect, power and time the
 block, and the interface page (doc/interface.rst) what its ports do.
 
