@@ -36,7 +36,7 @@ carries its tables. runs/full-12.rst has the record, runs/eco-fix.rst the
 last ECO and runs/eco-incremental.rst the attempts at an incremental
 timing ECO.
 
-**Release 1.0** (doc/release.rst) hands full-12's views to the integrator
+**Release 1.0** (doc/release.rst, tag v1.0) hands full-12's views to the integrator
 without sign-off: `signoff run --release` on full-12's database gives
 SIGNOFF FAIL on the mutants check alone, and every other check passes.
 
