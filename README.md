@@ -229,8 +229,8 @@ reset simulation and the mutant check, the flow through global placement,
 check, the stall-path slack and the scan shift simulation, each own check
 with its bad-input case. CI aims at 20 minutes. Its last landed run took
 567 s (the landing of commit d061988, 13 steps). `.ci/run` in a fresh clone
-of 097eec9 with an empty HOME passed 17 of 17 steps in 787 s (570 s for
-f6e0c43 on an idle machine), with the placement stages kept from an
+of 097eec9 with an empty HOME passed 17 of 17 steps in 787 s (570 s for a
+clone of f6e0c43 earlier the same day), with the placement stages kept from an
 earlier build by their content keys.
 Built from nothing, as in a clone of 61f9930 (1,039 s in all), the flow to
 placement takes 429 s instead.
