@@ -607,10 +607,24 @@ module ltm_sequencer
     end
   end
 
+  // Decode the idle phase a cycle ahead into one register a macro, so that
+  // the select of each macro's port multiplexers starts beside them.
+  logic [7:0] port_idle;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      port_idle <= 8'hff;
+    end else if (phase == IDLE) begin
+      port_idle <= {8{!setup_done}};
+    end else begin
+      port_idle <= {8{phase != SOLVE && phase != WAIT && phase != COPY}};
+    end
+  end
+
   // Setup writes pass straight through while idle.
   always_comb begin
     for (int m = 0; m < 8; m++) begin
-      if (phase == IDLE) begin
+      if (port_idle[m]) begin
         mem_req[m] = setup_mem_we[m] & ~stall;
         mem_we[m] = setup_mem_we[m];
         mem_addr[m] = setup_mem_addr[m];
@@ -763,18 +777,30 @@ module ltm_sequencer
     logic [3:2][15:0] held_rhs;
     logic [3:2][15:0] held_aux;
     logic [3:2][15:0] held_weight;
-    (* keep *) logic  lane_half;
 
     always_ff @(posedge gclk) begin
       held_rhs <= own_rhs[3:2];
       held_aux <= own_aux[3:2];
       held_weight <= own_weight[3:2];
-      lane_half <= op_macro.half;
     end
 
-    assign lane_rhs = lane_half ? held_rhs : own_rhs[1:0];
-    assign lane_aux = lane_half ? held_aux : own_aux[1:0];
-    assign lane_weight = lane_half ? held_weight : own_weight[1:0];
+    // Give every operand of every lane its own copy of the half flag, so that
+    // each select register sits beside its sixteen multiplexers.
+    for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+      logic half_rhs;
+      logic half_aux;
+      logic half_weight;
+
+      always_ff @(posedge gclk) begin
+        half_rhs <= op_macro.half;
+        half_aux <= op_macro.half;
+        half_weight <= op_macro.half;
+      end
+
+      assign lane_rhs[lane] = half_rhs ? held_rhs[2 + lane] : own_rhs[lane];
+      assign lane_aux[lane] = half_aux ? held_aux[2 + lane] : own_aux[lane];
+      assign lane_weight[lane] = half_weight ? held_weight[2 + lane] : own_weight[lane];
+    end
   end else begin : g_full_own
     assign lane_rhs = own_rhs;
     assign lane_aux = own_aux;

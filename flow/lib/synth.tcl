@@ -31,11 +31,12 @@ read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$include_dirs {*}$r
 setattr -unset init
 hierarchy -check -top $design
 
-# Keep the per-unit reset registers and the stall copies apart, because
+# Keep the per-unit reset registers, the stall copies and the select copies apart, because
 # opt_merge folds equal registers into one however far apart their loads lie.
 yosys proc
 setattr -set keep 1 $design/w:rst_* $design/w:stall_west $design/w:stall_east %u %u %ci1 $design/t:\$dff %i
 setattr -set keep 1 $design/w:*.u_lane.stall $design/w:u_window_*.stall %u %ci1 $design/t:\$dff %i
+setattr -set keep 1 $design/w:u_sequencer.g_split_own.*.half_* $design/w:u_sequencer.port_idle %u %ci1 $design/t:\$dff %i
 
 # Swap RVT cells from the RTL for their LVT twins.
 foreach cell [tee -q -s result.string select -list-mod =*_ASAP7_75t_R] {
