@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_JOBS ?= 11
 SIGNOFF_FLAGS ?=
 
-.PHONY: all bumps congestion-map clock-detours check-floorplan test-check-floorplan early stall-slack test-stall-slack clock-skew test-clock-skew scan-shift test-scan-shift mutant-equiv test-mutant-equiv survivor-monitors test-survivor-monitors signoff handoff
+.PHONY: all bumps congestion-map clock-detours check-floorplan test-check-floorplan early stall-slack test-stall-slack clock-skew test-clock-skew scan-shift test-scan-shift mutant-equiv test-mutant-equiv survivor-monitors test-survivor-monitors select-copies test-select-copies signoff handoff
 
 all: place
 
@@ -94,11 +94,21 @@ test-mutant-equiv:
 SURVIVOR_MONITORS_DIR ?= build/survivor_monitors
 
 survivor-monitors:
-	BUILD_DIR=$(SURVIVOR_MONITORS_DIR) bash scripts/survivor_monitors.sh
+	BUILD_DIR=$(SURVIVOR_MONITORS_DIR) bash scripts/bench_monitors.sh survivor-monitors
 
 # two monitors weakened, which must fail in every run
 test-survivor-monitors:
-	$(call bad_case,survivor-monitors,$(SURVIVOR_MONITORS_DIR),survivor_monitors.sh,^survivor-monitors: (bad case|FAIL [0-9]+ failures),tests/cases/survivor_monitors_bad.expect)
+	$(call bad_case,survivor-monitors,$(SURVIVOR_MONITORS_DIR),bench_monitors.sh survivor-monitors,^survivor-monitors: (bad case|FAIL [0-9]+ failures),tests/cases/survivor_monitors_bad.expect)
+
+# watch-only monitor on the bench for the half flag and idle select copies of the sequencer
+SELECT_COPIES_DIR ?= build/select_copies
+
+select-copies:
+	BUILD_DIR=$(SELECT_COPIES_DIR) bash scripts/bench_monitors.sh select-copies
+
+# a copy of the sequencer with two wrong copies, which must fail in every run
+test-select-copies:
+	$(call bad_case,select-copies,$(SELECT_COPIES_DIR),bench_monitors.sh select-copies,^select-copies: (bad case|FAIL [0-9]+ failures),tests/cases/select_copies_bad.expect)
 
 # Whole sign-off: every stage to GDS, the sign-off run in both modes at every corner, and the
 # project's own checks beside it on 4 threads. SIGNOFF_FLAGS=--record renews runs/signoff.csv. The verdict of each stays in its report; the

@@ -283,14 +283,8 @@ module ltm_survivor_monitor (
 
   // Print the counts when the bench finishes
   final begin
-    string test_name;
-    int    seed;
-    test_name = "workload";
-    seed = 1;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    $display("survivors: run test=%s,seed=%0d m8_shift %0d m8_max_count %0d m30_aux_queue %0d m3_early_reads %0d m3_setup_writes %0d m14_reset_loads %0d m14_used_before_reload %0d m14_resets %0d m14_stale_reads %0d m8_pushes %0d m30_residual_reads %0d m3_solve_reads %0d m3_early_forwarded %0d m3_data_checked %0d m3_data_mismatch %0d m14_uses %0d cycles %0d",
-             test_name, seed, m8_shift, m8_max_count, m30_aux_queue, m3_early_reads, m3_setup_writes,
+    $display("survivors: run %s m8_shift %0d m8_max_count %0d m30_aux_queue %0d m3_early_reads %0d m3_setup_writes %0d m14_reset_loads %0d m14_used_before_reload %0d m14_resets %0d m14_stale_reads %0d m8_pushes %0d m30_residual_reads %0d m3_solve_reads %0d m3_early_forwarded %0d m3_data_checked %0d m3_data_mismatch %0d m14_uses %0d cycles %0d",
+             ltm_monitor_pkg::run_name(), m8_shift, m8_max_count, m30_aux_queue, m3_early_reads, m3_setup_writes,
              m14_reset_loads, m14_used_before_reload, m14_resets, m14_stale_reads,
              m8_pushes, m30_residual_reads, m3_solve_reads, m3_early_forwarded, m3_data_checked, m3_data_mismatch, m14_uses, cycle);
   end
