@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_JOBS ?= 11
 SIGNOFF_FLAGS ?=
 
-.PHONY: all bumps congestion-map clock-detours check-floorplan test-check-floorplan early stall-slack test-stall-slack clock-skew test-clock-skew scan-shift test-scan-shift mutant-equiv test-mutant-equiv survivor-monitors test-survivor-monitors select-copies test-select-copies signoff handoff
+.PHONY: all bumps ir-workload congestion-map clock-detours check-floorplan test-check-floorplan early stall-slack test-stall-slack clock-skew test-clock-skew scan-shift test-scan-shift mutant-equiv test-mutant-equiv survivor-monitors test-survivor-monitors select-copies test-select-copies signoff handoff
 
 all: place
 
@@ -38,6 +38,10 @@ clock-detours: $(BUILD)/5_1_grt.odb
 # bump feed points for the sign-off IR analysis, from the floorplan's M9 straps
 bumps: $(BUILD)/2_floorplan.odb
 	CHECK_DB=$< BUMP_TOML=signoff/$(BLOCK).bumps.toml $(OPENROAD) scripts/bump_sources.tcl | grep -E '^bump_sources'
+
+# IR drop with the SRAMs at their workload power alone, without the 1.8 mW that sign-off adds
+ir-workload: $(BUILD)/6_final.odb
+	signoff run signoff/$(BLOCK)_workload.toml --only ir -j $(SIGNOFF_JOBS) --out $(BUILD)/ir_workload -D build=$(BUILD)
 
 # constraints and taps of the placed database
 early: $(BUILD)/3_place.odb

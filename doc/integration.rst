@@ -114,36 +114,52 @@ signoff/barinas_ltm.bumps.toml. The strap pitch lets the array shift by any
 multiple of 7.2 um. If you place the block off this grid, or with a coarser
 bump pitch, the drop has to be recomputed.
 
-.. list-table:: Power and IR drop (full-10, commit c29caff)
+The SRAM power rests on the typical-only SRAM model, so every power and drop
+figure below is an estimate. On the workload the model gives each SRAM 2.82
+to 2.90 mW. The sign-off analysis adds the 1.8 mW per SRAM that the
+specification sets for IR analysis to that, so each SRAM draws about 4.6 mW
+there, and the block's power in it is 88.3 mW rather than the 70.3 mW of the
+workload alone. The second column below is the same static analysis with
+the SRAMs at their workload power alone, from
+signoff/barinas_ltm_workload.toml (``make ir-workload``, runs/ir-workload.rst).
+Both drops stay under the specification's 2%, and the sign-off analysis is
+the larger of the two.
+
+.. list-table:: Power and static IR drop (full-12, commit d061988)
    :header-rows: 1
 
    * - Figure
-     - One block
-     - Three blocks
-   * - Power on the workload
-     - 88.3 mW
-     - 264.8 mW
-   * - of which the ten macros (estimate)
+     - Sign-off analysis
+     - SRAMs at workload power
+   * - Power per SRAM
+     - 4.62 to 4.70 mW
+     - 2.82 to 2.90 mW
+   * - Power of the ten SRAMs
+     - 46.4 mW
      - 28.4 mW
-     - 85.3 mW
+   * - Power of the block
+     - 88.3 mW
+     - 70.3 mW
    * - Supply current at 0.63 V, per rail
      - 140 mA
-     - 420 mA
-   * - Static IR drop at the bump points, worst rail
-     - 1.61% (11.3 mV) of the 2% limit
-     - (per block)
+     - 112 mA
+   * - Static IR drop at the bump points, VDD
+     - 1.61% (11.3 mV)
+     - 1.44% (10.1 mV)
+   * - Static IR drop at the bump points, VSS
+     - 1.58% (11.1 mV)
+     - 1.35% (9.4 mV)
 
-The macro power rests on the typical-only SRAM model and is an estimate. The
-IR analysis uses 1.8 mW per macro, as the specification sets, which is less
-than the 2.8 mW per macro of the workload, so the drop on the workload was
-not analysed.
+The three blocks of the SoC draw 264.8 mW (420 mA per rail) in the sign-off
+analysis and 210.8 mW (335 mA) on the workload alone.
 
 The block's drop is measured from ideal sources at the bump points, and the
 drop of the SoC's bumps and any metal above M9 adds to it. If the SoC holds
 the whole drop to 2% of the supply, the path from each bump to the straps
 may drop at most 0.39% (2.5 mV). With the current shared evenly by the
 eleven bumps of a rail (about 12.7 mA each), that is 0.19 ohm at most from each
-bump to the straps under it.
+bump to the straps under it. These bounds come from the sign-off analysis, whose drop is
+the larger.
 
 Port budgets and constraints
 ----------------------------

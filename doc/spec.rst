@@ -522,45 +522,117 @@ base is within 0.009 stops at worst (RMS 0.0014 or less).
 Floorplan and clocking
 ----------------------
 
-There is one clock, clk, at 1.0 ns, entering on the west edge. The tree is
-built from the clock pin, gated branches included, and the macro clock pins
-hang on the register tree. Clock gates are ICGx1 cells per unit and stage
-group, with their test enable tied to scan_en so that every register shifts.
-In the layout each gate's registers are split by location into clusters of
-at most 20, and each cluster gets a copy of its gate (ICGx2) beside it, so
-that the gates sit at the leaves of one tree and gated and free registers
-see the same insertion delay. Leaf clusters that arrive early are delayed
-by buffers to close the skew to 80 ps. Scan mode runs clk at 10 ns with
-twelve chains.
+There is one clock, clk, at 1.0 ns, entering on the west edge. Scan mode runs
+clk at 10 ns with twelve chains. Clock gates are ICGx1 cells in the RTL
+(ltm_clock_gate), one per unit and stage group, with their test enable tied
+to scan_en so that every register shifts.
 
-The die is long and narrow, 5:1, with the long edges north and south. Red
-macros stand flush with the north edge and black macros flush with the south
-edge, alternating in x, in R0 or MY so that their pin edge faces a channel.
-From west to east: setup and configuration under the grid pins, the
-right-hand-side and reciprocal macros, the lanes, windows, sequencer and stall
-register in a macro-free middle zone, the solution and weight macros, the
-base macros, and the curve path under the pixel pins and over the gain pins.
-The outline is derived from the synthesized area.
+Before the tree is built, each gate's registers are split by location into
+clusters, and every cluster gets a copy of its gate beside it. A cluster is
+halved across its longer side while it holds more than 20 registers or its
+pins span more than 30 um (half-perimeter). Every copy, the original gate
+included, is an ICGx5, because an ICGx2 took 50 to 99 ps at SS to drive a
+spread cluster of 20. A copy drives its cluster directly, with no tree
+buffer under it. Only a copy whose cluster still spans more than 40 um would
+keep a tree of its own.
+
+The tree is built from the clock pin with BUFx4, BUFx8 and BUFx12 (BUFx12 at
+the root), with a buffer at least every 60 um of wire, and its wire load is
+taken from M5. The tree builder takes the gate copies and the ungated
+registers as two groups of sinks, and gives each a subtree of its own below
+the input buffers: clkbuf_0_clk feeds the gate copies, and clkbuf_regs_0_clk
+the ungated registers. A path between the two groups therefore shares only
+the input buffers. The SRAM clock pins are taken off the clock while the
+tree is built, so that the builder makes no separate macro tree. Each SRAM
+then gets a leaf buffer of its own beside its clock pin, driven from the net
+that drives the nearest register leaf buffer.
+
+Early leaf clusters are delayed to close the skew to 80 ps at SS. Every
+register clock net, a leaf buffer's or a gate copy's, whose registers arrive
+7 ps or more before the target (the median arrival plus 10 ps) gets a chain
+in front of its registers: BUFx2 cells of about 28 ps each at SS, ending in a
+BUFx8 of about 14 ps that drives the registers. This is done on the tree as
+built and again once its buffers are legal. Clock nets are routed on M4 to
+M7. The last ECO splits the wire from the clk pin to the tree's roots into
+equal stretches of at most 100 um with BUFx12f cells (two on the present
+outline).
+
+The die is long and narrow, 5:1, with the long edges north and south. The
+ten SRAMs stand in five pairs, and every SRAM has a column of its own, so
+the channel in front of its pins is free over the whole core height. In a
+pair, the red SRAM stands flush with the north edge, mirrored (MY) so that
+its pins face east, and the black SRAM stands flush with the south edge in
+R0, with its pins facing west. Both pin edges face one 12 um channel between
+them. Neighbouring pairs stand back to back 4 um apart, and rows keep a
+2 um halo from every SRAM. The width that the SRAMs leave is shared among
+three zones without SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - West to east
+     - Share
+     - Width (um)
+     - Contents
+   * - setup zone
+     - 0.25
+     - 55.2
+     - setup unit and configuration, under the grid pins
+   * - two SRAM pairs
+     -
+     - 94.9
+     - right-hand-side and reciprocal SRAMs
+   * - middle zone
+     - 0.55
+     - 121.4
+     - lanes, windows, sequencer and stall register
+   * - three SRAM pairs
+     -
+     - 144.3
+     - solution, weight and base SRAMs
+   * - curve zone
+     - 0.20
+     - 44.2
+     - curve path, under the pixel pins and over the gain pins
+
+On the placed database the curve path holds a fifth of the logic area and
+the middle zone half of it, so the curve zone takes a fifth and the middle
+zone the rest. The setup zone keeps a quarter, because a narrower one moved
+the setup logic away from the middle and cost the stall terms 66 ps
+(runs/zones.rst).
+
+Clock, reset and scan pins are on the west edge on M4: clk, rst_n and
+scan_en together at mid-height, and each scan_in[i] beside its scan_out[i]
+in one of twelve equal bands. The grid pins are on the north edge over the
+setup zone, the pixel pins on the north edge and the gain pins and
+solve_done on the south edge over the curve zone, all on M5. Signals route
+on M2 to M7, and M8 and M9 carry the power grid. Taps stand every 25 um,
+and the placer's target density is 0.60.
 
 Outline
 -------
 
-The flow sizes the core so that standard cells, taps and macros fill 53% of
-it after placement and repair:
+The outline is fixed, so that the abstract does not move with the netlist.
+The die is 464.4 x 92.88 um (43,133 um2) with a core margin of 2.16 um,
+which gives a core of 460.08 x 88.56 um (40,745 um2). The core height is
+328 rows of 0.27 um, a multiple of eight rows, so that an SRAM flush with the
+north edge sits on the 48 nm grid of its pins.
+
+The outline was derived once, at RTL freeze (commit 088dae6, 79,842 cells
+after synthesis), so that standard cells, taps and SRAMs would fill 53% of
+the core after placement and repair:
 
 .. code-block:: text
 
    core area = (cell area * 1.20 + macro area) / (0.53 - 0.006)
              = (11,932 um2 * 1.20 + 7,022 um2) / 0.524  =  about 40,700 um2
 
-with a 20% allowance for repair buffers and sizing and 0.6% for taps. At
-5:1 with a 2.16 um margin this gives a die of 464.4 x 92.9 um (43,133 um2)
-and a core of 460.1 x 88.6 um (40,745 um2), rounded to the placement grid.
-The ten macros (16.7 x 42.0 um, 702 um2 each) take 17% of the core. These
-are the figures of the frozen RTL (commit 088dae6, 79,842 cells after
-synthesis); placement came to 52.6% utilization.
+with a 20% allowance for repair buffers and sizing and 0.6% for taps, at 5:1
+and rounded to the placement grid. Placement at that freeze came to 52.6%
+utilization. The ten SRAMs (16.72 x 42.0 um, 702 um2 each) take 17% of the
+core. The five SRAM pairs with their channels and the three 4 um gaps
+between pairs leave the zones this much of the core width:
 
-Each macro is 42 um tall against an 88.6 um core, so a red macro on the north
-edge and a black macro on the south edge cannot share a column; they
-alternate in x, each with a 2 um keep-out, and face their pins (on the west
-edge, M4) to a channel of at least 8 um.
+.. code-block:: text
+
+   460.08 - 5 * (2 * 16.72 + 12) - 3 * 4  =  220.88 um
