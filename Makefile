@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_JOBS ?= 11
 SIGNOFF_FLAGS ?=
 
-.PHONY: all bumps ir-workload congestion-map clock-detours check-floorplan test-check-floorplan early stall-slack test-stall-slack clock-skew test-clock-skew scan-shift test-scan-shift mutant-equiv test-mutant-equiv survivor-monitors test-survivor-monitors select-copies test-select-copies signoff handoff
+.PHONY: all bumps ir-workload congestion-map clock-detours check-floorplan test-check-floorplan test-spares early stall-slack test-stall-slack clock-skew test-clock-skew scan-shift test-scan-shift mutant-equiv test-mutant-equiv survivor-monitors test-survivor-monitors select-copies test-select-copies signoff handoff
 
 all: place
 
@@ -25,6 +25,17 @@ test-check-floorplan: $(BUILD)/3_place.odb
 	  grep -q "^$$expected" $(BUILD)/reports/floorplan_bad.txt || { echo "test-check-floorplan: missing '$$expected'"; exit 1; }; \
 	done < tests/cases/floorplan_bad.expect
 	@echo "test-check-floorplan: the check rejects the bad floorplan"
+
+# Resize one spare and remove another in the placed database, and require the flow's spare check to fail.
+test-spares: $(BUILD)/3_place.odb
+	@echo "test-spares: damaging the spares of $<"
+	@if GOOD_DB=$< $(OPENROAD) tests/cases/spares_bad.tcl > $(BUILD)/reports/spares_bad.txt 2>&1; then \
+	  echo "test-spares: the check passed damaged spares"; exit 1; fi
+	@grep -E '^FLOW FAIL' $(BUILD)/reports/spares_bad.txt
+	@while read -r expected; do \
+	  grep -qF "$$expected" $(BUILD)/reports/spares_bad.txt || { echo "test-spares: missing '$$expected'"; exit 1; }; \
+	done < tests/cases/spares_bad.expect
+	@echo "test-spares: the check rejects the damaged spares"
 
 # congestion map of the global routes: usage of each routing tile, as text and a picture
 congestion-map: $(BUILD)/5_1_grt.odb

@@ -95,6 +95,51 @@ must settle within one shift period (10 ns) of the clock edge that changes
 it. The flow times that transition with a ten-cycle multicycle path at
 1.0 GHz.
 
+Spare cells
+-----------
+
+The block carries 16 groups of spare cells for a functional fix in metal
+alone. They lie only in the three zones without macros, never in a macro's
+channel or keep-out. Each zone has columns of two groups, one at y = 24 um
+(even numbers) and one at y = 68.5 um (odd numbers), counted from west to
+east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Groups
+     - Group centres, x (um)
+   * - Setup and configuration, x = 2.2 to 55.3 um
+     - spare_setup0 to spare_setup3
+     - 15.5, 42.0
+   * - Lanes, windows and sequencer, x = 154.2 to 271.7 um
+     - spare_middle0 to spare_middle7
+     - 168.9, 198.3, 227.6, 257.0
+   * - Curve path, x = 420.0 to 462.2 um
+     - spare_curve0 to spare_curve3
+     - 430.6, 451.7
+
+Each group holds two NAND2x1, two NOR2x1, an AO22x1, an AOI22x1, two INVx1,
+two BUFx2, two DFFHQNx1 without scan, a TIELOx1 and a TIEHIx1, all LVT. A
+cell is named after its group, kind and number (spare_middle3_aoi0, for
+example). The NAND2 inputs are tied to the group's TIEHIx1 (net
+spare_middle3_high), every other input to its TIELOx1 (spare_middle3_low),
+and every output is left open. The spare flops are already clocked from a
+leaf of the register tree, ungated, so a fix that uses one changes no net of
+the tree. The gates and ties are dont_touch in the database, and odb refuses
+to reconnect a dont_touch cell (ODB-0370), so clear the mark on each spare
+that the fix uses before you connect it.
+
+A metal-only change keeps every layer up to M1 and changes only V1 and the
+layers above it. In ASAP7 every cell pin is an M1 shape inside the cell, and
+the flow routes signals on M2 to M7, so each spare pin is reached by a V1
+via from M2. To use a spare gate, cut its input wire from the tie net on M2
+or above, and join its pins to the new nets through V1 vias and wires on M2
+and up. The fix's own sign-off configuration can then keep base_layers in
+its [frozen] table, since every spare is already placed. The rows, taps,
+supplies and fill do not change.
+
 Power
 -----
 

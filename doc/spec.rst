@@ -636,3 +636,106 @@ between pairs leave the zones this much of the core width:
 .. code-block:: text
 
    460.08 - 5 * (2 * 16.72 + 12) - 3 * 4  =  220.88 um
+
+Spare cells
+-----------
+
+Spare cells let you make a late functional fix in metal alone. They are
+placed in groups after global placement, only in the three zones without
+macros, so no group lies in a macro's channel or keep-out. Every group holds
+the same cells, all LVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs tied to
+   * - NAND2x1
+     - 2
+     - TIEHIx1
+   * - NOR2x1
+     - 2
+     - TIELOx1
+   * - AO22x1, AOI22x1
+     - 1 each
+     - TIELOx1
+   * - INVx1
+     - 2
+     - TIELOx1
+   * - BUFx2
+     - 2
+     - TIELOx1
+   * - DFFHQNx1 (no scan)
+     - 2
+     - TIELOx1 (D)
+   * - TIELOx1, TIEHIx1
+     - 1 each
+     - none
+
+Every output is left unloaded. The gates and ties are dont_touch, so that no
+repair removes or resizes them. The flops cannot be dont_touch, since the
+tree builder must connect their clock pins, but with a tied D and a free
+output they lie on no timed path, so repair never changes them either. The
+flops are clocked by clk, ungated, and the tree puts each on a register leaf
+like any other register. A fix that uses a spare flop then changes only its
+D and QN nets and no net of the tree, so the tree's skew and every other
+register's hold stay as signed off. A flop left off the tree would need its
+clock pin joined to a leaf in metal, which changes that leaf's load and
+arrival after sign-off. Where a fix needs a gated register, the group's
+AOI22 and inverters build the enable as a hold mux in front of D. The spare
+flops have no scan input and are in no chain.
+
+The number of groups follows from what a small fix needs and from how far
+its new wires may run. A small fix takes a flop and about five gates (two
+two-input gates, an AO22 or AOI22, an inverter and a buffer), so one group
+serves two fixes. A metal-only change gets no repair buffers, so its spares
+must lie close to the logic that it patches. Groups stand on two rows, at a
+quarter and three quarters of the core height, in columns at most 30 um
+apart across each zone. No cell of a zone is then more than 37 um
+(Manhattan) from a group, which is about 8 fF of wire at the flow's 0.2 fF
+per um. Into 10 fF (that wire and two inputs), an INVx1 switches in about
+55 ps with a 120 ps slew at SS, well under the 320 ps slew limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Width (um)
+     - Columns x rows
+     - Groups
+     - Flops
+     - Gates
+     - Small fixes
+   * - Setup and configuration (west)
+     - 53.2
+     - 2 x 2
+     - 4
+     - 8
+     - 40
+     - 8
+   * - Lanes, windows and sequencer (middle)
+     - 117.4
+     - 4 x 2
+     - 8
+     - 16
+     - 80
+     - 16
+   * - Curve path (east)
+     - 42.2
+     - 2 x 2
+     - 4
+     - 8
+     - 40
+     - 8
+   * - Block
+     - 212.8
+     -
+     - 16
+     - 32
+     - 160
+     - 32
+
+The widths are those of the zones less the macros' keep-outs. The 16 groups
+hold 224 cells and 24.5 um2, 0.06% of the core, which counts in the
+utilization like any other cell.

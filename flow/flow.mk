@@ -66,7 +66,7 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.key
 
 # global placement with timing repair, scan chains and checks in both modes
 $(BUILD)/3_place.key: $(BUILD)/2_floorplan.odb FORCE
-	@$(STAMP) $(BUILD)/2_floorplan.odb $(LIBRARY) flow/lib/place.tcl flow/lib/check_mode.tcl $(FLOW_SETUP) $(CONSTRAINTS)
+	@$(STAMP) $(BUILD)/2_floorplan.odb $(LIBRARY) flow/lib/place.tcl flow/lib/spares.tcl flow/lib/check_mode.tcl $(FLOW_SETUP) $(CONSTRAINTS)
 
 $(BUILD)/3_place.odb: $(BUILD)/3_place.key
 	@echo "flow: placement of $(BLOCK)"

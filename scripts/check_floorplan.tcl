@@ -300,10 +300,13 @@ for {set i 0} {$i < $chain_count} {incr i} {
   lappend lengths $length
 }
 set plain {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL"} {
-    if {[$master findMTerm SI] eq "NULL"} {
+    if {[$master findMTerm SI] eq "NULL" && [string match $spare_pattern [$inst getName]]} {
+      incr spare_flops
+    } elseif {[$master findMTerm SI] eq "NULL"} {
       lappend plain [$inst getName]
     } elseif {![dict exists $chained $inst]} {
       lappend faults "[$inst getName] is in no chain"
@@ -319,7 +322,59 @@ if {$scan_chains != $chain_count} {
 if {[llength $lengths] == $chain_count && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   lappend faults "chain lengths [join $lengths { }] differ by more than one flop"
 }
-result scan-chains $faults "($chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops)"
+result scan-chains $faults "($chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops, $spare_flops spare flops left out)"
+
+# Check that spares lie outside the SRAM columns (pairs with their channels and halos), with
+# every input tied and every output free.
+set halo [ord::microns_to_dbu $sram_halo]
+set gap [ord::microns_to_dbu [expr {$sram_channel + 2 * $sram_halo}]]
+set spans [lmap sram $srams {
+  lassign [box_list [$sram getBBox]] x0 y0 x1 y1
+  list [expr {$x0 - $halo}] [expr {$x1 + $halo}]
+}]
+set columns {}
+foreach span [lsort -integer -index 0 $spans] {
+  if {[llength $columns] && [lindex $span 0] - [lindex $columns end 1] <= $gap} {
+    lset columns end 1 [expr {max([lindex $columns end 1], [lindex $span 1])}]
+  } else {
+    lappend columns $span
+  }
+}
+set faults {}
+set spares 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $spare_pattern $name]} {
+    continue
+  }
+  incr spares
+  lassign [box_list [$inst getBBox]] x0 y0 x1 y1
+  foreach column $columns {
+    if {$x1 > [lindex $column 0] && $x0 < [lindex $column 1]} {
+      lappend faults [format "%s lies in the SRAM column from %.1f to %.1f um" $name [microns [lindex $column 0]] [microns [lindex $column 1]]]
+    }
+  }
+  set tie [string match TIE* [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && !$tie && $net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      lappend faults "$name drives [$net getName]"
+    }
+    if {[$iterm isInputSignal]} {
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        lappend faults "$name/[[$iterm getMTerm] getName] is not tied"
+      }
+    }
+  }
+}
+if {$spares == 0} {
+  lappend faults "no spare cells ($spare_pattern)"
+}
+result spares $faults "($spares cells)"
 
 # Check routing layers: signals on M1 to M7, supplies alone on M8 and M9.
 set faults {}

@@ -98,8 +98,11 @@ done
 # Trace the chains and cut out the cells that take part in the shift
 progress "tracing the chains"
 plain=$(sed -n 's/^set reset_first_stage {\(.*\)}$/\1/p' "$FLOW_SETUP")
+stages=$(dirname "$FLOW_SETUP")/stages.tcl
+spares=$(sed -n 's/^set spare_pattern {\(.*\)}$/\1/p' "$stages")
+[ -n "$plain" ] && [ -n "$spares" ] || finish "no reset_first_stage in $FLOW_SETUP or no spare_pattern in $stages"
 timeout 600 python3 scripts/scan_shift_trace.py "$netlist" --cells "${models[@]}" --chains "$chains" \
-  --plain "$plain" --include "$build/scan_shift_chains.svh" --shift-netlist "$build/scan_shift_cone.v" \
+  --plain "$plain" --spares "$spares" --include "$build/scan_shift_chains.svh" --shift-netlist "$build/scan_shift_cone.v" \
   > "$build/scan_shift_trace.log" 2>&1
 trace_status=$?
 grep -E '^scan_shift_trace: (chain|FAULT|[0-9]+ )' "$build/scan_shift_trace.log" | sed 's/^scan_shift_trace/scan_shift/'

@@ -20,6 +20,7 @@ def parse_args():
     parser.add_argument("--cells", nargs="+", required=True, help="Verilog cell models, for pin directions")
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--plain", default="", help="name pattern of the one flop kept off the chains")
+    parser.add_argument("--spares", default="", help="name pattern of the spare cells, whose flops stay off the chains")
     parser.add_argument("--include", required=True, help="SystemVerilog include written for the testbench")
     parser.add_argument("--shift-netlist", required=True, help="netlist written with the cells that shift")
     parser.add_argument("--pattern-margin", type=int, default=64)
@@ -261,7 +262,10 @@ def main():
     scan_flops = sorted(name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master))
     plain = sorted(name for name, (master, _) in netlist.instances.items()
                    if SEQUENTIAL.match(master) and not SCAN_FLOP.match(master))
+    spares = [name for name in plain if args.spares and fnmatch.fnmatchcase(name.lstrip("\\"), args.spares)]
+    plain = [name for name in plain if name not in spares]
     print(f"scan_shift_trace: {len(scan_flops)} scan flops, plain flops: {' '.join(plain) or 'none'}")
+    print(f"scan_shift_trace: {len(spares)} spare flops left out of the chains")
     stray = [name for name in plain if not (args.plain and fnmatch.fnmatchcase(name.lstrip("\\"), args.plain))]
     if stray:
         faults.append(f"{len(stray)} flops without scan: {' '.join(stray[:4])}")

@@ -36,6 +36,22 @@ set repair_passes 30
 set hold_buffer BUFx2_ASAP7_75t_L
 set hold_slack_margin 10
 
+# Spare cells: one group on each row of a grid in every zone, with columns at most
+# spare_column_pitch apart and rows at these fractions of the core height, so that every
+# cell of a zone lies within about 37 um of a group.
+set spare_pattern {spare_*}
+set spare_column_pitch 30.0
+set spare_rows {0.25 0.75}
+set spare_group {
+  nand NAND2x1_ASAP7_75t_L 2
+  nor NOR2x1_ASAP7_75t_L 2
+  ao AO22x1_ASAP7_75t_L 1
+  aoi AOI22x1_ASAP7_75t_L 1
+  inv INVx1_ASAP7_75t_L 2
+  buf BUFx2_ASAP7_75t_L 2
+  flop DFFHQNx1_ASAP7_75t_L 2
+}
+
 # scan flops by plain flop, drive for drive
 set scan_swap {
   DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L

@@ -155,3 +155,121 @@ proc check_timing_setup {mode} {
   }
   puts "check: $mode constraints cover every endpoint"
 }
+
+# Zones without SRAMs from west to east, as x spans of the core in database units. The SRAMs,
+# widened by their halos, are merged into columns wherever a channel or a back gap parts
+# them, and the zones are what the columns leave.
+proc spare_zones {} {
+  global sram_halo sram_channel zone_share
+  set core [[ord::get_db_block] getCoreArea]
+  set halo [ord::microns_to_dbu $sram_halo]
+  set gap [ord::microns_to_dbu [expr {$sram_channel + 2 * $sram_halo}]]
+  set spans [lsort -integer -index 0 [lmap inst [sram_instances] {
+    list [expr {[[$inst getBBox] xMin] - $halo}] [expr {[[$inst getBBox] xMax] + $halo}]
+  }]]
+  set columns {}
+  foreach span $spans {
+    if {[llength $columns] && [lindex $span 0] - [lindex $columns end 1] <= $gap} {
+      lset columns end 1 [expr {max([lindex $columns end 1], [lindex $span 1])}]
+    } else {
+      lappend columns $span
+    }
+  }
+  set spans {}
+  set x [$core xMin]
+  foreach column $columns {
+    if {[lindex $column 0] > $x} {
+      lappend spans [list $x [lindex $column 0]]
+    }
+    set x [lindex $column 1]
+  }
+  if {$x < [$core xMax]} {
+    lappend spans [list $x [$core xMax]]
+  }
+  set names [dict keys $zone_share]
+  if {[llength $spans] != [llength $names]} {
+    fail "found [llength $spans] zones between the SRAM columns, expected [llength $names] ($names)"
+  }
+  set zones {}
+  foreach name $names span $spans {
+    dict set zones $name $span
+  }
+  return $zones
+}
+
+# Number of spare groups across a zone's width.
+proc spare_columns {span} {
+  set width [ord::dbu_to_microns [expr {[lindex $span 1] - [lindex $span 0]}]]
+  return [expr {max(1, int(ceil($width / $::spare_column_pitch)))}]
+}
+
+# Every spare group complete, at its own sizes, with each input on a tie, each output free,
+# the gates dont_touch and the flops on the clock.
+proc check_spares {} {
+  global spare_pattern spare_group spare_rows tie_low tie_high
+  set expected {}
+  set groups 0
+  dict for {zone span} [spare_zones] {
+    incr groups [expr {[spare_columns $span] * [llength $spare_rows]}]
+  }
+  foreach {kind master count} $spare_group {
+    dict set expected $kind [list $master [expr {$groups * $count}]]
+  }
+  dict set expected tielow [list [lindex $tie_low 0] $groups]
+  dict set expected tiehigh [list [lindex $tie_high 0] $groups]
+
+  set found {}
+  set faults {}
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match $spare_pattern $name]} {
+      continue
+    }
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {![regexp {_([a-z]+)[0-9]*$} $name -> kind] || ![dict exists $expected $kind]} {
+      lappend faults "$name is no spare kind"
+      continue
+    }
+    dict incr found $kind
+    if {[$master getName] ne [lindex [dict get $expected $kind] 0]} {
+      lappend faults "$name is a [$master getName]"
+    }
+    if {[$inst isDoNotTouch] != ($kind ne "flop")} {
+      lappend faults "$name has dont_touch [$inst isDoNotTouch]"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        if {![string match tie* $kind] && $net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+          lappend faults "$name/$pin drives [$net getName]"
+        }
+        continue
+      }
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      set tied [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+      if {$kind eq "flop" && $pin eq "CLK"} {
+        if {$net eq "NULL" || $tied || $driver eq "NULL" && [$net getBTermCount] == 0} {
+          lappend faults "$name/$pin is off the clock"
+        }
+      } elseif {!$tied} {
+        lappend faults "$name/$pin is not tied"
+      }
+    }
+  }
+  dict for {kind entry} $expected {
+    set count [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+    if {$count != [lindex $entry 1]} {
+      lappend faults "$count spare $kind cells, expected [lindex $entry 1]"
+    }
+  }
+  if {[llength $faults]} {
+    fail "spare cells: [join [lrange $faults 0 9] {; }]"
+  }
+  puts [format "check: %d spare groups complete, %d cells, %.1f um2" $groups [tcl::mathop::+ {*}[dict values $found]] $area]
+}

@@ -8,6 +8,10 @@ set func_sdc $::env(FLOW_FUNC_SDC)
 set shift_sdc $::env(FLOW_SHIFT_SDC)
 set_thread_count $threads
 
+# Silence global_connect's warning for each dont_touch spare gate. Their supplies are joined
+# when they are placed, and check_supplies still fails on any supply pin left open.
+suppress_message ODB 383
+
 # Print a step banner with the elapsed time.
 set start_time [clock milliseconds]
 proc step {text} {

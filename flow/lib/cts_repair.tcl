@@ -30,6 +30,7 @@ estimate_parasitics -placement
 report_slow_slack $build/reports/4_cts_slack.txt
 report_cells $build/reports/4_cts_cells.txt
 check_macros 10 8.0
+check_spares
 check_supplies 0
 check_timing_setup flow
 save_stage 4_cts

@@ -16,6 +16,10 @@ global_placement -density $place_density
 step "scan chains"
 stitch_scan_chains $scan_chains
 
+# Add the spares once the chains are stitched, so that no chain takes their flops.
+step "spare cells"
+source $flow_lib/spares.tcl
+
 step "port buffers and design repair"
 estimate_parasitics -placement
 buffer_ports -buffer_cell [lindex $min_buffer 0]
@@ -35,6 +39,7 @@ estimate_parasitics -placement
 report_slow_slack $build/reports/3_place_slack.txt
 report_cells $build/reports/3_place_cells.txt
 check_macros 10 8.0
+check_spares
 check_supplies 0
 check_timing_setup flow
 save_stage 3_place

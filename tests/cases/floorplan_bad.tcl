@@ -25,6 +25,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Leave one input of a spare gate floating. odb refuses to disconnect a dont_touch cell.
+foreach inst [$block getInsts] {
+  if {[string match spare_*_nand0 [$inst getName]]} {
+    $inst setDoNotTouch 0
+    [$inst findITerm A] disconnect
+    puts "floorplan_bad: [$inst getName]/A floating"
+    break
+  }
+}
+
 # Route one signal net on M8, above the signal layers.
 set tech [[ord::get_db] getTech]
 foreach net [$block getNets] {

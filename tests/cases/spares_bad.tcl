@@ -1,0 +1,19 @@
+# Spare cell check, bad input
+
+source flow/lib/common.tcl
+source flow/lib/checks.tcl
+read_db $::env(GOOD_DB)
+
+# Resize one spare gate and remove one spare flop.
+foreach inst [[ord::get_db_block] getInsts] {
+  switch [$inst getName] {
+    spare_middle0_nand0 {
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster NAND2x2_ASAP7_75t_L]
+    }
+    spare_curve1_flop1 {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+check_spares
