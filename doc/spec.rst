@@ -538,11 +538,14 @@ keep a tree of its own.
 
 The tree is built from the clock pin with BUFx4, BUFx8 and BUFx12 (BUFx12 at
 the root), with a buffer at least every 60 um of wire, and its wire load is
-taken from M5. The tree builder takes the gate copies and the ungated
-registers as two groups of sinks, and gives each a subtree of its own below
-the input buffers: clkbuf_0_clk feeds the gate copies, and clkbuf_regs_0_clk
-the ungated registers. A path between the two groups therefore shares only
-the input buffers. The SRAM clock pins are taken off the clock while the
+taken from M5. The gate copies and the ungated registers, the spare flops
+among them, are one group of sinks and hang on the leaves of one tree below
+clkbuf_0_clk. Left to itself, the tree builder takes a gate's clock pin for
+a sink with a delay of its own and gives the registers a second tree that
+shares only the clock pin with the gates' tree, so it runs without
+insertion delays (-no_insertion_delay). On the tree-stage trial this halved
+the hold buffers and gave every one of the 200 worst hold paths at FF a
+common path below the root (runs/clock-trunk.rst). The SRAM clock pins are taken off the clock while the
 tree is built, so that the builder makes no separate macro tree. Each SRAM
 then gets a leaf buffer of its own beside its clock pin, driven from the net
 that drives the nearest register leaf buffer.

@@ -117,10 +117,14 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock: $skipped gate copies drive their clusters directly, $kept spread ones keep a tree"
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
-  -distance_between_buffers $clock_buffer_distance -apply_ndr none
 
-# Leaf nets of the ungated tree: those that reach the clock port through buffers alone.
+# Build one tree for the gate copies and the free registers. The builder otherwise takes a clock
+# gate for a sink with insertion delay, like a macro, and moves the registers to a tree of their
+# own (clk_regs) that shares only the clock pin with the gates' tree.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+  -distance_between_buffers $clock_buffer_distance -apply_ndr none -no_insertion_delay
+
+# Leaf nets of ungated registers: those that reach the clock port through buffers alone.
 proc ungated {net} {
   while {[$net getBTermCount] == 0} {
     set driver [$net getFirstOutput]
