@@ -27,7 +27,7 @@ LIBRARY := flow/lib/common.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/$(BLOC
 CONSTRAINTS := $(FLOW_FUNC_SDC) $(FLOW_SHIFT_SDC)
 ROUTING := flow/lib/routing.tcl flow/$(BLOCK)/route.tcl
 
-.PHONY: synth floorplan place cts grt route eco eco_route fix fix_route final gds FORCE
+.PHONY: synth floorplan place cts grt route eco eco_route fix fix_route last_repair last_route final gds FORCE
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
@@ -38,6 +38,8 @@ eco: $(BUILD)/6_1_eco.odb
 eco_route: $(BUILD)/6_2_eco_route.odb
 fix: $(BUILD)/6_3_fix.odb
 fix_route: $(BUILD)/6_4_fix_route.odb
+last_repair: $(BUILD)/6_5_last_repair.odb
+last_route: $(BUILD)/6_6_last_route.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 FORCE:
@@ -149,9 +151,27 @@ $(BUILD)/6_4_fix_route.odb: $(BUILD)/6_4_fix_route.key
 	rm -f $@
 	FLOW_FREED_LABEL=fix $(OPENROAD) flow/lib/route_freed.tcl $(call logged,6_4_fix_route)
 
+# Slew and hold repaired once more on the extraction of the freed route, with global routes of
+# the nets that this repair frees
+$(BUILD)/6_5_last_repair.key: $(BUILD)/6_4_fix_route.odb FORCE
+	@$(STAMP) --text "eco $(if $(FLOW_NO_ECO),left out,on)" $(BUILD)/6_4_fix_route.odb $(LIBRARY) flow/lib/last_repair.tcl flow/lib/eco_edit.tcl flow/lib/extracted.tcl flow/lib/extract.tcl $(ROUTING) flow/$(BLOCK)/fix.tcl $(FLOW_SETUP) $(CONSTRAINTS)
+
+$(BUILD)/6_5_last_repair.odb: $(BUILD)/6_5_last_repair.key
+	@echo "flow: repair on the freed route of $(BLOCK)"
+	rm -f $@
+	$(OPENROAD) flow/lib/last_repair.tcl $(call logged,6_5_last_repair)
+
+$(BUILD)/6_6_last_route.key: $(BUILD)/6_5_last_repair.odb FORCE
+	@$(STAMP) $(BUILD)/6_5_last_repair.odb $(LIBRARY) flow/lib/route_freed.tcl flow/lib/eco_edit.tcl $(ROUTING) flow/$(BLOCK)/detail.tcl $(FLOW_SETUP)
+
+$(BUILD)/6_6_last_route.odb: $(BUILD)/6_6_last_route.key
+	@echo "flow: detailed routing of the last repair of $(BLOCK)"
+	rm -f $@
+	FLOW_FREED_LABEL=last $(OPENROAD) flow/lib/route_freed.tcl $(call logged,6_6_last_route)
+
 # fill, DEF and netlist
-$(BUILD)/6_final.key: $(BUILD)/6_4_fix_route.odb FORCE
-	@$(STAMP) $(BUILD)/6_4_fix_route.odb $(LIBRARY) flow/lib/final.tcl flow/lib/extracted.tcl flow/lib/extract.tcl $(ROUTING) $(FLOW_SETUP) $(CONSTRAINTS)
+$(BUILD)/6_final.key: $(BUILD)/6_6_last_route.odb FORCE
+	@$(STAMP) $(BUILD)/6_6_last_route.odb $(LIBRARY) flow/lib/final.tcl flow/lib/extracted.tcl flow/lib/extract.tcl $(ROUTING) $(FLOW_SETUP) $(CONSTRAINTS)
 
 $(BUILD)/6_final.odb: $(BUILD)/6_final.key
 	@echo "flow: fill and views of $(BLOCK)"

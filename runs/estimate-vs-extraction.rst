@@ -302,14 +302,60 @@ No margin covers the lane_half broadcast itself. Its endpoints stay 114 to
 126 ps kind under the corrected global-route estimate, so that path needs
 the RTL change in full-7.rst.
 
+The last ECO against its final extraction (full-12)
+---------------------------------------------------
+
+The last ECO (6_3_fix) repairs on 6_2_eco_route's SPEF, and the nets that it
+changes are read from the placement estimate. A session that loads 6_3_fix
+that way gives the repair's own worst hold, +10.01 ps at FF on
+u_window_red.load_solution[48]/SI, so it stands for the repair's view. Against
+6_final.spef, at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Repair's view
+     - Final extraction
+   * - worst hold
+     - +10.0 ps
+     - +3.1 ps
+   * - the 20 worst final hold paths
+     - +19.1 to +24.9 ps
+     - +3.1 to +8.9 ps
+   * - their data arrival, change
+     -
+     - -0.4 to +0.1 ps
+   * - wire delay to clkbuf_regs_0_clk/A and clkbuf_0_clk/A
+     - 0 and 0 ps
+     - 32.5 and 43.3 ps
+   * - slew at those two tree roots
+     - 5 ps
+     - 109 and 130 ps
+   * - worst slew, SS and FF
+     - 312.1 and 317.8 ps
+     - 311.7 and 317.9 ps
+   * - slew of the 300 worst pins, change
+     -
+     - -4.5 to +6.6 ps
+
+The two new clock input nets (clknet_in_clk_122136 and clknet_in_clk_222135,
+90 and 121 um, mostly M6) are read as ideal wires by the repair, and their
+route gives the gate-copy root 11 ps more wire delay than the register root,
+and a slower edge. Every path launched in the register subtree and captured
+in the gate-copy subtree loses about 16 ps of hold after 4 ps of added
+reconvergence credit. None of the 73 data nets on the 20 worst paths was
+freed, and none changed capacitance by more than 0.2 fF. The worst slew pins
+sit on kept nets, so the route moved them by under 1 ps.
+
 What was not measured
 ---------------------
 
 - The corrections were not run through the flow. Whether placement and the
   tree stage converge with 0.2028 fF/um and a 30 ps margin, and what they cost
   in area, is open (utilization is already 57.1% routed against 53%).
-- Hold and the fast corner were not compared. Higher capacitance should make
-  the estimates slower there too, but no figure backs that.
+- Hold and the fast corner were compared only for the last ECO on full-12
+  (above), and only at its 20 worst hold paths and 300 worst slew pins.
 - The placement clock estimate with scaled layer values was not tried, since
   the change keeps it as it is.
 - Only full-7's database was measured, before its ECO. The estimate left 888

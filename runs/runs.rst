@@ -299,3 +299,14 @@ cts.rst.
      - 79,691 / 83,488
      - 54.6%
      - SIGNOFF OPEN on mutants alone ('tool:' row); final DEF and netlist equal to full-11's byte for byte; the release run fails on mutants alone (full-12.rst, doc/release.rst)
+   * - trial H (repair on the freed route)
+     - 4df8e6d with the last repair stages, on full-12's stages 1 to 6_4
+     - 6_5_last_repair, 6_6_last_route, final stage, sign-off's slack and electrical items
+     - +23.1
+     - 0
+     - +10.1
+     - 0 tiles
+     - 0 router, deck not run
+     - 79,691 / not read
+     - 54.7%
+     - hold and slew repaired once more on the extraction of the freed route; every slew at least 6.8% under the limit (hold-margin.rst)

@@ -23,3 +23,19 @@ set fix_split_buffer BUFx12f_ASAP7_75t_L
 # already take their tracks in the router's capacity, and with the flow's 0.25 the freed nets
 # needed 33 passes to clear overflow, and one scan hop grew from 49 to 126 um (full-9 trial).
 set fix_routing_adjustment 0.0
+
+# Repair on the extraction of the freed route (flow/lib/last_repair.tcl). The repair above reads
+# the new clock input nets as ideal wires, and on full-12 their route cost every hop from the
+# register subtree into the gate-copy subtree 16 ps of hold, while the freed data nets moved the
+# worst hold paths by 0.4 ps at most (runs/estimate-vs-extraction.rst, full-12). This repair
+# reads every wire as routed except its own hold buffers' nets, which come from the placement
+# estimate at a median 0.72 of the extracted wire delay (same record), about 0.6 ps on each
+# short net of a hold chain. On full-12 the route took 1.9 ps of a 12 ps margin, so it aims 3 ps
+# above the 10 ps hand-off, to leave a picosecond for a database that routes differently.
+set last_hold_margin 13
+
+# Slew aim of this repair, in this session only. Full-12's worst pins sit on BUFx24 nets of 19
+# to 53 loads that design repair reads inside the limit from its own estimate and no route
+# moves. Every net with a pin over 296 ps (7.5% under the 320 ps limit) is split, which leaves
+# 8 ps for the freed route: it moved the 300 worst pins by -4.5 to +6.6 ps (same record).
+set last_max_slew 296

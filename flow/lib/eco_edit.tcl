@@ -235,8 +235,9 @@ proc slew_violators {file} {
 # its centre, so that the driver sees two short wires; a net with one load gets a buffer halfway
 # along. Pins that drive, and clock nets, are left to the other repairs. The edit is made in the
 # database (insert_buffer stopped with a crash in this build). The new nets have no parasitics
-# until they are routed, so the timer reads them as ideal wires in this session.
-proc split_slow_nets {file buffer_cell} {
+# until they are routed, so the timer reads them as ideal wires in this session. A later repair
+# on the same database gives its own prefix, since the database refuses a name twice.
+proc split_slow_nets {file buffer_cell {prefix split_slew}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
   set nets {}
@@ -287,8 +288,8 @@ proc split_slow_nets {file buffer_cell} {
       }
       set x [expr {$sx / [llength $group]}]
       set y [expr {$sy / [llength $group]}]
-      set buffer [odb::dbInst_create $block $master "split_slew_$buffers"]
-      set new_net [odb::dbNet_create $block "net_split_slew_$buffers"]
+      set buffer [odb::dbInst_create $block $master "${prefix}_$buffers"]
+      set new_net [odb::dbNet_create $block "net_${prefix}_$buffers"]
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $new_net
       foreach load $group {
@@ -298,8 +299,8 @@ proc split_slow_nets {file buffer_cell} {
       }
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      puts [format "eco: %s: %d loads behind split_slew_%d (%s) at (%.1f, %.1f)" $name [llength $group] \
-        $buffers $buffer_cell [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      puts [format "eco: %s: %d loads behind %s_%d (%s) at (%.1f, %.1f)" $name [llength $group] \
+        $prefix $buffers $buffer_cell [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       incr buffers
     }
   }

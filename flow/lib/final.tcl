@@ -7,9 +7,9 @@ source $flow_lib/routing.tcl
 source $flow_lib/extracted.tcl
 source $block_dir/route.tcl
 
-step "loading the routed database of the last ECO"
+step "loading the routed database of the last repair"
 set ::clock_tree_built 1
-load_stage 6_4_fix_route
+load_stage 6_6_last_route
 
 step "fill"
 # Each Vt in use needs its own fillers, since the placer keeps a row's implant: the setting

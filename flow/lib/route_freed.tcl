@@ -1,6 +1,7 @@
 # Detailed routing of an ECO's freed nets around every kept wire, in a session of its own:
-# 6_4_fix_route after the last ECO (FLOW_FREED_LABEL=fix), which lists the nets that it freed
-# in reports/6_fix_nets.txt. The timing ECO routes the whole block again (eco_route.tcl).
+# 6_4_fix_route after the last ECO (FLOW_FREED_LABEL=fix) and 6_6_last_route after the repair on
+# its extraction (FLOW_FREED_LABEL=last), each of which lists the nets that it freed in
+# reports/6_<label>_nets.txt. The timing ECO routes the whole block again (eco_route.tcl).
 
 set flow_lib [file dirname [info script]]
 source $flow_lib/common.tcl
@@ -10,7 +11,7 @@ source $block_dir/route.tcl
 source $block_dir/detail.tcl
 
 set label $::env(FLOW_FREED_LABEL)
-set stages {fix {6_3_fix 6_4_fix_route}}
+set stages {fix {6_3_fix 6_4_fix_route} last {6_5_last_repair 6_6_last_route}}
 if {![dict exists $stages $label]} {
   fail "FLOW_FREED_LABEL is $label, not one of [dict keys $stages]"
 }
