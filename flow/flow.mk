@@ -140,7 +140,7 @@ $(BUILD)/6_3_fix.key: $(BUILD)/6_2_eco_route.odb FORCE
 $(BUILD)/6_3_fix.odb: $(BUILD)/6_3_fix.key
 	@echo "flow: last ECO of $(BLOCK)"
 	rm -f $@
-	$(OPENROAD) flow/lib/eco_fix.tcl $(call logged,6_3_fix)
+	FLOW_FIX_LABEL=fix $(OPENROAD) flow/lib/eco_fix.tcl $(call logged,6_3_fix)
 
 # Detailed routing of the freed nets around the kept wires, in a session of its own
 $(BUILD)/6_4_fix_route.key: $(BUILD)/6_3_fix.odb FORCE
@@ -154,12 +154,12 @@ $(BUILD)/6_4_fix_route.odb: $(BUILD)/6_4_fix_route.key
 # Slew and hold repaired once more on the extraction of the freed route, with global routes of
 # the nets that this repair frees
 $(BUILD)/6_5_last_repair.key: $(BUILD)/6_4_fix_route.odb FORCE
-	@$(STAMP) --text "eco $(if $(FLOW_NO_ECO),left out,on)" $(BUILD)/6_4_fix_route.odb $(LIBRARY) flow/lib/last_repair.tcl flow/lib/eco_edit.tcl flow/lib/extracted.tcl flow/lib/extract.tcl $(ROUTING) flow/$(BLOCK)/fix.tcl $(FLOW_SETUP) $(CONSTRAINTS)
+	@$(STAMP) --text "eco $(if $(FLOW_NO_ECO),left out,on)" $(BUILD)/6_4_fix_route.odb $(LIBRARY) flow/lib/eco_fix.tcl flow/lib/eco_edit.tcl flow/lib/extracted.tcl flow/lib/extract.tcl $(ROUTING) flow/$(BLOCK)/fix.tcl $(FLOW_SETUP) $(CONSTRAINTS)
 
 $(BUILD)/6_5_last_repair.odb: $(BUILD)/6_5_last_repair.key
 	@echo "flow: repair on the freed route of $(BLOCK)"
 	rm -f $@
-	$(OPENROAD) flow/lib/last_repair.tcl $(call logged,6_5_last_repair)
+	FLOW_FIX_LABEL=last $(OPENROAD) flow/lib/eco_fix.tcl $(call logged,6_5_last_repair)
 
 $(BUILD)/6_6_last_route.key: $(BUILD)/6_5_last_repair.odb FORCE
 	@$(STAMP) $(BUILD)/6_5_last_repair.odb $(LIBRARY) flow/lib/route_freed.tcl flow/lib/eco_edit.tcl $(ROUTING) flow/$(BLOCK)/detail.tcl $(FLOW_SETUP)

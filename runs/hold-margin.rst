@@ -48,7 +48,7 @@ Fix
 A repair on the extraction of the freed route follows the last ECO, where
 every wire that it reads is known:
 
-* 6_5_last_repair (flow/lib/last_repair.tcl) extracts 6_4_fix_route in a
+* 6_5_last_repair (flow/lib/eco_fix.tcl with FLOW_FIX_LABEL=last) extracts 6_4_fix_route in a
   session of its own, sets the slew limit of its session to 296 ps, runs
   design repair, splits every net that still has a pin over that, and
   repairs hold with a 12 ps margin. It frees the touched nets and the

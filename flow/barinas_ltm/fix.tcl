@@ -24,7 +24,7 @@ set fix_split_buffer BUFx12f_ASAP7_75t_L
 # needed 33 passes to clear overflow, and one scan hop grew from 49 to 126 um (full-9 trial).
 set fix_routing_adjustment 0.0
 
-# Repair on the extraction of the freed route (flow/lib/last_repair.tcl). The repair above reads
+# Repair on the extraction of the freed route (flow/lib/eco_fix.tcl, second pass). The repair above reads
 # the new clock input nets as ideal wires, and on full-12 their route cost every hop from the
 # register subtree into the gate-copy subtree 16 ps of hold, while the freed data nets moved the
 # worst hold paths by 0.4 ps at most (runs/estimate-vs-extraction.rst, full-12). This repair
