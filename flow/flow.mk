@@ -113,19 +113,19 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.key
 	rm -f $@
 	$(OPENROAD) flow/lib/detail_route.tcl $(call logged,5_2_route)
 
-# timing ECO on the routed database: repair on extracted parasitics, and a new global route of
-# the whole block with a repair on it
+# timing ECO on the routed database: repair on extracted parasitics, then a global route of the
+# nets that it frees, or of the whole block with a repair on it (eco_reroute in eco.tcl)
 $(BUILD)/6_1_eco.key: $(BUILD)/5_2_route.odb FORCE
-	@$(STAMP) --text "eco $(if $(FLOW_NO_ECO),left out,on)" $(BUILD)/5_2_route.odb $(LIBRARY) flow/lib/eco_repair.tcl flow/lib/eco_edit.tcl flow/lib/extracted.tcl flow/lib/extract.tcl $(ROUTING) flow/$(BLOCK)/eco.tcl $(FLOW_SETUP) $(CONSTRAINTS)
+	@$(STAMP) --text "eco $(if $(FLOW_NO_ECO),left out,on)" $(BUILD)/5_2_route.odb $(BUILD)/reports/5_2_route_drc.rpt $(LIBRARY) flow/lib/eco_repair.tcl flow/lib/eco_edit.tcl flow/lib/extracted.tcl flow/lib/extract.tcl $(ROUTING) flow/$(BLOCK)/eco.tcl $(FLOW_SETUP) $(CONSTRAINTS)
 
 $(BUILD)/6_1_eco.odb: $(BUILD)/6_1_eco.key
 	@echo "flow: timing ECO of $(BLOCK)"
 	rm -f $@
 	$(OPENROAD) flow/lib/eco_repair.tcl $(call logged,6_1_eco)
 
-# Route the ECO in a session of its own: the whole block again along its global routes.
+# Route the ECO in a session of its own, then time it on its own extraction
 $(BUILD)/6_2_eco_route.key: $(BUILD)/6_1_eco.odb FORCE
-	@$(STAMP) $(BUILD)/6_1_eco.odb $(LIBRARY) flow/lib/eco_route.tcl flow/lib/eco_edit.tcl $(ROUTING) flow/$(BLOCK)/detail.tcl $(FLOW_SETUP)
+	@$(STAMP) $(BUILD)/6_1_eco.odb $(LIBRARY) flow/lib/eco_route.tcl flow/lib/eco_edit.tcl flow/lib/extracted.tcl flow/lib/extract.tcl $(ROUTING) flow/$(BLOCK)/detail.tcl flow/$(BLOCK)/eco.tcl $(FLOW_SETUP) $(CONSTRAINTS)
 
 $(BUILD)/6_2_eco_route.odb: $(BUILD)/6_2_eco_route.key
 	@echo "flow: detailed routing of the ECO of $(BLOCK)"

@@ -380,3 +380,146 @@ What was not run or checked in the fourth attempt:
   sign-off.
 * Trial E's stages 1 to 5_2 were copies of full-10's, in the same content,
   not built in its own folder.
+
+Fifth attempt: the timing ECO timed on its own route
+----------------------------------------------------
+
+Commit 4df8e6d gives each lane and operand its own copy of the half flag,
+which removes the broadcast that the fourth attempt failed on. The fifth
+attempt puts the freed route in the flow as a setting and makes
+6_2_eco_route judge the repair on the extraction of its own route:
+
+* ``eco_reroute`` in flow/barinas_ltm/eco.tcl selects the route after the
+  repair. With ``freed``, 6_1_eco repairs as before, legalizes the new and
+  resized cells and calls ``reroute_changed`` of flow/lib/eco_edit.tcl, as
+  the last ECO does (touched nets, split-pin nets, and the nets at and
+  within 1 um of 5_2_route's markers, routed globally and resistance-aware
+  around the kept wires, adjustment 0). With ``all`` the stage removes every
+  wire and routes the block again, as full-12 did.
+* 6_2_eco_route routes what is unrouted (the whole block, or the freed
+  nets around the kept wires), writes the database, then extracts it in a
+  session of its own and writes setup at SS, hold at FF and the slew and
+  capacitance violation counts to reports/6_eco_route_slack.txt and the log.
+
+The only routed database was full-12's, so trial F ran both stages on a
+copy of full-12's 5_2_route (old RTL, with the lane_half broadcast), with
+``eco_reroute freed``, 3 threads for the session and for detailed routing
+(setup.tcl and detail.tcl were changed for the trial only).
+
+.. code-block:: text
+
+   setup_wns_ps -50.4        (5_2_route, extracted, before the ECO)
+   hold_wns_fast_ps -13.9
+   [INFO RSZ-0038] Inserted 50 buffers in 67 nets.
+   [INFO RSZ-0032] Inserted 1443 hold buffers.
+   eco: 1496 cells added or resized
+   eco: 2961 nets touched
+   eco: 1144 nets with a wire along a pin across a gcell line
+   eco: 132 nets at or within 1 um of the markers of 5_2_route_drc.rpt
+   eco: 4232 nets to route again
+   [INFO GRT-0014] Routed nets: 4232
+   [INFO DRT-0267] cpu time = 00:38:31, elapsed time = 00:12:51   (pin access)
+   [INFO DRT-0199]   Number of violations = 20729.
+   [INFO DRT-0199]   Number of violations = 2287.
+   ...
+   [INFO DRT-0199]   Number of violations = 18.
+   [INFO DRT-0199]   Number of violations = 6.
+   route_markers 6
+   [INFO ANT-0002] Found 0 net violations.
+   setup_wns_ps -151.7
+   setup_tns_ps -455.6
+   hold_wns_fast_ps 7.5
+   eco: routed: 108 slew and 0 capacitance violations
+
+The repair is full-12's to the cell (1,496 cells, 2,961 nets touched).
+Both rows below are read on an extraction of the ECO's own route in a
+session of its own, both corners loaded, before the last ECO (full-12's from
+reports/6_fix_before_slack.txt of its last ECO).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-12, whole reroute
+     - trial F, freed route
+   * - nets routed again
+     - 98,603 (every signal net)
+     - 4,232
+   * - 6_1_eco
+     - 12.9 min, 4 threads (pin access 14)
+     - 6.1 min, 3 threads
+   * - 6_2_eco_route
+     - 32.6 min, 14 threads
+     - 80.6 min, 3 threads (pin access 12.9, router 67)
+   * - router markers, antennas
+     - 0, 0
+     - 6, 0 (20 passes)
+   * - wire, vias
+     - 1,048,627 um, 1,277,372
+     - 1,050,918 um, 1,290,391
+   * - setup at SS (WNS, TNS)
+     - +14.0 ps, 0
+     - -151.7 ps, -455.6 ps
+   * - hold at FF
+     - -2.9 ps
+     - +7.5 ps
+   * - slew violations
+     - 14
+     - 108
+
+As in the fourth attempt, hold keeps most of its margin (7.5 of the 12 ps
+aimed at) when the kept wires stay, and setup is lost on the lane_half
+broadcast. A separate session on the same SPEF, with the clock left ideal
+(so its slack is not the stage's), reads the worst paths from lane_half to
+g_lane[1]:
+
+.. code-block:: text
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        2   40.5  228.1  106.4  199.8 ^ gain5148/Y (BUFx2_ASAP7_75t_SL)
+        1   29.2  138.1   94.9  294.7 v _096355_/Y (INVx4_ASAP7_75t_L)
+       37   90.5   51.4  233.0  755.8 v gain2708/Y (BUFx24_ASAP7_75t_L)
+        1   15.0  244.8  257.1 1012.9 ^ _097257_/Y (AOI21x1_ASAP7_75t_SL)
+                              -116.8   slack (VIOLATED)
+
+The ECO's design repair (50 buffers in 67 nets) judges the nets that it
+changes on placement estimates, and the freed route puts them on wires that
+nothing times before this stage's report. The whole reroute repairs again on the new
+global routes of every net with the global-route stage's 40 ps margin, and
+the freed route has no such step. The 6 markers lie within 2 um of
+(348.1, 69.5), beside the VSS via stack of the M5 strap at x = 348.0 um
+where 5_2_route left its one marker (net1135). The 132 nets freed there did
+not clear the spot in 20 passes on 3 threads. Full-11's freed route at
+9ab4cf7 (2,669 nets, its own thread count) cleared it in 14 passes, and
+which difference leaves the markers here was not found.
+
+The freed route was not faster. Pin access covers every cell in either
+mode, and the first passes open every window of the die, so the router's
+work follows the die more than the 4,232 nets: its first pass took 17 min
+on 3 threads.
+
+Outcome of the fifth attempt
+----------------------------
+
+The setting stays at ``all``, so the next full run routes the whole block
+again as full-12 did, and 6_2_eco_route now prints the extracted slack of
+that route. Trial F misses setup by 151.7 ps on the old RTL and leaves 6
+markers, and a full run cannot afford a second pass if the freed route
+misses on the new RTL. The eco-incremental row stays in signoff/pending
+with trial F's figure. To try the freed route on the new RTL, set
+``eco_reroute freed`` and read reports/6_eco_route_slack.txt after
+6_2_eco_route.
+
+What was not run or checked in the fifth attempt:
+
+* The new RTL was not routed, since no routed database of it existed, so
+  whether the broadcast's removal saves setup in the freed route is not
+  known.
+* The worst path was read with an ideal clock only, and which of its nets
+  the ECO added or freed was not listed.
+* The last ECO, the final stage, GDS and sign-off were not run on trial F.
+* The router ran on 3 threads against full-12's 14, so neither the times
+  nor the 6 markers compare like for like.
+* The whole-reroute path with the new extraction at the end of 6_2 was not
+  run. Its routing is unchanged, and its extraction is the one that 6_3_fix
+  already makes.

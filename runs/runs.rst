@@ -310,3 +310,14 @@ cts.rst.
      - 79,691 / not read
      - 54.7%
      - hold and slew repaired once more on the extraction of the freed route; every slew at least 6.8% under the limit (hold-margin.rst)
+   * - trial F (timing ECO routed incrementally, timed on its own route)
+     - 4df8e6d with this attempt's flow, on full-12's 5_2_route (old RTL)
+     - 6_2_eco_route with its own extraction, before the last ECO
+     - -151.7
+     - -455.6
+     - +7.5
+     - 0 tiles
+     - 6 router, deck not run
+     - 79,691 / not read
+     - not read
+     - the timing ECO keeps its whole reroute as the default (eco_reroute all): setup misses by 151.7 ps and 108 slew violations remain (eco-incremental.rst, fifth attempt)

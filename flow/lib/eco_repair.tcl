@@ -1,4 +1,5 @@
-# Timing ECO on the routed database: repair, then a new global route
+# Timing ECO on the routed database: repair, then a global route of the freed nets or of the
+# whole block
 
 set flow_lib [file dirname [info script]]
 source $flow_lib/common.tcl
@@ -8,6 +9,10 @@ source $flow_lib/extracted.tcl
 source $flow_lib/eco_edit.tcl
 source $block_dir/route.tcl
 source $block_dir/eco.tcl
+
+if {![info exists eco_reroute] || $eco_reroute ni {all freed}} {
+  fail "eco_reroute in $block_dir/eco.tcl must be all or freed"
+}
 
 step "loading the routed database"
 set ::clock_tree_built 1
@@ -47,14 +52,21 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_
 # Legalize only the new and resized cells.
 legalize_changed $masters
 
+# Route again only the touched nets and the kept nets whose wires the router could not keep,
+# around every other wire. 6_2_eco_route then judges the repair on the extraction of that route.
+if {$eco_reroute eq "freed"} {
+  step "global routing of the freed nets"
+  reroute_changed $before eco $eco_routing_adjustment $build/reports/5_2_route_drc.rpt
+  save_stage 6_1_eco
+  exit 0
+}
 puts "eco: [llength [changed_nets $before [net_signatures]]] nets touched"
 
 # Remove every signal wire and route the whole block globally again, since the ECO's detailed
 # routing redoes every net. An incremental global route in this session stopped on GRT-0703
-# once the resizer re-estimated changed nets from its routes. Routing only the freed nets
-# around the kept wires, with no repair on their new routes, left setup at -52.4 ps and 28
-# pins over the slew limit at sign-off after the last ECO (runs/eco-incremental.rst, fourth
-# attempt).
+# once the resizer re-estimated changed nets from its routes. The freed route (eco_reroute)
+# left setup at -52.4 ps and 28 pins over the slew limit at sign-off after the last ECO, with
+# the lane_half broadcast in the RTL (runs/eco-incremental.rst, fourth attempt).
 step "global routing of the ECO"
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {

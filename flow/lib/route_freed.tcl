@@ -1,7 +1,7 @@
 # Detailed routing of an ECO's freed nets around every kept wire, in a session of its own:
 # 6_4_fix_route after the last ECO (FLOW_FREED_LABEL=fix) and 6_6_last_route after the repair on
 # its extraction (FLOW_FREED_LABEL=last), each of which lists the nets that it freed in
-# reports/6_<label>_nets.txt. The timing ECO routes the whole block again (eco_route.tcl).
+# reports/6_<label>_nets.txt. The timing ECO has a stage of its own (eco_route.tcl).
 
 set flow_lib [file dirname [info script]]
 source $flow_lib/common.tcl
