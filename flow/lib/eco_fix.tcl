@@ -17,11 +17,12 @@ source $block_dir/route.tcl
 source $block_dir/fix.tcl
 
 set label $::env(FLOW_FIX_LABEL)
-set stages {fix {6_2_eco_route 6_3_fix 6_eco_drc.rpt} last {6_4_fix_route 6_5_last_repair 6_last_drc.rpt}}
+# Each pass frees the nets at the markers that the route before it left.
+set stages {fix {6_2_eco_route 6_3_fix 6_eco_drc.rpt} last {6_4_fix_route 6_5_last_repair 6_fix_drc.rpt}}
 if {![dict exists $stages $label]} {
   fail "FLOW_FIX_LABEL is $label, not one of [dict keys $stages]"
 }
-lassign [dict get $stages $label] source target drc_report
+lassign [dict get $stages $label] source target source_markers
 
 step "loading $source"
 set ::clock_tree_built 1
@@ -83,5 +84,5 @@ legalize_changed $masters
 
 # Route again only the touched nets and the kept nets whose wires the router could not keep.
 step "global routing of the freed nets"
-reroute_changed $before $label $fix_routing_adjustment $build/reports/$drc_report
+reroute_changed $before $label $fix_routing_adjustment $build/reports/$source_markers
 save_stage $target
