@@ -612,6 +612,16 @@ solve_done on the south edge over the curve zone, all on M5. Signals route
 on M2 to M7, and M8 and M9 carry the power grid. Taps stand every 25 um,
 and the placer's target density is 0.60.
 
+The first 30 um of the setup zone stay nearly empty. Only the grid input
+belongs there by the data flow, because the grid pins sit at the zone's
+east edge and the rest of the setup path sits beside the SRAMs that it
+writes. A target density near the utilization (0.42) fills the end with
+the grid input, the node row and the restriction, 100 to 200 um from the
+middle that they feed, and costs 10 to 20 ps of setup and the stall path.
+A target of 0.50 spreads the dense middle but needed more than three times
+the global router's overflow passes (runs/west-end.rst), so the target
+stays at 0.60.
+
 Outline
 -------
 
