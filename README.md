@@ -224,16 +224,15 @@ The test command, which CI runs on every landing:
     signoff run signoff/barinas_ltm.toml --only lock,design,bench,coverage,mutants
 
 `bash .ci/run` runs it after the model test, then the unit tests, the
-reset simulation and the mutant check, the flow through global placement,
-`signoff run --early` on the placed database, the floorplan and scan rule
-check, the stall-path slack and the scan shift simulation, each own check
-with its bad-input case. CI aims at 20 minutes. Its last landed run took
-567 s (the landing of commit d061988, 13 steps). `.ci/run` in a fresh clone
-of 097eec9 with an empty HOME passed 17 of 17 steps in 787 s (570 s for a
-clone of f6e0c43 earlier the same day), with the placement stages kept from an
-earlier build by their content keys.
-Built from nothing, as in a clone of 61f9930 (1,039 s in all), the flow to
-placement takes 429 s instead.
+reset simulation, the mutant check and the bench monitors, the flow through
+global placement, `signoff run --early` on the placed database, the
+floorplan, spare and scan rule checks, the stall-path slack and the scan
+shift simulation, each own check with its bad-input case. CI builds in a
+new, empty folder of its own on every run and refuses to start where build/
+already exists, so its flow to placement shows that the committed files
+build from nothing; it removes the folder after a pass. CI aims at 20
+minutes. Built from nothing, as in a clone of 61f9930 (13 steps, 1,039 s in
+all), the flow to placement took 429 s.
 
 Other project checks. They cover only what `signoff` does not measure.
 `make signoff` runs every one but the model test and the mutant check on
@@ -250,32 +249,47 @@ the final database (scripts/own_checks.sh), and CI runs those two.
 | `make scan-shift` and `make test-scan-shift` | a pattern pushed through each of the twelve chains of the netlist to scan_out, and that two swapped chains fail |
 | `make mutant-equiv` and `make test-mutant-equiv` | mutants 4 and 20 against the original reciprocal and edge weight units over every input, in place of the proof that the sign-off command stops at 20 s, and that two mutations that change the outputs fail |
 | `make survivor-monitors` and `make test-survivor-monitors` | watch-only monitors bound into the bench over all twelve runs, which count the conditions that survivors 3, 8, 14 and 30 need to reach a port (a red solution word taken before the solve wrote it, a shift of the red right-hand-side queue, an own-solution word from a queue, block 1 of the odd coarse row read after a reset before it is loaded) and require each count to be zero, and that two weakened monitors fail |
+| `make select-copies` and `make test-select-copies` | a watch-only monitor bound into the bench over all twelve runs that compares the six half-flag copies and the eight idle-select copies of the sequencer with the single register and the decode that they replace, in every gclk and clk cycle, and that a copy fed from the wrong stage and one reset to the wrong value fail |
+| `make test-spares` | that the flow's spare check (run at placement, after the tree's repair and in the final stage) fails on a resized and a removed spare |
+| `make ir-workload` | static IR drop with the SRAMs at their workload power alone, without the 1.8 mW that the sign-off analysis adds to each (signoff/barinas_ltm_workload.toml, runs/ir-workload.rst) |
 
 The block is flat, so there is no hierarchy to time flat.
 
 ## Build
 
     make place          # synthesis, floorplan, placement (build/barinas_ltm)
-    make gds            # clock tree, routing, timing ECO, last ECO, fill and GDS
+    make gds            # clock tree, routing, timing ECO, last ECO and last repair, fill and GDS
     make handoff        # GDS, abstract LEF, netlist, SPEF, SDC, and a late and an early Liberty model per corner
     make signoff        # every stage, the whole sign-off run and the own checks
     python3 -m model.gen_cases    # regenerate tests/cases from the model
 
-build/ should be a link to a folder under /var/cache. A stage reruns only
-when the content of its inputs changes (flow/stamp.py). The flow pins 4
-threads, and 14 for pin access and detailed routing. The timing ECO repairs
-the routed database with extracted parasitics, removes every signal wire,
-routes the block globally again and repairs on those routes as the
-global-route stage does (6_1_eco). A session of its own then routes the
-whole block in detail (6_2_eco_route). The last ECO (6_3_fix) repairs that
-route on its own extracted parasitics: two buffers on the clk input wire,
-slew and capacitance with a 220 um wire bound, a split of each net whose
-loads stay over the slew limit, and hold with a 10 ps margin. It frees only
-the touched nets, the nets whose wires run along a pin across a gcell line
-and the nets at or within 1 um of a marker that the timing ECO's route
-left. 6_4_fix_route routes those around every kept wire
-(runs/eco-fix.rst, runs/eco-incremental.rst). Both detailed routing stages of the whole block stop
-after 20 iterations (flow/barinas_ltm/detail.tcl).
+build/ should be a link to a folder under /var/cache, such as
+/var/cache/barinas_ltm/build, where the content keys let unchanged stages
+stand (CI makes a new, empty one for itself). A stage reruns only when the
+content of its inputs changes (flow/stamp.py). The flow pins 4 threads, and
+14 for pin access and detailed routing.
+
+Placement adds 16 groups of spare cells after the scan chains are stitched
+(flow/lib/spares.tcl, doc/integration.rst). The tree stage gives every
+clock gate's cluster a copy of the gate and builds one tree for the gate
+copies and the free registers. The timing ECO repairs the routed database
+with extracted parasitics, removes every signal wire, routes the block
+globally again and repairs on those routes as the global-route stage does
+(6_1_eco). A session of its own then routes the whole block in detail and
+times it on its own extraction (6_2_eco_route); `eco_reroute freed` in
+flow/barinas_ltm/eco.tcl routes only the freed nets instead, which missed
+setup in its only trial (runs/eco-incremental.rst). The last ECO (6_3_fix)
+repairs that route on its own extracted parasitics: two buffers on the clk
+input wire, slew and capacitance with a 220 um wire bound, a split of each
+net whose loads stay over the slew limit, and hold with a 10 ps margin. It
+frees only the touched nets, the nets whose wires run along a pin across a
+gcell line and the nets at or within 1 um of a marker that the route before
+it left, and 6_4_fix_route routes those around every kept wire
+(runs/eco-fix.rst). The same script then repairs once more on the
+extraction of that route (6_5_last_repair): it splits every net with a pin
+over 296 ps and repairs hold with a 13 ps margin, and 6_6_last_route routes
+the nets that it frees (runs/hold-margin.rst). Both detailed routing stages
+of the whole block stop after 20 iterations (flow/barinas_ltm/detail.tcl).
 `FLOW_NO_ECO=1` leaves both ECOs out. `make congestion-map` and
 `make clock-detours` read the global routes. Stage times on this machine are in runs/.
 
