@@ -89,13 +89,13 @@ each case; its state is in the README.
        80 ps skew target.
      - The tree builder builds the whole tree from the clock pin, and clock
        gates are per unit and stage group.
-     - skew script after each clock tree build (not yet run)
+     - make clock-skew after the tree stage and in the own checks on the final database
    * - 11
      - Medium
      - M6 and M8 are both horizontal, so M8 straps meet the lower grid only
        over M6 straps.
      - Vertical M7 straps between them, with the kit's cut pitches.
-     - grid check at placement; IR at sign-off (not yet run)
+     - grid check at placement; the ir check of every sign-off run
    * - 12
      - Medium
      - A pixel frame started during the base copy sees a half-copied base.

@@ -44,12 +44,12 @@ scan pins are 0.084 x 0.024 um shapes on M4 on the west edge.
      - s_pix_tdata[0] to [31], s_pix_tlast, s_pix_tready, s_pix_tuser,
        s_pix_tvalid
      - M5
-     - x = 397.728 to 401.088
+     - x = 420.384 to 423.744
    * - south
      - m_gain_tdata[0] to [31], m_gain_tlast, m_gain_tready, m_gain_tuser,
        m_gain_tvalid, solve_done
      - M5
-     - x = 395.904 to 399.360
+     - x = 417.984 to 421.440
    * - west
      - scan_in[i] and scan_out[i] side by side, i = 0 to 11
      - M4
