@@ -321,3 +321,58 @@ cts.rst.
      - 79,691 / not read
      - not read
      - the timing ECO keeps its whole reroute as the default (eco_reroute all): setup misses by 151.7 ps and 108 slew violations remain (eco-incremental.rst, fifth attempt)
+   * - base13 (new RTL, tree stage)
+     - 4df8e6d
+     - tree and its repair (4_cts)
+     - +1.5
+     - 0
+     - +7.3
+     - n/a
+     - n/a
+     - 80,074 / 97,169
+     - 54.2%
+     - the select copies cost nothing at placement (-1.8 ps against full-12's -5.9); the baseline of the trials below
+   * - trial S (spare cells)
+     - 4df8e6d with the spare stage
+     - tree and its repair (4_cts)
+     - 0.0
+     - 0
+     - +9.0
+     - n/a
+     - n/a
+     - 80,074 / 84,183 placed
+     - 54.4%
+     - 16 groups, 224 cells, every one kept to 4_cts; placement slack unchanged (spares.rst)
+   * - trial T (one clock tree)
+     - 4df8e6d with -no_insertion_delay
+     - global routing
+     - +35.4
+     - 0
+     - -1.1
+     - 0 tiles
+     - n/a
+     - 80,074 / 92,633
+     - 53.6%
+     - one tree for gate copies and free registers: hold buffers 9,796 to 4,442, no worst path shares only the clk pin (clock-trunk.rst)
+   * - int13 (spares and one tree, density 0.60)
+     - 6027f97
+     - global routing
+     - -0.5
+     - -0.5
+     - -2.1
+     - 0 tiles
+     - n/a
+     - 80,074 / 92,753
+     - 53.6%
+     - the combination reaches global routing with no overflow after 11 extra passes (west-end.rst)
+   * - d50 (as int13, density 0.50)
+     - 6027f97 with place_density 0.50
+     - global routing, stopped
+     - not reached
+     - not reached
+     - not reached
+     - 39 or more extra passes
+     - n/a
+     - 80,074 / 92,698 at 4_cts
+     - 53.7% at 4_cts
+     - the target density stays at 0.60; the west end's emptiness is explained by trials d42 and d50 (west-end.rst)
