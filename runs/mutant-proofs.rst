@@ -103,3 +103,45 @@ twelve runs. A probe on a copy of the RTL that loaded that block with other
 data in every reset cycle still passed all twelve runs. It is not
 committed, so survivor 14 rests on the per-reset check above, that probe
 and reasoning.
+
+Draw on the RTL of 4df8e6d
+--------------------------
+
+The RTL change of 4df8e6d (the select copies of the sequencer) changes the
+default draw. `signoff run signoff/barinas_ltm.toml --only mutants` on
+commit a353cf8 read:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 262 s
+   fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor on 4df8e6d
+     - On d061988
+     - Change
+   * - 3
+     - 4
+     - u_setup.u_reciprocal.g_stage[3].minus_one[12] stuck at 0
+   * - 8
+     - 8
+     - u_sequencer.u_queue_red_rhs.shift stuck at 0
+   * - 14
+     - 14
+     - u_sequencer.u_prolong.rst stuck at 0 in the load of block 1
+   * - 20
+     - 20
+     - bit 4 of entry * strength stuck at 1 in u_setup.u_east_weight
+   * - 29
+     - 30
+     - op_macro.color == c stuck at 0 in u_sequencer.aux_queue
+
+The old survivor 3 (a red solution word taken from the macro before the
+solve wrote it) is not in the new draw, and its slot holds a mutant that
+the bench catches. The reciprocal and edge-weight survivors are the same
+changes as before, so the proofs above and `make mutant-equiv` stand for
+them. With either one replaced by a caught mutant, the draw would reach
+26 of 30. The survivor monitors keep the numbers of the d061988 draw in
+their keys (m3, m8, m14, m30).
