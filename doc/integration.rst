@@ -10,13 +10,10 @@ grid, and the VDD and VSS pins are the M9 straps. What the ports do is
 specified in doc/interface.rst. This page covers how you place, connect,
 power and time the block.
 
-Figures on this page come from run full-12 (commit d061988), the latest
-routed database and the one that release 1.0 hands off (doc/release.rst),
-unless a table names another run. Full-12 built the block in one
-`make signoff` from a clean checkout. Its sign-off figures, hand-off port
-table, context table, timing models and constraints are equal to full-10's
-(commit c29caff) and full-11's, so the table headings below still name
-full-10, whose tables these are. The block is not signed off, and the
+Figures on this page come from run full-13 (commit 2c21049), the latest
+routed database and the one that release 1.1 hands off (doc/release.rst),
+unless a table names another run. Full-13 built the block in one
+`make signoff` from a clean checkout. The block is not signed off, and the
 README lists what is open.
 
 Outline and pins
@@ -161,48 +158,48 @@ bump pitch, the drop has to be recomputed.
 
 The SRAM power rests on the typical-only SRAM model, so every power and drop
 figure below is an estimate. On the workload the model gives each SRAM 2.82
-to 2.90 mW. The sign-off analysis adds the 1.8 mW per SRAM that the
+to 2.89 mW. The sign-off analysis adds the 1.8 mW per SRAM that the
 specification sets for IR analysis to that, so each SRAM draws about 4.6 mW
-there, and the block's power in it is 88.3 mW rather than the 70.3 mW of the
+there, and the block's power in it is 89.6 mW rather than the 71.6 mW of the
 workload alone. The second column below is the same static analysis with
 the SRAMs at their workload power alone, from
 signoff/barinas_ltm_workload.toml (``make ir-workload``, runs/ir-workload.rst).
 Both drops stay under the specification's 2%, and the sign-off analysis is
 the larger of the two.
 
-.. list-table:: Power and static IR drop (full-12, commit d061988)
+.. list-table:: Power and static IR drop (full-13, commit 2c21049)
    :header-rows: 1
 
    * - Figure
      - Sign-off analysis
      - SRAMs at workload power
    * - Power per SRAM
-     - 4.62 to 4.70 mW
-     - 2.82 to 2.90 mW
+     - 4.62 to 4.69 mW
+     - 2.82 to 2.89 mW
    * - Power of the ten SRAMs
      - 46.4 mW
      - 28.4 mW
    * - Power of the block
-     - 88.3 mW
-     - 70.3 mW
+     - 89.6 mW
+     - 71.6 mW
    * - Supply current at 0.63 V, per rail
-     - 140 mA
-     - 112 mA
+     - 142 mA
+     - 114 mA
    * - Static IR drop at the bump points, VDD
-     - 1.61% (11.3 mV)
-     - 1.44% (10.1 mV)
+     - 1.43% (10.0 mV)
+     - 1.27% (8.9 mV)
    * - Static IR drop at the bump points, VSS
-     - 1.58% (11.1 mV)
-     - 1.35% (9.4 mV)
+     - 1.59% (11.1 mV)
+     - 1.39% (9.8 mV)
 
-The three blocks of the SoC draw 264.8 mW (420 mA per rail) in the sign-off
-analysis and 210.8 mW (335 mA) on the workload alone.
+The three blocks of the SoC draw 268.7 mW (427 mA per rail) in the sign-off
+analysis and 214.7 mW (341 mA) on the workload alone.
 
 The block's drop is measured from ideal sources at the bump points, and the
 drop of the SoC's bumps and any metal above M9 adds to it. If the SoC holds
 the whole drop to 2% of the supply, the path from each bump to the straps
-may drop at most 0.39% (2.5 mV). With the current shared evenly by the
-eleven bumps of a rail (about 12.7 mA each), that is 0.19 ohm at most from each
+may drop at most 0.41% (2.6 mV). With the current shared evenly by the
+eleven bumps of a rail (about 12.9 mA each), that is 0.20 ohm at most from each
 bump to the straps under it. These bounds come from the sign-off analysis, whose drop is
 the larger.
 
@@ -241,21 +238,21 @@ generated from (by the checksum of 6_final.odb). The clock is propagated in
 every file, so time the block with its netlist and SPEF or with its model,
 never with an ideal clock.
 
-.. list-table:: Mean clock arrival at the registers (full-10, commit c29caff)
+.. list-table:: Mean clock arrival at the registers (full-13, commit 2c21049)
    :header-rows: 1
 
    * - Corner
      - Functional (ps)
      - Scan shift (ps)
    * - SS
-     - 447.4
-     - 436.7
+     - 471.4
+     - 472.6
    * - TT
-     - 346.8
-     - 340.0
+     - 359.5
+     - 361.3
    * - FF
-     - 288.2
-     - 283.8
+     - 295.6
+     - 297.7
 
 Each mode's files hold the mean arrival of that mode.
 
@@ -294,10 +291,10 @@ copies) gives each input's setup and hold requirement and each output's clock-to
 the worst bit of each bus, and the margin against the budget. The margins
 count the budget from the mean register arrival behind the clk pin (the mean
 arrival less the driver's delay) and include the clock uncertainty of 30 ps
-for setup and 8 ps for hold, without on-chip variation. The full-10 result
+for setup and 8 ps for hold, without on-chip variation. The full-13 result
 follows.
 
-.. list-table:: Port timing at SS (full-10, commit c29caff): insertion delay 372.2 to 458.3 ps, mean register arrival 430.3 ps behind the clk pin
+.. list-table:: Port timing at SS (full-13, commit 2c21049): insertion delay 379.1 to 486.3 ps, mean register arrival 448.2 ps behind the clk pin
    :header-rows: 1
 
    * - Port
@@ -308,122 +305,122 @@ follows.
      - Hold margin (ps)
    * - m_gain_tdata[31:0]
      - out
-     - 660.9 [7]
-     - 502.0 [25]
-     - 339.4
-     - 63.7
+     - 670.0 [20]
+     - 565.4 [3]
+     - 348.2
+     - 109.2
    * - m_gain_tlast
      - out
-     - 546.8
-     - 528.0
-     - 453.5
-     - 89.7
+     - 663.4
+     - 637.0
+     - 354.8
+     - 180.8
    * - m_gain_tready
      - in
-     - -59.0
-     - 277.8
-     - 218.7
-     - 144.5
+     - -7.7
+     - 348.9
+     - 149.5
+     - 91.3
    * - m_gain_tuser
      - out
-     - 576.9
-     - 559.6
-     - 423.4
-     - 121.3
+     - 648.5
+     - 623.5
+     - 369.7
+     - 167.3
    * - m_gain_tvalid
      - out
-     - 620.2
-     - 599.5
-     - 380.1
-     - 161.2
+     - 627.4
+     - 606.3
+     - 390.8
+     - 150.1
    * - rst_n
      - in
-     - -205.5
-     - 245.5
-     - 365.2
-     - 176.8
+     - -282.5
+     - 319.4
+     - 424.3
+     - 120.8
    * - s_grid_tdata[63:0]
      - in
-     - -174.2 [30]
-     - 260.2 [40]
-     - 333.9
-     - 162.1
+     - -256.9 [47]
+     - 344.9 [19]
+     - 398.7
+     - 95.3
    * - s_grid_tready
      - out
-     - 619.4
-     - 595.7
-     - 380.9
-     - 157.4
+     - 612.7
+     - 592.2
+     - 405.5
+     - 136.0
    * - s_grid_tuser
      - in
-     - -9.3
-     - 273.7
-     - 169.0
-     - 148.6
+     - 0.2
+     - 333.0
+     - 141.6
+     - 107.2
    * - s_grid_tvalid
      - in
-     - -5.6
-     - 262.5
-     - 165.3
-     - 159.8
+     - -17.1
+     - 337.1
+     - 158.9
+     - 103.1
    * - s_pix_tdata[31:0]
      - in
-     - -205.2 [3]
-     - 286.5 [12]
-     - 364.9
-     - 135.8
+     - -255.1 [0]
+     - 338.9 [26]
+     - 396.9
+     - 101.3
    * - s_pix_tlast
      - in
-     - -220.7
-     - 273.7
-     - 380.4
-     - 148.6
+     - -235.3
+     - 318.2
+     - 377.1
+     - 122.0
    * - s_pix_tready
      - out
-     - 595.3
-     - 571.7
-     - 405.0
-     - 133.4
+     - 648.0
+     - 623.2
+     - 370.2
+     - 167.0
    * - s_pix_tuser
      - in
-     - -219.3
-     - 273.0
-     - 379.0
-     - 149.3
+     - -276.7
+     - 338.1
+     - 418.5
+     - 102.1
    * - s_pix_tvalid
      - in
-     - -108.9
-     - 292.4
-     - 268.6
-     - 129.9
+     - -113.6
+     - 331.4
+     - 255.4
+     - 108.8
    * - scan_en (estimate)
      - in
-     - 771.9
-     - 159.0
-     - 8387.8
-     - 263.3
+     - 796.0
+     - 182.1
+     - 8345.8
+     - 258.1
    * - scan_in[11:0]
      - in
-     - -156.9 [10]
-     - 342.5 [5]
-     - 316.6
-     - 79.8
+     - -146.2 [10]
+     - 364.8 [5]
+     - 288.0
+     - 75.4
    * - scan_out[11:0]
      - out
-     - 802.9 [11]
-     - 587.4 [1]
-     - 197.4
-     - 149.1
+     - 802.7 [11]
+     - 563.1 [1]
+     - 215.5
+     - 106.9
    * - solve_done
      - out
-     - 584.7
-     - 566.7
-     - 415.6
-     - 128.4
+     - 621.3
+     - 600.7
+     - 396.9
+     - 144.5
 
 No arc at SS: s_grid_tlast.
 
-.. list-table:: Port timing at TT (full-10, commit c29caff): insertion delay 290.3 to 356.1 ps, mean register arrival 335.2 ps behind the clk pin
+.. list-table:: Port timing at TT (full-13, commit 2c21049): insertion delay 288.7 to 376.9 ps, mean register arrival 343.9 ps behind the clk pin
    :header-rows: 1
 
    * - Port
@@ -434,122 +431,122 @@ No arc at SS: s_grid_tlast.
      - Hold margin (ps)
    * - m_gain_tdata[31:0]
      - out
-     - 489.2 [7]
-     - 384.0 [25]
-     - 416.0
-     - 40.8
+     - 491.8 [20]
+     - 425.5 [3]
+     - 422.1
+     - 73.6
    * - m_gain_tlast
      - out
-     - 416.2
-     - 403.2
-     - 489.0
-     - 60.0
+     - 490.1
+     - 475.6
+     - 423.8
+     - 123.7
    * - m_gain_tready
      - in
-     - -71.6
-     - 226.2
-     - 326.4
-     - 101.0
+     - -23.5
+     - 272.2
+     - 269.6
+     - 63.7
    * - m_gain_tuser
      - out
-     - 436.1
-     - 423.3
-     - 469.1
-     - 80.1
+     - 478.8
+     - 465.0
+     - 435.1
+     - 113.1
    * - m_gain_tvalid
      - out
-     - 466.0
-     - 452.5
-     - 439.2
-     - 109.3
+     - 468.4
+     - 454.5
+     - 445.5
+     - 102.6
    * - rst_n
      - in
-     - -189.4
-     - 216.2
-     - 444.2
-     - 111.0
+     - -229.4
+     - 253.6
+     - 475.5
+     - 82.3
    * - s_grid_tdata[63:0]
      - in
-     - -158.3 [30]
-     - 222.6 [58]
-     - 413.1
-     - 104.6
+     - -207.8 [47]
+     - 268.9 [19]
+     - 453.9
+     - 67.0
    * - s_grid_tready
      - out
-     - 468.8
-     - 453.9
-     - 436.4
-     - 110.7
+     - 458.5
+     - 442.7
+     - 455.4
+     - 90.8
    * - s_grid_tuser
      - in
-     - -33.0
-     - 225.8
-     - 287.8
-     - 101.4
+     - -24.9
+     - 257.0
+     - 271.0
+     - 78.9
    * - s_grid_tvalid
      - in
-     - -34.0
-     - 217.1
-     - 288.8
-     - 110.1
+     - -38.0
+     - 260.7
+     - 284.1
+     - 75.2
    * - s_pix_tdata[31:0]
      - in
-     - -180.6 [3]
-     - 237.8 [12]
-     - 435.4
-     - 89.4
+     - -212.1 [0]
+     - 269.1 [12]
+     - 458.2
+     - 66.8
    * - s_pix_tlast
      - in
-     - -193.3
-     - 228.6
-     - 448.1
-     - 98.6
+     - -199.2
+     - 254.5
+     - 445.3
+     - 81.4
    * - s_pix_tready
      - out
-     - 455.8
-     - 438.8
-     - 449.4
-     - 95.6
+     - 492.0
+     - 472.7
+     - 421.9
+     - 120.8
    * - s_pix_tuser
      - in
-     - -192.7
-     - 228.2
-     - 447.5
-     - 99.0
+     - -226.6
+     - 267.3
+     - 472.7
+     - 68.6
    * - s_pix_tvalid
      - in
-     - -102.9
-     - 237.3
-     - 357.7
-     - 89.9
+     - -102.2
+     - 264.0
+     - 348.3
+     - 71.9
    * - scan_en (estimate)
      - in
-     - 669.6
-     - 121.4
-     - 8585.2
-     - 205.8
+     - 677.8
+     - 134.5
+     - 8568.3
+     - 201.4
    * - scan_in[11:0]
      - in
-     - -91.9 [10]
-     - 257.3 [5]
-     - 346.7
-     - 69.9
+     - -82.9 [10]
+     - 265.6 [5]
+     - 329.0
+     - 70.3
    * - scan_out[11:0]
      - out
-     - 641.7 [11]
-     - 449.0 [1]
-     - 263.5
-     - 105.8
+     - 632.0 [11]
+     - 424.5 [1]
+     - 281.9
+     - 72.6
    * - solve_done
      - out
-     - 440.1
-     - 428.1
-     - 465.1
-     - 84.9
+     - 460.5
+     - 447.3
+     - 453.4
+     - 95.4
 
 No arc at TT: s_grid_tlast.
 
-.. list-table:: Port timing at FF (full-10, commit c29caff): insertion delay 242.9 to 298.2 ps, mean register arrival 279.7 ps behind the clk pin
+.. list-table:: Port timing at FF (full-13, commit 2c21049): insertion delay 237.6 to 314.6 ps, mean register arrival 284.3 ps behind the clk pin
    :header-rows: 1
 
    * - Port
@@ -560,118 +557,118 @@ No arc at TT: s_grid_tlast.
      - Hold margin (ps)
    * - m_gain_tdata[31:0]
      - out
-     - 390.6 [7]
-     - 314.9 [25]
-     - 459.1
-     - 27.2
+     - 392.5 [20]
+     - 345.4 [3]
+     - 461.8
+     - 53.1
    * - m_gain_tlast
      - out
-     - 341.0
-     - 331.1
-     - 508.7
-     - 43.4
+     - 392.5
+     - 381.3
+     - 461.8
+     - 89.0
    * - m_gain_tready
      - in
-     - -74.5
-     - 196.6
-     - 384.8
-     - 75.1
+     - -27.9
+     - 230.4
+     - 333.6
+     - 45.9
    * - m_gain_tuser
      - out
-     - 354.9
-     - 344.8
-     - 494.8
-     - 57.1
+     - 384.0
+     - 372.6
+     - 470.3
+     - 80.3
    * - m_gain_tvalid
      - out
-     - 377.2
+     - 378.1
      - 367.2
-     - 472.5
-     - 79.5
+     - 476.2
+     - 74.9
    * - rst_n
      - in
-     - -175.9
-     - 198.8
-     - 486.2
-     - 72.9
+     - -195.9
+     - 216.8
+     - 501.6
+     - 59.5
    * - s_grid_tdata[63:0]
      - in
-     - -145.6 [30]
-     - 203.4 [58]
-     - 455.9
-     - 68.3
+     - -178.7 [47]
+     - 228.0 [19]
+     - 484.4
+     - 48.3
    * - s_grid_tready
      - out
-     - 383.0
-     - 370.6
-     - 466.7
-     - 82.9
+     - 369.7
+     - 357.2
+     - 484.6
+     - 64.9
    * - s_grid_tuser
      - in
-     - -41.1
-     - 197.3
-     - 351.4
-     - 74.4
+     - -36.8
+     - 217.8
+     - 342.5
+     - 58.5
    * - s_grid_tvalid
      - in
-     - -45.8
-     - 192.0
-     - 356.1
-     - 79.7
+     - -48.5
+     - 219.5
+     - 354.2
+     - 56.8
    * - s_pix_tdata[31:0]
      - in
-     - -162.5 [3]
-     - 211.0 [11]
-     - 472.8
-     - 60.7
+     - -183.8 [15]
+     - 230.7 [12]
+     - 489.5
+     - 45.6
    * - s_pix_tlast
      - in
-     - -173.3
-     - 204.3
-     - 483.6
-     - 67.4
+     - -176.0
+     - 221.4
+     - 481.7
+     - 54.9
    * - s_pix_tready
      - out
-     - 375.5
-     - 362.2
-     - 474.2
-     - 74.5
+     - 402.2
+     - 386.6
+     - 452.1
+     - 94.3
    * - s_pix_tuser
      - in
-     - -173.2
-     - 204.2
-     - 483.5
-     - 67.5
+     - -194.6
+     - 230.0
+     - 500.3
+     - 46.3
    * - s_pix_tvalid
      - in
-     - -95.2
-     - 206.5
-     - 405.5
-     - 65.2
+     - -94.5
+     - 228.2
+     - 400.2
+     - 48.1
    * - scan_en (estimate)
      - in
-     - 613.1
-     - 108.9
-     - 8697.2
-     - 162.8
+     - 613.6
+     - 106.2
+     - 8692.1
+     - 170.1
    * - scan_in[11:0]
      - in
-     - -56.7 [10]
-     - 214.7 [1]
-     - 367.0
-     - 57.0
+     - -48.8 [10]
+     - 222.7 [2]
+     - 354.5
+     - 53.6
    * - scan_out[11:0]
      - out
-     - 544.8 [11]
-     - 368.6 [1]
-     - 304.9
-     - 80.9
+     - 531.9 [11]
+     - 344.7 [1]
+     - 322.4
+     - 52.4
    * - solve_done
      - out
-     - 357.0
-     - 346.9
-     - 492.7
-     - 59.2
+     - 369.1
+     - 358.5
+     - 485.2
+     - 66.2
 
 No arc at FF: s_grid_tlast.
 
@@ -692,7 +689,7 @@ signoff/barinas_ltm.bumps.toml on an M9 pin of its rail.
 moves m_gain_tvalid to the north edge, and requires the check to fail on
 both.
 
-.. list-table:: Model against flat block, worst difference of slack, model less flat (full-10, commit c29caff)
+.. list-table:: Model against flat block, worst difference of slack, model less flat (full-13, commit 2c21049)
    :header-rows: 1
 
    * - Corner
@@ -701,22 +698,22 @@ both.
      - Output setup (ps)
      - Output hold (ps)
    * - SS
-     - +5.1 (s_grid_tvalid)
-     - -4.8 (s_grid_tdata[63:0])
-     - +0.6 (s_grid_tready)
+     - +4.6 (s_grid_tdata[63:0])
+     - -4.3 (s_grid_tdata[63:0])
+     - +0.5 (m_gain_tdata[31:0])
      - -0.5 (m_gain_tdata[31:0])
    * - TT
-     - +3.2 (s_grid_tdata[63:0])
-     - -3.0 (s_grid_tdata[63:0])
+     - +3.1 (s_grid_tdata[63:0])
+     - -2.9 (s_grid_tdata[63:0])
      - +0.5 (m_gain_tdata[31:0])
      - -0.5 (m_gain_tdata[31:0])
    * - FF
-     - +2.0 (s_grid_tdata[63:0])
-     - -2.1 (s_grid_tdata[63:0])
-     - +0.6 (m_gain_tdata[31:0])
+     - +2.1 (s_grid_tuser)
+     - -2.0 (s_grid_tdata[63:0])
+     - +0.5 (m_gain_tdata[31:0])
      - -0.5 (m_gain_tdata[31:0])
 
-Every port agrees within 5.1 ps at every corner, and the check passes. On
+Every port agrees within 4.6 ps at every corner, and the check passes. On
 full-7's views output hold did not agree (14 to 23 ps, the single late arc
 above); the early models close that gap.
 
@@ -725,9 +722,9 @@ Hand-off views
 
 ``make handoff`` writes every view into build/barinas_ltm/handoff/ and then
 runs the constraint writer, the context check and the port table. A failing
-check fails the target. The views of full-12 were written from its database
-(commit d061988), and `make handoff` passed on them, as it did on full-10's
-and full-11's.
+check fails the target. The views of full-13 were written from its database
+(commit 2c21049), and `make handoff` passed on them. Its abstract equals
+full-12's, so the pins and obstructions of release 1.0 stand.
 
 .. list-table::
    :header-rows: 1

@@ -1,40 +1,47 @@
-Barinas-LTM release 1.0
-=======================
+Barinas-LTM releases
+====================
 
-Release 1.0 is the hand-off of Barinas-LTM to the SoC integrator: the
-views that ``make handoff`` writes, at the commit that this page is part
-of. The views come from run full-12, which built every stage of commit
-d061988 from a clean checkout and an empty build folder. No later commit up
-to this release changes an input of any stage: at this commit,
-``make gds`` on full-12's build folder finds the inputs of every stage
-unchanged and remakes nothing. The integration notes
-(doc/integration.rst) tell you how to place, connect, power and time the
-block, and the interface page (doc/interface.rst) what its ports do.
+A release is the hand-off of Barinas-LTM to the SoC integrator: the views
+that ``make handoff`` writes from one clean ``make signoff`` of the
+release's commit. Releases are named by their commit. Tags may mark them in
+a local clone, but the landed repository carries only the branch. The
+integration notes (doc/integration.rst) tell you how to place, connect,
+power and time the block, and the interface page (doc/interface.rst) what
+its ports do. Both describe the latest release.
 
-**The block is not signed off.** The sign-off verdict of full-12 is
-SIGNOFF OPEN, and ``signoff run --release`` on the same database gives
-SIGNOFF FAIL, in both cases on the mutants check alone. Every other check
-passes. The mutants item stands in signoff/pending on a row that starts
-with 'tool:' (runs/mutant-proofs.rst), and none of its six survivors can
-change a port of the block. The release run, from a checkout of commit
-f6e0c43 on full-12's database, ended as follows:
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Run
+     - Verdict
+   * - 1.1
+     - the commit that adds these notes
+     - full-13 (commit 2c21049)
+     - SIGNOFF OPEN on mutants alone; no release run
+   * - 1.0
+     - 600d5c9
+     - full-12 (commit d061988)
+     - SIGNOFF OPEN on mutants alone; ``--release`` gives SIGNOFF FAIL on mutants alone
+
+Rebuilding a release
+--------------------
+
+Check out the release's commit and build it in an empty folder outside the
+checkout. The flow pins its thread counts, so a rebuild gives the same
+database.
 
 .. code-block:: text
 
-   fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
-   SIGNOFF FAIL barinas_ltm (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
-
-Views
------
-
-Build the views from this commit as follows. The flow pins its thread
-counts, so a rebuild gives the same database.
-
-.. code-block:: text
-
-   ln -s /var/cache/barinas_ltm/build build     # or any folder outside the checkout
+   git checkout 600d5c9                          # release 1.0, or the commit of 1.1
+   ln -s /var/cache/barinas_ltm/rebuild build    # an empty folder outside the checkout
    make signoff                                  # every stage, the sign-off run and the own checks
    make handoff                                  # the views in build/barinas_ltm/handoff/
+
+A build folder serves one commit at a time. The content keys of the stages
+rebuild whatever changed between the two releases, which is every stage
+from synthesis on, since the RTL differs.
 
 .. list-table::
    :header-rows: 1
@@ -56,39 +63,147 @@ counts, so a rebuild gives the same database.
    * - barinas_ltm_ports.rst, barinas_ltm_context.rst
      - Port timing table, and the models against the flat block
 
-Sign-off figures
-----------------
+IR drop, power and every path through a macro rest on the SRAM's typical
+timing and power view, so they are estimates in both releases.
 
-.. list-table::
+Release 1.1
+-----------
+
+Release 1.1 hands off the views of run full-13, which built every stage of
+commit 2c21049 from a clean checkout and an empty build folder
+(runs/full-13.rst). The commits after 2c21049 up to the release change only
+documents, run records, signoff/pending and runs/signoff.csv, none of which
+is an input of a stage.
+
+**The block is not signed off.** Full-13's verdict is SIGNOFF OPEN: 27
+checks pass, and the mutants check is open alone, at 25 of 30 caught
+against 26, on its 'tool:' row (runs/mutant-proofs.rst). Since the verdict
+is not SIGNOFF PASS, no ``signoff run --release`` was made on full-13.
+
+.. list-table:: Changes from release 1.0
+   :header-rows: 1
+
+   * - Area
+     - Release 1.0
+     - Release 1.1
+   * - RTL
+     - Freeze 94db090. One lane_half register, which synthesis merged with
+       the read stage's half flag, drove 96 operand multiplexers of both
+       lanes, and each macro's port multiplexers took their select from a
+       decode of the phase register.
+     - Freeze 4df8e6d. Six copies of the half flag, one per lane and
+       operand, and one register of the next cycle's idle decode per macro,
+       with the same cycle behaviour (``make select-copies``).
+   * - Floorplan
+     - Fixed outline, zones, macro columns, pins; target density 0.60
+     - Unchanged; the abstract's pins and obstructions are the same. The
+       empty west end is explained by trials (runs/west-end.rst).
+   * - Spare cells
+     - None
+     - 16 groups of 14 cells (224 cells, 24.5 um2) in the three zones,
+       gates and ties dont_touch, flops on register leaves of the tree
+       (doc/integration.rst, Spare cells)
+   * - Clock tree
+     - Two trees below the clk pin, one for the gate copies and one for
+       the free registers, sharing only the input buffers
+     - One tree for the gate copies and the free registers
+       (runs/clock-trunk.rst)
+   * - Flow
+     - Timing ECO with a whole reroute; last ECO on its extraction
+     - The routed timing ECO timed on its own extraction, with a setting
+       for a freed-net route (not used); a last repair on the extraction
+       of the last ECO's route, with a 13 ps hold margin and a 296 ps slew
+       aim (runs/hold-margin.rst)
+   * - CI
+     - Flow to placement in a persistent cache
+     - Flow to placement in an empty folder of its own on every run
+
+.. list-table:: Sign-off figures
    :header-rows: 1
 
    * - Item
-     - Result on full-12
+     - Release 1.0 (full-12)
+     - Release 1.1 (full-13)
    * - Setup at SS, 1.0 GHz
      - +24.0 ps
+     - +27.8 ps
    * - Hold at FF
      - +3.1 ps
-   * - Slew, capacitance, fanout
-     - no pin over at any corner
-   * - Port register arrival
-     - 43.7 ps from the mean at SS (50 ps allowed)
-   * - Static IR drop
-     - 1.61% VDD, 1.58% VSS (estimate)
-   * - Power on the workload
-     - 88.3 mW (estimate)
+     - +10.4 ps
+   * - Worst slew at SS, TT, FF (limit 320 ps)
+     - 311.7, 312.2, 317.9 ps
+     - 282.0, 281.7, 285.9 ps
+   * - Port register arrival at SS (50 ps allowed)
+     - 43.7 ps from the mean
+     - 20.9 ps from the mean
+   * - Mean register insertion delay at SS
+     - 447.4 ps
+     - 471.4 ps
+   * - Static IR drop (estimate)
+     - 1.61% VDD, 1.58% VSS
+     - 1.43% VDD, 1.59% VSS
+   * - Power in the sign-off analysis (estimate)
+     - 88.3 mW
+     - 89.6 mW
+   * - Cells, synthesized and routed
+     - 79,691, 98,203
+     - 80,064, 95,627
+   * - Utilization, routed
+     - 54.6%
+     - 54.2%
    * - Routing, DRC, LVS, equivalence, gate-level simulation
+     - pass
      - pass
    * - Mutants
      - 24 of 30 caught (26 needed), open
+     - 25 of 30 caught (26 needed), open
 
-IR drop, power and every path through a macro rest on the SRAM's typical
-timing and power view, so they are estimates.
+``make handoff`` passed on full-13's database. Every port of every model
+agrees with the flat block within 4.6 ps (10 ps allowed), the port table
+meets every budget with the worst hold margin 45.6 ps at FF (27.2 ps in
+1.0), and the abstract equals release 1.0's apart from its header, so the
+statistics and tone-apply blocks keep their pin positions.
 
-Limits of this release
-----------------------
+Not run for release 1.1:
 
-* Hold and slew pass with little in hand: 3.1 ps of hold at FF and the
-  worst slew 2.1 ps under the 320 ps limit. A change before the last ECO
-  can reopen both.
+* ``signoff run --release``, since the verdict is not SIGNOFF PASS.
+* A full run with the timing ECO's freed-net route. Its trial on full-13's
+  routed database met setup (runs/eco-incremental.rst), but the released
+  flow still routes the whole block again after the timing ECO.
+* The metal-only change that the spare cells serve; no spare is connected.
+
+Limits of release 1.1:
+
+* The SRAM clocks arrive 28 to 65 ps before the register mean at SS, and
+  the register insertion delay at SS is 24 ps longer than in 1.0, so the
+  SoC's tree must match a deeper block at the clk pin.
 * The SRAM model is typical only, at every corner.
 * The README lists every known weakness of the block and its flow.
+
+Release 1.0
+-----------
+
+Release 1.0, commit 600d5c9, handed off the views of run full-12, which
+built every stage of commit d061988 from a clean checkout and an empty
+build folder. No commit between d061988 and 600d5c9 changes an input of any
+stage: at 600d5c9, ``make gds`` on full-12's build folder found the inputs
+of every stage unchanged and remade nothing.
+
+**The block was not signed off.** The sign-off verdict of full-12 is
+SIGNOFF OPEN, and ``signoff run --release`` on the same database gives
+SIGNOFF FAIL, in both cases on the mutants check alone. Every other check
+passes. The release run, from a checkout of commit f6e0c43 on full-12's
+database, ended as follows:
+
+.. code-block:: text
+
+   fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
+   SIGNOFF FAIL barinas_ltm (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Limits of release 1.0:
+
+* Hold and slew passed with little in hand: 3.1 ps of hold at FF and the
+  worst slew 2.1 ps under the 320 ps limit. Release 1.1 takes both to the
+  hand-off margins.
+* The block carried no spare cells, so a functional fix needed new base
+  layers.

@@ -498,28 +498,85 @@ mode, and the first passes open every window of the die, so the router's
 work follows the die more than the 4,232 nets: its first pass took 17 min
 on 3 threads.
 
-Outcome of the fifth attempt
-----------------------------
+Outcome of the fifth attempt on full-12's database
+--------------------------------------------------
 
-The setting stays at ``all``, so the next full run routes the whole block
-again as full-12 did, and 6_2_eco_route now prints the extracted slack of
-that route. Trial F misses setup by 151.7 ps on the old RTL and leaves 6
-markers, and a full run cannot afford a second pass if the freed route
-misses on the new RTL. The eco-incremental row stays in signoff/pending
-with trial F's figure. To try the freed route on the new RTL, set
-``eco_reroute freed`` and read reports/6_eco_route_slack.txt after
-6_2_eco_route.
+Trial F misses setup by 151.7 ps on the old RTL and leaves 6 markers, and
+a full run could not afford a second pass if the freed route missed on the
+new RTL too. The setting therefore stayed at ``all`` for full-13, which
+routes the whole block again as full-12 did, and 6_2_eco_route now prints
+the extracted slack of that route.
 
-What was not run or checked in the fifth attempt:
+What was not run or checked on trial F:
 
-* The new RTL was not routed, since no routed database of it existed, so
-  whether the broadcast's removal saves setup in the freed route is not
-  known.
 * The worst path was read with an ideal clock only, and which of its nets
   the ECO added or freed was not listed.
 * The last ECO, the final stage, GDS and sign-off were not run on trial F.
 * The router ran on 3 threads against full-12's 14, so neither the times
   nor the 6 markers compare like for like.
-* The whole-reroute path with the new extraction at the end of 6_2 was not
-  run. Its routing is unchanged, and its extraction is the one that 6_3_fix
-  already makes.
+
+Fifth attempt on the new RTL (trial F2)
+---------------------------------------
+
+Once full-13 (commit 2c21049) had routed the new RTL, trial F2 ran the
+same two stages with ``eco_reroute freed`` on a copy of full-13's
+5_2_route, at 3 threads and a lower scheduling priority, beside full-13's
+own whole reroute. Its repair is full-13's to the cell:
+
+.. code-block:: text
+
+   setup_wns_ps 28.5          (5_2_route, extracted, before the ECO)
+   hold_wns_fast_ps -32.1
+   eco: 1900 cells added or resized
+   eco: 3703 nets touched
+   eco: 1064 nets with a wire along a pin across a gcell line
+   eco: 0 nets at or within 1 um of the markers of 5_2_route_drc.rpt
+   eco: 4766 nets to route again
+   [INFO DRT-0199]   Number of violations = 1739.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   route_markers 0
+   setup_wns_ps 28.6
+   setup_tns_ps 0.0
+   hold_wns_fast_ps -3.4
+   eco: routed: 97 slew and 0 capacitance violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-13, whole reroute
+     - trial F2, freed route
+   * - nets routed again
+     - 94,932 (every signal net)
+     - 4,766
+   * - 6_1_eco
+     - 14.6 min, 4 threads
+     - 4.7 min, 3 threads
+   * - 6_2_eco_route, routing
+     - 29.3 min, 14 threads
+     - 50.4 min, 3 threads at low priority
+   * - router markers
+     - 0
+     - 0
+   * - setup at SS (WNS, TNS), own extraction
+     - +27.3 ps, 0
+     - +28.6 ps, 0
+   * - hold at FF, own extraction
+     - -4.2 ps
+     - -3.4 ps
+   * - slew violations, own extraction
+     - 23
+     - 97
+
+With the broadcast gone, the freed route keeps setup: +28.6 ps against
+-151.7 ps on full-12's netlist, and 1.3 ps better than the whole reroute of
+the same repair. Hold is as good, and no marker is left. It leaves four
+times as many pins over the slew limit, all of which the last ECO repairs
+on the extraction of this route. The 6_1 stage is three times faster,
+since it skips the global route and repair of every net.
+
+Full-13 had started with the whole reroute before this trial could run, and
+release 1.1 is full-13, so ``eco_reroute`` stays at ``all`` at its commit
+and the eco-incremental row stays in signoff/pending. A full run with
+``eco_reroute freed`` is the next step. Trial F2 was carried on through the last ECO beside full-13 at low priority; it had not reached the final stage when this record was written, so its sign-off figures are not known.

@@ -65,3 +65,17 @@ The new one wrote to a scratch folder (OUT) and named full-12's build folder
 The other cells draw 41.82 mW in both runs, and the SRAMs' model 28.43 mW. Both rest on the SRAM's typical-only model and are estimates. No
 run was made at the slow corner or with the SRAMs' power from any other
 source.
+
+The same analysis on full-13's database (commit 2c21049), from a checkout
+of f27a00a with 4 cores:
+
+.. code-block:: text
+
+   signoff run signoff/barinas_ltm_workload.toml --only ir -j 4 --out OUT \
+     -D build=FULL13/barinas_ltm
+   PASS  ir           2 of 2 items passed, 640 s
+   drop/VDD 1.2704 % (at most 2), 8.89 mV at clkbuf_6_50__f_clk (320.544, 65.61)
+   drop/VSS 1.394 % (at most 2), 9.76 mV at clkbuf_6_61__f_clk (391.824, 60.48)
+
+against 1.43% and 1.59% in full-13's sign-off run, with the SRAMs at 2.82
+to 2.89 mW alone and 4.62 to 4.69 mW there.

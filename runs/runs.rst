@@ -376,3 +376,25 @@ cts.rst.
      - 80,074 / 92,698 at 4_cts
      - 53.7% at 4_cts
      - the target density stays at 0.60; the west end's emptiness is explained by trials d42 and d50 (west-end.rst)
+   * - trial F2 (timing ECO, freed route, new RTL)
+     - 2c21049 with eco_reroute freed, on full-13's 5_2_route
+     - 6_2_eco_route with its own extraction
+     - +28.6
+     - 0
+     - -3.4
+     - 0 tiles
+     - 0 router, deck not run
+     - 80,064 / not read
+     - not read
+     - with the broadcast gone the freed route keeps setup (whole reroute: +27.3, -4.2); 97 slew violations against 23 (eco-incremental.rst)
+   * - full-13 (routed, both ECOs, last repair, sign-off)
+     - 2c21049
+     - one make signoff from a clean checkout and an empty build folder, hand-off
+     - +27.8
+     - 0
+     - +10.4
+     - 0 tiles
+     - 0 router, 0 deck
+     - 80,064 / 95,627
+     - 54.2%
+     - SIGNOFF OPEN on mutants alone ('tool:' row); hold and slew with the hand-off margins; release 1.1 (full-13.rst, doc/release.rst)

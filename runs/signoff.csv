@@ -2,16 +2,16 @@ name,figure,value
 barinas_ltm,bench_lanes,2
 barinas_ltm,bench_pixel_latency,14
 barinas_ltm,bench_solve_cycles,18383
-barinas_ltm,cell_area_um2,15052.7
+barinas_ltm,cell_area_um2,14878.1
 barinas_ltm,core_area_um2,40744.7
 barinas_ltm,die_area_um2,43133.5
 barinas_ltm,excepted_endpoints,0
 barinas_ltm,exceptions,2
-barinas_ltm,hold_slack_ns,0.003108
+barinas_ltm,hold_slack_ns,0.010417
 barinas_ltm,period_ns,1
-barinas_ltm,power_mw,88.258
-barinas_ltm,setup_slack_ns,0.024032
+barinas_ltm,power_mw,89.567
+barinas_ltm,setup_slack_ns,0.027846
 barinas_ltm,solve_lane_cycles,36766
-barinas_ltm,synth_cells,79691
-barinas_ltm,timed_endpoints,60948
-barinas_ltm,wire_length_um,1.04853e+06
+barinas_ltm,synth_cells,80064
+barinas_ltm,timed_endpoints,60984
+barinas_ltm,wire_length_um,1.04504e+06

@@ -8,80 +8,82 @@ every pixel, two pixels per clock, through bilinear upsampling and an
 8-segment compression curve. It is one flat block on ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) with ten fakeram_256x64 macros.
 
-![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-10-route.png)
+![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-13-route.png)
 
-The picture shows the routed block of run full-12 (464.4 x 92.9 um): standard
-cells in blue, the macros in dark red, the M9 power straps in green and the
-routed wires of the clock nets in black (scripts/layout_png.py on
-6_final.def). It was drawn from full-10, and the pictures of full-11 and
-full-12 are the same file, byte for byte.
+The picture shows the routed block of run full-13 (464.4 x 92.9 um):
+standard cells in blue, the macros in dark red, the M9 power straps in green
+and the routed wires of the clock nets in black (scripts/layout_png.py on
+6_final.def).
 
-**The block is not signed off.** Run full-12 is one
+**The block is not signed off.** Run full-13 is one
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-d061988 with an empty build folder, which built every stage, both ECOs
-included, and ran the sign-off and the own checks in 2 h 46 min. Its
-verdict is SIGNOFF OPEN: 27 checks pass, and the one open item is mutants
-(24 of 30 caught, 26 needed), on a pending row that starts with 'tool:',
-since the command's proof stops at 20 s before it can replace two
-equivalent survivors (runs/mutant-proofs.rst). Its final DEF and netlist
-equal full-11's byte for byte. Setup passes at +24.0 ps, hold at +3.1 ps,
-and no pin is over the slew limit at any corner. Every clock item passes
-(port registers 43.7 ps from the mean, clock slew 37.5 ps), and routing,
-DRC and LVS are clean. Every own check passes: skew 65.2 ps at SS and
-36.7 ps at FF, utilization 54.6%, the stall path at +111.7 ps, the
-floorplan rules, scan shift, the reset simulation and the sweep time.
-`make handoff` passes on full-12's database (models within 5.1 ps of the
-flat block, worst hold margin 27.2 ps at FF), and doc/integration.rst
-carries its tables. runs/full-12.rst has the record, runs/eco-fix.rst the
-last ECO and runs/eco-incremental.rst the attempts at an incremental
-timing ECO.
+2c21049 with an empty build folder, which built every stage, both ECOs and
+the last repair included, and ran the sign-off and the own checks in
+2 h 48 min. Its verdict is SIGNOFF OPEN. 27 checks pass, and the one open item is mutants (25 of 30 caught, 26 needed), on a pending row that starts with 'tool:', since the command's proof stops at 20 s before it can replace two equivalent survivors (runs/mutant-proofs.rst). Setup passes at +27.8
+ps, hold at +10.4 ps at FF, and the worst slew is 285.9 ps at FF against the 320 ps limit (10.7% under). Every clock item
+passes (port registers 20.9 ps from the mean, clock slew 37.7
+ps), and routing, DRC and LVS are clean. Every own check passes: skew
+60.6 ps at SS and 44.8 ps at FF, utilization 54.2%, the stall path
+at +94.7 ps, the floorplan and spare rules, scan shift, the reset
+simulation and the sweep time. `make handoff` passes on full-13's database (every model within 4.6 ps of the flat block, worst hold margin 45.6 ps at FF), and its abstract equals full-12's, so the pins do not move.
+runs/full-13.rst has the record.
 
-**Release 1.0** (doc/release.rst, tag v1.0) hands full-12's views to the integrator
-without sign-off: `signoff run --release` on full-12's database gives
-SIGNOFF FAIL on the mutants check alone, and every other check passes.
+**Releases** are named by commit (doc/release.rst). Release 1.1, commit
+the commit that adds its notes to doc/release.rst, hands full-13's views to the integrator without sign-off, with spare
+cells, hold and slew margin in hand and one clock tree. Release 1.0, commit
+600d5c9, handed off full-12's views. Either rebuilds from its commit with
+`make signoff` and `make handoff` in an empty build folder.
 
-**RTL freeze.** The RTL is frozen at commit 94db090 (full-12 synthesized it
-to 79,691 cells, LANES = 2). It differs from the earlier freeze (7532b07) by
-the stall terms, which now come from look-ahead registers next to their
-buffers, equal cycle for cycle to the old rule (full-7's report of -49.3 ps
-into the stall registers is the reason), by narrower registers where
-fourteen flops held constant zeros, and by the form of two statements that
-Icarus did not elaborate. The outline is fixed in the floorplan settings at a
-die of 464.4 x 92.88 um (43,133 um2) and a core of 460.08 x 88.56 um, as
-doc/spec.rst (Outline) derives.
+**RTL freeze.** The RTL is frozen at commit 4df8e6d (full-13 synthesized it
+to 80,064 cells, LANES = 2). It differs from the earlier freeze (94db090) in
+the sequencer alone, by two sets of registered select copies with the same
+cycle behaviour. Full-12's setup report is the reason: its worst paths at
+sign-off (+24.0 ps) started at u_sequencer.phase[1] and reached the solution
+macros' write data through a decode and a 32-load buffer tree, and the
+single lane_half register (merged by synthesis with the read stage's half
+flag) drove 96 operand multiplexers of both lanes up to 350 um apart
+(-50.4 ps before the timing ECO on full-9n, a 220 um wire bound in the last
+ECO, and the failure of the fourth incremental ECO attempt). Each macro now
+has its own register of the next cycle's idle decode, and each lane and
+operand its own copy of the half flag (runs/west-end.rst gives the loads'
+placement). `make select-copies` compares every copy with the register and
+decode that it replaces in every cycle of the twelve bench runs. The outline
+is fixed in the floorplan settings at a die of 464.4 x 92.88 um (43,133 um2)
+and a core of 460.08 x 88.56 um, as doc/spec.rst (Outline) derives.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | +24.0 ps (pass) | full-12, d061988 |
-| Hold, 8 ps uncertainty | slack 0 or more | +3.1 ps at FF (pass) | full-12, d061988 |
-| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-12, d061988 |
-| Port register arrival | within 50 ps of the mean | 43.7 ps at SS, 29.8 ps at TT, 21.7 ps at FF (pass) | full-12, d061988 |
-| Stall path | positive slack at SS to every enable | +111.7 ps, extracted (own script) | full-12, d061988 |
-| Skew | 80 ps | 65.2 ps at SS, 36.7 ps at FF, extracted (own script, pass) | full-12, d061988 |
-| Clock slew | 60 ps | 37.5 ps at TT (pass) | full-12, d061988 |
-| Slew, capacitance | Liberty and SDC limits | no pin over at any corner; worst slew 317.9 ps at FF against 320 (pass) | full-12, d061988 |
-| SLVT share | 28% of cells at most | 1.3% | full-12, d061988 |
-| Utilization | 53% +/- 2 | 50.7% placed; 54.6% routed (pass) | full-12, d061988 |
-| Die area | at most 43,134 um2 | 43,133 um2 (goals pass) | full-12, d061988 |
-| Static IR drop | 2% per rail, 1.8 mW per macro | 1.61% VDD, 1.58% VSS (estimate: typical-only macro model) | full-12, d061988 |
-| Power | (reported) | 88.3 mW on the workload (estimate) | full-12, d061988 |
-| Routing, DRC, LVS | no marker, no open or short | 0 router markers; routing, drc, lvs, placement and grid pass | full-12, d061988 |
-| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-12, d061988 |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 79,691 synthesized, 98,203 routed, with LANES = 2 | full-12, d061988 |
-| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-12 sign-off run |
-| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-12 own checks |
-| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-12 sign-off run |
-| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass, on the RTL and on both netlists (gatesim) | full-12 sign-off run |
-| Coverage | 90% of lines and branches | pass | full-12 sign-off run |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 24 of 30 overall (open, 'tool:' row); control passes | full-12 sign-off run |
-| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | full-12 own checks |
-| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,199 to 1,200 flops; a pattern shifts through every chain of the final netlist | full-12 own checks |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | +27.8 ps (pass) | full-13, 2c21049 |
+| Hold, 8 ps uncertainty | slack 0 or more; 10 ps at FF in hand for the SoC's flat timing | +10.4 ps at FF, +18.0 ps at TT, +19.5 ps at SS (pass) | full-13, 2c21049 |
+| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-13, 2c21049 |
+| Port register arrival | within 50 ps of the mean | 20.9 ps at SS, 17.9 ps at TT, 16.3 ps at FF (pass) | full-13, 2c21049 |
+| Stall path | positive slack at SS to every enable | +94.7 ps, extracted (own script) | full-13, 2c21049 |
+| Skew | 80 ps | 60.6 ps at SS, 44.8 ps at FF, extracted (own script, pass) | full-13, 2c21049 |
+| Clock slew | 60 ps | 37.7 ps at TT (pass) | full-13, 2c21049 |
+| Slew, capacitance | Liberty and SDC limits; 5% in hand at every corner | worst slew 282.0, 281.7 and 285.9 ps at SS, TT and FF against 320 (10.7% under at worst); worst capacitance 16.62 fF against 23.04 (pass) | full-13, 2c21049 |
+| SLVT share | 28% of cells at most | 1.7% | full-13, 2c21049 |
+| Utilization | 53% +/- 2 | 50.8% placed; 54.2% routed (pass) | full-13, 2c21049 |
+| Die area | at most 43,134 um2 | 43,133 um2 (goals pass) | full-13, 2c21049 |
+| Static IR drop | 2% per rail, 1.8 mW per macro | 1.43% VDD, 1.59% VSS (estimate: typical-only macro model) | full-13, 2c21049 |
+| Power | (reported) | 89.6 mW in the sign-off analysis, with the 1.8 mW per macro added (estimate) | full-13, 2c21049 |
+| Routing, DRC, LVS | no marker, no open or short | 0 router markers; routing, drc, lvs, placement and grid pass | full-13, 2c21049 |
+| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-13, 2c21049 |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 80,064 synthesized, 95,627 routed, with LANES = 2 | full-13, 2c21049 |
+| Spare cells | (hand-off) | 16 groups, 224 cells, 24.5 um2, all kept to the final database | full-13, 2c21049 |
+| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-13 sign-off run |
+| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-13 own checks |
+| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-13 sign-off run |
+| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass, on the RTL and on both netlists (gatesim) | full-13 sign-off run |
+| Coverage | 90% of lines and branches | pass | full-13 sign-off run |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 25 of 30 overall (open, 'tool:' row); control passes (18 of 20) | full-13 sign-off run |
+| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | full-13 own checks |
+| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,200 to 1,201 flops (the 32 spare flops are in none); a pattern shifts through every chain of the final netlist | full-13 own checks |
 
 The randomized back-pressure run gives a gain stream identical, bit for bit,
 to the unstalled run: on the RTL in the bench item of the sign-off run, and
-on the synthesized and final netlists in its gatesim item (full-12).
+on the synthesized and final netlists in its gatesim item (full-13).
 
 ## What is closed and what is open
 
@@ -89,87 +91,106 @@ Closed:
 
 - The specification (doc/spec.rst), port-level behaviour (doc/interface.rst),
   integration notes (doc/integration.rst) and the design review table
-  (doc/design_review.rst), and the release notes of release 1.0
+  (doc/design_review.rst), and the release notes of releases 1.0 and 1.1
   (doc/release.rst).
 - The bit-exact Python model with its generated cases, and the full RTL of
-  every unit of the plan, frozen at 94db090.
+  every unit of the plan, frozen at 4df8e6d.
 - The self-checking bench of twelve runs, the sweep and macro-wrapper unit
-  tests and coverage, all passing; coverage now runs in CI.
-- Setup at sign-off (+24.0 ps on full-10 to full-12) and the stall path (+111.7 ps).
-  The stall terms come from look-ahead registers, +143.9 ps into the stall
-  registers at placement against -24.0 ps on full-7's netlist.
-- Hold (+3.1 ps at FF) and slew (no pin over at any corner) on full-10 to full-12,
-  closed in the last ECO on the final route's extracted parasitics
-  (runs/eco-fix.rst). Its causes: the timing ECO's whole reroute after its
-  repair (full-9: -2.9 ps on 10 scan inputs), the clk pin's wire alone to
-  both tree roots 213 and 266 um away (360 ps), and two broadcast nets whose
-  wire resistance design repair did not see in its own estimate.
-- Clocks and skew (runs/tree-balance.rst). Every gate copy drives a compact
-  cluster with no tree of its own, each SRAM has its own leaf buffer, and
-  leaf balancing runs again once the tree is legal. On full-10 every clock
-  item of the sign-off passes, and skew reads 65.2 ps at SS and 36.7 ps at
-  FF (full-8: 123.1 and 75.7 ps).
-- Utilization 54.6% routed, after the buffer on every flop output was
-  removed at its cause (runs/tree-area-skew.rst).
-- The fixed outline, zones sized from the units' area (runs/zones.rst), and
-  the estimate's layer capacitance from extraction
+  tests and coverage, all passing; coverage runs in CI.
+- Setup at sign-off (+27.8 ps on full-13) and the stall path (+94.7 ps).
+- Hold (+10.4 ps at FF) and slew (worst 285.9 ps at FF, 10.7% under the limit) on full-13, with the margin
+  that an SoC's flat timing takes: the last repair (6_5_last_repair) repairs
+  once more on the extraction of the last ECO's freed route, with a 13 ps
+  hold margin and a 296 ps slew aim (runs/hold-margin.rst). On full-12 the
+  last ECO had timed the new clock input nets as ideal wires, which cost
+  16 ps on every hop from the register tree into the gate-copy tree.
+- One clock tree (runs/clock-trunk.rst). The gate copies and the free
+  registers hang on the leaves of one tree below clkbuf_0_clk, so no worst
+  path shares only the clk pin. At the tree stage this halved the hold
+  buffers (9,796 to 4,442) and lowered skew at FF by 12 ps.
+- Spare cells (doc/integration.rst, runs/spares.rst): 16 groups of 14 cells
+  in the three zones, checked by the flow at placement, after the tree's
+  repair and in the final stage.
+- The lane_half broadcast and the write-data select, at their cause in the
+  RTL (4df8e6d).
+- Utilization 54.2% routed.
+- The fixed outline, zones sized from the units' area (runs/zones.rst), the
+  empty west end explained by trials (runs/west-end.rst), and the
+  estimate's layer capacitance from extraction
   (runs/estimate-vs-extraction.rst).
-- Routing: both ECOs' detailed routes and sign-off's routing, DRC and LVS
-  checks are clean on full-10. The last ECO routes only the nets it frees
-  (1,409 on full-10) around the kept wires, with no DRT-1231 stop.
-- The floorplan check reads routed wires, passes on full-10's routed
-  database, and its bad input also routes a net on M8.
+- Routing: every detailed route and sign-off's routing, DRC and LVS checks
+  are clean on full-13.
+- IR drop at the workload's power: 1.27% VDD and 1.39% VSS on full-13
+  against the sign-off analysis's 1.43% and 1.59% (runs/ir-workload.rst,
+  doc/integration.rst).
 - The hand-off scripts: stand-alone constraints per mode and corner, the port
   timing table and the context check of models and abstract (`make
-  handoff`), with a late and an early model per corner. `make handoff`
-  passes on full-10 to full-12: every port of every model agrees with the flat block
-  within 5.1 ps (10 ps allowed), and the port table meets every budget
-  (worst hold margin 27.2 ps at FF, doc/integration.rst).
+  handoff`), with a late and an early model per corner. `make handoff` passes on full-13: every port of every model agrees with the flat block within 4.6 ps (10 ps allowed), and the port table meets every budget (worst hold margin 45.6 ps at FF, doc/integration.rst).
+- CI builds the flow to placement in an empty folder of its own.
 
 Open (signoff/pending lists mutants and the incremental timing ECO with
 their figures):
 
-- Mutants: 24 of 30 caught overall against the bar of 26, on a 'tool:'
+- Mutants: 25 of 30 caught overall against the bar of 26, on a 'tool:'
   row. The check's proof runs under a CPU limit of 20 s, which `patience`
-  does not raise. Given 1,500 s, the same proof shows survivors 4 and 20
-  equivalent in about 40 s each, so on this block the command can't
-  replace them with new draws (runs/mutant-proofs.rst). `make mutant-equiv`
-  stands in for that proof. None of the six survivors can change a port
-  (below), so no test can catch them.
-- The timing ECO still routes every net again; only the last ECO routes
-  incrementally. Given the last ECO's routing (the fourth attempt, trial E
-  on full-10's stages), the timing ECO kept hold (+8.3 ps) but missed setup
-  by 52.4 ps and left 28 pins over the slew limit at sign-off: the
-  lane_half broadcast that it rebuffers is not timed on its new routes
-  before the last ECO (runs/eco-incremental.rst).
-- Sign-off of the release: release 1.0 (doc/release.rst) went on from
-  full-12's database, as the block's requirements allow for a fault of the
-  sign-off command, and `signoff run --release` on it fails on the mutants
-  check alone.
+  does not raise. Given 1,500 s, the same proof showed the reciprocal and
+  edge-weight survivors (3 and 20 of the present draw) equivalent in about
+  40 s each, so on this block the command can't replace them with new
+  draws (runs/mutant-proofs.rst). With either one replaced by a caught
+  mutant the draw would meet the bar. `make mutant-equiv` stands in for
+  that proof. None of the five survivors can change a port (below), so no
+  test can catch them.
+- The timing ECO still routes every net again in the released flow. Its
+  fifth attempt at routing only the nets that it frees (trial F2 on
+  full-13's routed database, runs/eco-incremental.rst) kept setup at
+  +28.6 ps and hold at -3.4 ps on its own extraction with no router marker,
+  against +27.3 and -4.2 ps for the whole reroute, but left 97 pins over
+  the slew limit against 23 for the last ECO to repair. It was run after
+  full-13 had started, so `eco_reroute` stays at `all` at release 1.1, and
+  no full run with the freed route has reached sign-off yet.
+- Sign-off of the release: releases 1.0 and 1.1 (doc/release.rst) went on
+  without sign-off, as the block's requirements allow for a fault of the
+  sign-off command. Full-13's verdict is SIGNOFF OPEN on the mutants check
+  alone, so no release run was made on it.
 
 Known weaknesses:
 
-- The lane_half broadcast of u_sequencer.g_split_own: one register drives
-  both lanes. It set setup to -50.4 ps before the timing ECO (full-9n) and
-  needed a wire-length bound in the last ECO for slew. A register per lane
-  in the RTL would remove it; the RTL was not changed.
-- The mutants check misses its bar on the default draw: 24 of 30 caught
-  overall against 26 (control logic passes, 18 of 20). None of the six
-  survivors can change a port with LANES = 2. Mutants 4 and 20 equal the
+- The mutants check misses its bar on the default draw: 25 of 30 caught
+  overall against 26 (control logic passes, 18 of 20). None of the five
+  survivors can change a port with LANES = 2. Survivors 3 and 20 equal the
   original on every output of their unit for all 8,192 divisors and all
-  65,536 table and strength pairs (`make mutant-equiv`), and the check's
-  own proof shows both equivalent when given 40 s instead of its 20 s. The
-  solve schedule depends only on the stall and reset, and with watch-only
-  monitors over all twelve runs (`make survivor-monitors`), the red
-  right-hand-side queue never held an entry (mutant 8), no residual read
-  found its word still queued (30), and every red solution word taken from
-  the macro during a solve was written earlier in that solve (3). No bench
-  reset lands on the coarse-row fetch that mutant 14 needs, and after each
-  of the 16 resets the block that it loads is loaded again before any
-  correction takes a value from it. So no run activates 14, and a copy of
-  the RTL that loads that block with other data in every reset cycle still
-  passed all twelve runs (a probe, not committed). On
-  redrawn samples (seeds 2 to 5) the bench catches 27 or 28 of 30.
+  65,536 table and strength pairs (`make mutant-equiv`, whose sed cases keep
+  the numbers 4 and 20 of the d061988 draw), and the check's own proof
+  shows both equivalent when given 40 s instead of its 20 s. The solve
+  schedule depends only on the stall and reset, and with watch-only
+  monitors over all twelve runs (`make survivor-monitors`, keyed by the
+  d061988 draw's numbers), the red right-hand-side queue never held an
+  entry (mutant 8), and no residual read found its word still queued (29,
+  formerly 30). No bench reset lands on the coarse-row fetch that mutant 14
+  needs, and after each of the 16 resets the block that it loads is loaded
+  again before any correction takes a value from it. So no run activates
+  14, and a copy of the RTL that loads that block with other data in every
+  reset cycle still passed all twelve runs (a probe, not committed).
+- The one tree is deeper than the two it replaced: the mean register
+  insertion delay at SS rose from 447.4 ps (full-12) to 471.4 ps, and the
+  SRAM clocks arrive 28 to 65 ps before the register mean at SS, because
+  each SRAM's leaf buffer sits beside a register leaf that balancing then
+  delays. Setup into the SRAMs pays for it (included in +27.8 ps), and the
+  SoC's tree must match the deeper insertion at the ports.
+- The spare cells are placed, not fixed, so a later legalization may move
+  them slightly; the flow checks only that each stays in its group. A
+  metal-only change must clear dont_touch on a spare gate before it
+  reconnects it.
+- The first 30 um of the west end stay nearly empty (runs/west-end.rst).
+  A target density of 0.50 spread the dense middle but was stopped in
+  global routing after 39 or more overflow passes, so its extracted timing
+  is not known.
+- The last ECO and the last repair each free about 1,000 nets that they did
+  not touch, by the rule that frees nets whose wires run along a pin across
+  a gcell line, and route them again.
+- CI built the flow to placement from nothing in a fresh clone of f27a00a
+  in 1,224 s for 20 steps, 24 s over the 20-minute aim, while full-13 ran
+  beside it.
 - With two lanes the write queues never hold more than one entry, so the
   sequencer's over-full holds (rtl/ltm_sequencer.sv, the room checks on the
   solution and right-hand-side loads) never fire. The lines that coverage
@@ -180,14 +201,15 @@ Known weaknesses:
 - The timing ECO repairs with extracted parasitics, but its detailed routing
   redoes every net along a new global route, so the repaired nets do not
   keep their extracted wires; the last ECO repairs after it for that reason.
-- Hold and slew pass with little in hand on full-12 (as on full-10 and full-11): 3.1 ps of hold at FF
-  (the last ECO aimed at 10 ps) and the worst slew 2.1 ps under 320 ps at
-  FF. The last ECO's route of its freed nets moved hold by 6.7 to 10.6 ps in
-  its trials, so a later change anywhere before it can reopen both.
-- The last ECO splits slow nets by a database edit, so its repair session
-  reads the new nets as ideal wires until they are routed; sign-off judges
-  them on the final extraction. Its clk input buffers are BUFx12f in LVT,
-  while the tree uses BUFx12 and BUFx8.
+- Hold and slew margins rest on one repair after the last route. On
+  full-13 the last ECO's freed route moved hold by 0.4 ps and the last
+  repair's route left 10.4 of the 13 ps it aimed at, but on full-12 the
+  same kind of route moved hold by up to 16 ps (runs/hold-margin.rst), so
+  the 3 ps of aim above the hand-off rests on two runs.
+- The last ECO and the last repair split slow nets by a database edit, so
+  each repair session reads its own new nets as ideal wires until they are
+  routed; the next repair or sign-off judges them on extraction. The clk
+  input buffers are BUFx12f in LVT, while the tree uses BUFx12 and BUFx8.
 - The stage's overflow count reads the router's congestion report, which
   the router writes only when tiles overflow (full-1 wrote none, and the
   router's own final report on the same database showed no overflow). The
@@ -211,6 +233,10 @@ Known weaknesses:
 - Four flops of the right-hand-side write queues hold constant ones
   (address bit 7 of each entry, since those queues take only coarse-level
   words); the twelve constant-zero flops of full-7 are removed.
+- The select copies of 4df8e6d are checked against the single register and
+  decode that they replace with LANES = 2 and on the RTL only; a copy loaded
+  with the half flag gated by the operation's valid bit would pass every
+  bench run, since no invalid operation carries the flag.
 - Placement results move by tens of picoseconds between logically equal
   netlists, so one run is no margin.
 - The bench holds every unstalled solve to its exact length (18,383
@@ -231,8 +257,9 @@ shift simulation, each own check with its bad-input case. CI builds in a
 new, empty folder of its own on every run and refuses to start where build/
 already exists, so its flow to placement shows that the committed files
 build from nothing; it removes the folder after a pass. CI aims at 20
-minutes. Built from nothing, as in a clone of 61f9930 (13 steps, 1,039 s in
-all), the flow to placement took 429 s.
+minutes. In a fresh clone of f27a00a with an empty HOME, `.ci/run` passed
+20 of 20 steps in 1,224 s, the flow to placement taking 453 s, while
+full-13 ran beside it.
 
 Other project checks. They cover only what `signoff` does not measure.
 `make signoff` runs every one but the model test and the mutant check on
@@ -277,8 +304,9 @@ with extracted parasitics, removes every signal wire, routes the block
 globally again and repairs on those routes as the global-route stage does
 (6_1_eco). A session of its own then routes the whole block in detail and
 times it on its own extraction (6_2_eco_route); `eco_reroute freed` in
-flow/barinas_ltm/eco.tcl routes only the freed nets instead, which missed
-setup in its only trial (runs/eco-incremental.rst). The last ECO (6_3_fix)
+flow/barinas_ltm/eco.tcl routes only the freed nets instead, which met
+setup on full-13's database but has not yet run to sign-off
+(runs/eco-incremental.rst). The last ECO (6_3_fix)
 repairs that route on its own extracted parasitics: two buffers on the clk
 input wire, slew and capacitance with a 220 um wire bound, a split of each
 net whose loads stay over the slew limit, and hold with a 10 ps margin. It
