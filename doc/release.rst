@@ -17,7 +17,7 @@ its ports do. Both describe the latest release.
      - Run
      - Verdict
    * - 1.1
-     - the commit that adds these notes
+     - b945d90
      - full-13 (commit 2c21049)
      - SIGNOFF OPEN on mutants alone; no release run
    * - 1.0

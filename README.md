@@ -29,7 +29,7 @@ simulation and the sweep time. `make handoff` passes on full-13's database (ever
 runs/full-13.rst has the record.
 
 **Releases** are named by commit (doc/release.rst). Release 1.1, commit
-the commit that adds its notes to doc/release.rst, hands full-13's views to the integrator without sign-off, with spare
+b945d90, hands full-13's views to the integrator without sign-off, with spare
 cells, hold and slew margin in hand and one clock tree. Release 1.0, commit
 600d5c9, handed off full-12's views. Either rebuilds from its commit with
 `make signoff` and `make handoff` in an empty build folder.
