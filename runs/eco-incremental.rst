@@ -579,4 +579,4 @@ since it skips the global route and repair of every net.
 Full-13 had started with the whole reroute before this trial could run, and
 release 1.1 is full-13, so ``eco_reroute`` stays at ``all`` at its commit
 and the eco-incremental row stays in signoff/pending. A full run with
-``eco_reroute freed`` is the next step. Trial F2 was carried on through the last ECO beside full-13 at low priority; it had not reached the final stage when this record was written, so its sign-off figures are not known.
+``eco_reroute freed`` is the next step. Trial F2 was carried on beside full-13 at low priority through the last ECO (6_3_fix: 949 nets freed) and was stopped during that ECO's detailed route, to end the session between runs, so its last-repair and sign-off figures are not known.
