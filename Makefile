@@ -1,6 +1,7 @@
 # Barinas-LTM build
 
 include flow/flow.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/$(BLOCK).toml
 SIGNOFF_JOBS ?= 11
