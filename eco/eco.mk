@@ -26,3 +26,50 @@ $(ECO_SOURCES)/patched: $(ECO_BUILD)/sources.key
 # Synthesis of the patched RTL, the reference of the ECO's equivalence check
 $(ECO_BUILD)/1_synth.v: $(ECO_SOURCES)/patched
 	$(MAKE) --no-print-directory -f flow/flow.mk synth DESIGN_JSON=eco/design.json BUILD=$(ECO_BUILD)
+
+# Layout: spare connections on the release 1.1 database, routing of the changed nets alone
+# around every kept wire, and the final views
+ECO_ENV := FLOW_BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD)
+ECO_LIBRARY := $(LIBRARY) flow/lib/eco_edit.tcl flow/lib/routing.tcl flow/lib/extracted.tcl flow/lib/extract.tcl $(FLOW_SETUP) $(CONSTRAINTS)
+eco_logged = 2>&1 | tee $(ECO_BUILD)/logs/$(1).log | { grep --line-buffered -E '$(PROGRESS)' || true; }
+
+.PHONY: eco-edit eco-route eco-final eco-gds
+eco-edit: $(ECO_BUILD)/eco_1_edit.odb
+eco-route: $(ECO_BUILD)/eco_2_route.odb
+eco-final: $(ECO_BUILD)/6_final.odb
+eco-gds: $(ECO_BUILD)/6_final.gds
+
+$(ECO_BUILD)/eco_1_edit.key: $(BUILD)/6_final.odb FORCE
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	@$(STAMP) $(BUILD)/6_final.odb eco/edit.tcl $(ECO_LIBRARY)
+
+$(ECO_BUILD)/eco_1_edit.odb: $(ECO_BUILD)/eco_1_edit.key
+	@echo "flow: spare connections of the ECO"
+	rm -f $@
+	$(ECO_ENV) $(OPENROAD) eco/edit.tcl $(call eco_logged,eco_1_edit)
+
+$(ECO_BUILD)/eco_2_route.key: $(ECO_BUILD)/eco_1_edit.odb FORCE
+	@$(STAMP) $(ECO_BUILD)/eco_1_edit.odb eco/route.py eco/splice.py $(ECO_LIBRARY)
+
+$(ECO_BUILD)/eco_2_route.odb: $(ECO_BUILD)/eco_2_route.key
+	@echo "flow: routing of the ECO's nets"
+	rm -f $@
+	$(ECO_ENV) ECO_THREADS=4 openroad -python -exit -no_init eco/route.py $(call eco_logged,eco_2_route)
+	$(ECO_ENV) openroad -python -exit -no_init eco/splice.py $(call eco_logged,eco_3_splice)
+	test -s $@
+
+$(ECO_BUILD)/6_final.key: $(ECO_BUILD)/eco_2_route.odb FORCE
+	@$(STAMP) $(ECO_BUILD)/eco_2_route.odb eco/final.tcl eco/checks.tcl flow/lib/final.tcl $(ECO_LIBRARY)
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/6_final.key
+	@echo "flow: final views of the ECO"
+	rm -f $@ $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v
+	$(ECO_ENV) $(OPENROAD) eco/final.tcl $(call eco_logged,6_final)
+
+$(ECO_BUILD)/6_final_gds.key: $(ECO_BUILD)/6_final.odb FORCE
+	@$(STAMP) $(ECO_BUILD)/6_final.def flow/lib/gds.sh
+
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final_gds.key
+	@echo "flow: GDS of the ECO"
+	rm -f $@
+	bash flow/lib/gds.sh $(ECO_BUILD) 2>&1 | tee $(ECO_BUILD)/logs/6_gds.log | { grep -E '^\[(ERROR|WARNING)' || true; }

@@ -32,46 +32,24 @@ diff -ru a/rtl/ltm_grid_in.sv b/rtl/ltm_grid_in.sv
    input  logic        rearm,
    output logic        head_valid,
    output logic [63:0] head_data,
-@@ -25,7 +27,9 @@
+@@ -25,6 +27,7 @@
    logic                  accept;
    logic                  closing;
    logic                  open;
 +  logic                  drop;
    logic [8:0]            grid_count;
-+  logic [8:0]            grid_count_step;
    logic                  pin_valid;
    logic [63:0]           pin_data;
-   logic                  pin_user;
-@@ -44,6 +48,7 @@
-   // Count grid beats at the pin and close after the last one
-   assign accept = s_grid_tvalid & s_grid_tready;
-   assign closing = accept & ~s_grid_tuser & (grid_count == 9'(GRID_BEATS - 1));
-+  assign grid_count_step = grid_count + 9'd1;
- 
-   always_ff @(posedge clk) begin
-     if (rst) begin
-@@ -56,13 +61,38 @@
-         open <= 1'b1;
-       end
-       if (closing) begin
--        grid_count <= '0;
-+        grid_count[8:1] <= '0;
+@@ -60,6 +63,25 @@
        end else if (accept && !s_grid_tuser) begin
--        grid_count <= grid_count + 9'd1;
-+        grid_count[8:1] <= grid_count_step[8:1];
+         grid_count <= grid_count + 9'd1;
        end
-     end
-   end
- 
-+  // Hold only the lowest bit at 0 while dropping. The count is 0 when drop is set and
-+  // cannot carry past bit 0, so the whole count stays 0 and closing cannot fire.
-+  always_ff @(posedge clk) begin
-+    if (rst || drop) begin
-+      grid_count[0] <= 1'b0;
-+    end else if (closing) begin
-+      grid_count[0] <= 1'b0;
-+    end else if (accept && !s_grid_tuser) begin
-+      grid_count[0] <= grid_count_step[0];
++
++      // Hold only the lowest bit at 0 while dropping. The count is 0 when drop is set and
++      // cannot carry out of bit 0, so the whole count stays 0 and closing cannot fire.
++      if (drop) begin
++        grid_count[0] <= 1'b0;
++      end
 +    end
 +  end
 +
@@ -85,13 +63,10 @@ diff -ru a/rtl/ltm_grid_in.sv b/rtl/ltm_grid_in.sv
 +      drop <= 1'b1;
 +    end else if (accept && s_grid_tlast) begin
 +      drop <= 1'b0;
-+    end
-+  end
-+
-   // Pin register
-   always_ff @(posedge clk) begin
-     pin_data <= s_grid_tdata;
-@@ -70,7 +100,7 @@
+     end
+   end
+ 
+@@ -70,7 +92,7 @@
    end
  
    always_ff @(posedge clk) begin
