@@ -5,8 +5,9 @@ The block plan was read against the requirements before design work, by
 readers who had no part in it, each working concrete cases through it. Every
 fault below was shown with a failing case and fixed in the plan before the
 specification was written. Cases 19 and 20 came from a second reading of the
-plan and the requirements. The last column names the test or run that covers
-each case; its state is in the README.
+plan and the requirements, and cases 21 to 25 from the change of release 1.2
+(below). The last column names the test or run that covers each case; its
+state is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +159,89 @@ each case; its state is in the README.
        hardware change, because the single stall is a requirement.
      - bench gaps and stress (pixel gaps freeze grid loading and the
        output stays bit-exact); the source rule itself is not simulated
+
+Release 1.2 change
+------------------
+
+The change for release 1.2, grid frame realignment on s_grid_tlast
+(doc/interface.rst, Frame realignment), was read in the same way against
+the requirements, the plan and the released RTL, documents and testbench.
+Cases 21 to 24 came from that reading, and the plan was fixed for each.
+Ordinary operation was found safe, since the locked testbench sends TLAST on
+every 300th grid beat and starts its frame again after each reset. Case 25
+was found when the change was mapped onto release 1.1's netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - 21
+     - High
+     - A frame of 299 grid beats with TLAST on the last never closes. The
+       setup unit has taken 299 beats with its frame open, grid starvation
+       holds the stall, and the curve path freezes. A source that sends
+       grid frame f only after the pixel frames of base f-1 start waits for
+       a solve_done that never comes. A reset of the block in mid-frame
+       does the same.
+     - Spare gates cannot end a frame early, because the setup unit counts
+       300 beats itself. The block takes the missing beats from the next
+       frame and then drops through its TLAST. doc/interface.rst requires
+       the source to send its next frame at once after such a frame, and
+       states that a source that waits leaves the block frozen, as release
+       1.1 does.
+     - patched bench size_wide (a short frame, then a full frame sent
+       without waiting) and reset (a block reset in mid-frame while the
+       source sends on); the frame after the TLAST beat exact
+   * - 22
+     - High
+     - Gating accept with drop adds a NAND2 and an INV, with up to 80 um of
+       wire to spare_setup3 and back, on the s_grid_tvalid path into the
+       beat count and pin register. That path had about 120 ps at SS with
+       on-chip variation, and the added 120 to 140 ps leaves 0 to -30 ps.
+     - drop acts on the unit's reset terms of the count and pin_valid only,
+       so the s_grid_tvalid path gains no gate. closing cannot fire in the
+       drop state, because the count stays at 0.
+     - setup at SS in the ECO's sign-off; port table of release 1.2's
+       views
+   * - 23
+     - High
+     - s_grid_tlast has no load in release 1.1, so the port buffering at
+       placement gave it no buffer. Taken straight into a NAND2 or AOI22,
+       the port fails the electrical check's port-buffer item.
+     - A spare BUFx2 is the pin's only load, and every use of TLAST is
+       taken after it.
+     - electrical check (port buffer) in the ECO's sign-off
+   * - 24
+     - Medium
+     - The spare DFFHQNx1 is in no scan chain and keeps clocking in shift
+       with D from shifting flops. Its value at capture is unknown to
+       pattern generation, and through the count and pin_valid it makes
+       their captures unknown too.
+     - scan_en is a term of the flop's D input, so drop is a known 0 at
+       every capture. The specification names it as the one functional
+       flop outside the chains apart from the reset synchronizer's first
+       stage.
+     - scan shift simulation on the ECO's netlist, with drop held at 0
+       while scan_en is high
+   * - 25
+     - High
+     - In release 1.1's netlist, synthesis merged the unit's reset with NOT
+       closing into one AND2x4 that feeds the D logic of grid_count[3] to
+       [8] and of s_grid_tready. Joining drop to that term, as the plan
+       had it, holds s_grid_tready low in the drop state, so no beat and no
+       TLAST is taken again until the block is reset. Gating the count bits
+       after the AND2x4 adds a gate on the s_grid_tvalid path (case 22).
+     - drop holds only grid_count[0], whose D gate has a reset input of its
+       own, and pin_valid at 0. The count is 0 when drop is set and cannot
+       carry out of bit 0, so it stays 0 and closing cannot fire. The RTL
+       patch is written the same way (doc/spec.rst, Grid frame
+       realignment).
+     - patched bench extremes, size_wide, stress, reset and backpressure
+       (every error frame dropped up to its TLAST, no run hangs), on the
+       patched RTL and in gatesim on the ECO's netlist; equivalence of the
+       ECO's netlist with a synthesis of the patched RTL

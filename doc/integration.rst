@@ -10,11 +10,12 @@ grid, and the VDD and VSS pins are the M9 straps. What the ports do is
 specified in doc/interface.rst. This page covers how you place, connect,
 power and time the block.
 
-Figures on this page come from run full-13 (commit 2c21049), the latest
-routed database and the one that release 1.1 hands off (doc/release.rst),
-unless a table names another run. Full-13 built the block in one
-`make signoff` from a clean checkout. The block is not signed off, and the
-README lists what is open.
+Figures on this page come from run full-13 (commit 2c21049), the routed
+database that release 1.1 hands off and on which release 1.2 makes its
+metal-only change (doc/release.rst), unless a table or paragraph names
+another run. Full-13 built the block in one `make signoff` from a clean
+checkout. The figures of the change itself come from trial eco-1. The block
+is not signed off, and the README lists what is open.
 
 Outline and pins
 ----------------
@@ -137,6 +138,28 @@ and up. The fix's own sign-off configuration can then keep base_layers in
 its [frozen] table, since every spare is already placed. The rows, taps,
 supplies and fill do not change.
 
+Release 1.2 connects 12 spares of the setup zone (doc/spec.rst, Grid frame
+realignment), and the ECO cleared dont_touch on those 12 cells alone. The
+spares left for a later fix are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Cells left (ties not counted)
+   * - spare_setup0, spare_setup2
+     - all 12 of each
+   * - spare_setup1
+     - all but its two BUFx2 (10)
+   * - spare_setup3
+     - its second INVx1 and second DFFHQNx1 (2)
+   * - spare_middle0 to spare_middle7, spare_curve0 to spare_curve3
+     - all 12 of each
+
+That leaves 36 cells in the setup zone, 96 in the middle zone and 48 in the
+curve zone. spare_setup3 is the group nearest the grid pins, so a later fix
+there takes its gates from spare_setup1, about 27 um further west.
+
 Power
 -----
 
@@ -255,6 +278,49 @@ never with an ideal clock.
      - 297.7
 
 Each mode's files hold the mean arrival of that mode.
+
+Grid frame end
+^^^^^^^^^^^^^^
+
+In releases 1.0 and 1.1 s_grid_tlast has no load and no arc in the models.
+From release 1.2 it drives one spare BUFx2 (spare_setup3_buf0) at about
+x = 42 um, y = 68 um, about 40 um of wire from the pin, and reaches the drop
+register through three more spare buffers and three x1 gates. It keeps the
+380 ps input budget of the other grid inputs. The port tables below are
+release 1.1's, in which s_grid_tlast has no arc. In release 1.2's views it
+gains a setup and a hold arc, since it now has a load.
+
+With the first buffer alone, the path from s_grid_tlast missed hold at FF by
+12.0 ps, because the spare flop's clock arrives 28 ps after the clock of the
+reference register from which the port budgets count. Three more spare
+buffers (spare_setup3_buf1, spare_setup1_buf0 and spare_setup1_buf1) delay
+TLAST, and hold is then met at FF. The new paths read as follows after
+extraction of trial eco-1:
+
+.. list-table:: Paths of the grid frame realignment (trial eco-1)
+   :header-rows: 1
+
+   * - Path
+     - Check
+     - Slack (ps)
+   * - s_grid_tlast to drop
+     - setup at SS
+     - +337.5
+   * - s_grid_tuser through closing to drop
+     - setup at SS
+     - +121.8
+   * - s_grid_tvalid to drop
+     - hold at FF
+     - +19.2
+   * - drop to grid_count[0]
+     - hold at FF
+     - +80.7
+   * - whole block, worst path
+     - setup at SS
+     - +27.8, as release 1.1
+   * - whole block, worst path
+     - hold at FF
+     - +10.4, as release 1.1
 
 Timing models
 -------------
@@ -766,6 +832,28 @@ The SRAM has a typical view only, so its arcs are the same in every model and
 every figure that runs through it is an estimate. Of the ports, only scan_en
 has paths into the macros (their enables). VDD and VSS appear in the models
 as plain input pins.
+
+Notes for the statistics block
+------------------------------
+
+From release 1.2 the block uses s_grid_tlast to find the start of the next
+frame after a frame of another length (doc/interface.rst, Frame
+realignment). Your grid source must therefore:
+
+* set s_grid_tlast on the last beat of every frame, the 300th grid beat, and
+  on no other beat, since any beat with TLAST ends the drop state;
+* after a frame that it ended early, or after a reset of this block alone in
+  mid-frame, send its next frame at once, without waiting on the pixel
+  stream, on solve_done or on the gain stream, because the block is still
+  inside its own frame and stays frozen until the missing beats arrive;
+* after any such error, send the configuration again with the next frame if
+  it sends configuration only when it changes.
+
+A reset of your block alone in mid-frame, followed by a frame sent again
+from its first beat, costs one solve with an unspecified base, and neither
+the abandoned nor the repeated frame is solved. The frame after them is
+solved exactly. Release 1.1 stays offset after it until this block is
+reset.
 
 Acceptance by the tone-apply block
 ----------------------------------

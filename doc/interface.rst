@@ -57,7 +57,7 @@ Ports
      - in
      - 1
      - north
-     - high on the 300th grid beat (not used by the block)
+     - end of frame, high on the 300th grid beat
    * - s_grid_tvalid, s_grid_tready
      - in, out
      - 1, 1
@@ -111,8 +111,9 @@ A grid frame is any number of configuration beats followed by 300 grid beats.
 A configuration beat (s_grid_tuser high) writes the register at tdata[23:16]
 with tdata[15:0]; the register map is in doc/spec.rst. Grid beat n carries
 the nodes x = 4 (n mod 10) + i of row y = n div 10 in tdata[16i+15:16i], for
-i = 0 to 3, as signed Q4.11 log2 luminance. The block counts the 300 grid
-beats itself; s_grid_tlast is not checked.
+i = 0 to 3, as signed Q4.11 log2 luminance. The source sets s_grid_tlast on
+the 300th grid beat of every frame and on no other beat. The block counts the
+300 grid beats itself, and its frame ends at its own 300th grid beat.
 
 The grid stream is accepted from the end of reset, and after each solve_done,
 until the 300th grid beat of a frame. It is then held off for the whole
@@ -121,6 +122,64 @@ accepted again from the cycle after solve_done. Configuration therefore never
 arrives during a solve. A configuration beat sent between two grid beats of
 one frame is applied when it is accepted, and the base of that frame is then
 unspecified; later frames are not affected.
+
+Frame realignment
+^^^^^^^^^^^^^^^^^
+
+From release 1.2 the block checks s_grid_tlast on its 300th grid beat, so
+that it finds the source's frames again after a frame of another length.
+Releases 1.0 and 1.1 ignore s_grid_tlast. In them, every frame after such an
+error is offset by the same number of beats until the block is reset.
+
+If the 300th grid beat carries TLAST, nothing else happens. With every frame
+of 300 grid beats and TLAST on the last, the block behaves cycle for cycle as
+release 1.1 does. Outside the drop state below, TLAST on any other beat is
+ignored.
+
+If the 300th grid beat comes without TLAST, the frame is solved as usual and
+solve_done is asserted, but the base is unspecified, and so are the gains of
+the pixel frames that use it. The block then enters a drop state. From the
+cycle after solve_done it accepts and discards every beat, configuration
+beats included, up to and including the first accepted beat with TLAST
+high, whatever its s_grid_tuser. The next beat starts a new frame, and every
+frame that starts after the TLAST beat is solved exactly. While the block
+drops, s_grid_tready keeps its normal timing, so the discarded beats are
+taken at full rate. A reset of the block clears the drop state.
+
+Configuration beats that the block discards are not applied, while those
+that it takes into the frame without TLAST are. A source that sends its
+configuration only when it changes must therefore send it again after an
+error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source error
+     - What the block takes as its frame
+     - Source frames not solved
+   * - Long frame (more than 300 grid beats)
+     - Its configuration beats and first 300 grid beats; the rest is
+       discarded up to TLAST.
+     - The long frame
+   * - The source abandons a frame and sends it again from its first beat
+       (a reset of the source alone, for example)
+     - The abandoned beats and the first beats of the repeated frame; the
+       rest of the repeated frame is discarded up to its TLAST.
+     - The abandoned and the repeated frame
+   * - Short frame (TLAST before the 300th grid beat)
+     - The short frame and the first beats of the next frame; the rest of
+       the next frame is discarded up to its TLAST.
+     - The short and the next frame
+   * - Reset of the block inside a frame, the source sending on
+     - The rest of the source's frame and the first beats of the next
+       frame; the rest of the next frame is discarded up to its TLAST.
+     - The cut and the next frame
+
+Each case costs one solve with an unspecified base. After a short frame or a
+reset of the block in mid-frame, the block is still inside its own frame and
+waits for the missing beats. Grid starvation holds the stall until they
+arrive, as in any frame, so the source must then send its next frame at once
+(Integration rules).
 
 Pixel and gain streams
 ----------------------
@@ -212,6 +271,11 @@ sources must not make one stream wait on the other:
   because the line's last gains are still in the pipeline.
 * The gain sink must accept every gain beat without waiting for more input
   beats.
+* After a grid frame that it ended early (TLAST before the 300th grid beat),
+  or one that a reset of the block cut, the grid source must send its next
+  frame at once, without waiting on the pixel stream, on solve_done or on
+  the gain stream. A source that waits leaves the block frozen, as release
+  1.1 does.
 
 A source may pause within a frame; the block then freezes and resumes with no
 loss.
@@ -225,18 +289,19 @@ third rising edge after rst_n rises. In that time s_grid_tready,
 s_pix_tready, m_gain_tvalid and solve_done are low, so no transfer happens.
 s_grid_tready rises at the fourth rising edge after rst_n rises at the
 earliest.
-Reset clears every frame in progress, returns the configuration registers to
-their reset values and discards the base, so the pixel stream waits for a new
-solve. The first cycle after reset can carry a grid beat if s_grid_tready is
-high in it.
+Reset clears every frame in progress and the drop state, returns the
+configuration registers to their reset values and discards the base, so the
+pixel stream waits for a new solve. The first cycle after reset can carry a
+grid beat if s_grid_tready is high in it.
 
 Scan
 ----
 
 With scan_en high, every flop except the reset synchronizer's first stage
-shifts along one of twelve chains from scan_in[i] to scan_out[i], the clock
-gates pass the clock, and the macro enables are held low. The chains are
-stitched after placement; until then scan_out is low.
+and the grid input's drop register shifts along one of twelve chains from
+scan_in[i] to scan_out[i], the clock gates pass the clock, and the macro
+enables are held low. The drop register is held at 0 while scan_en is high.
+The chains are stitched after placement; until then scan_out is low.
 
 Integration
 -----------

@@ -16,6 +16,11 @@ its ports do. Both describe the latest release.
      - Commit
      - Run
      - Verdict
+   * - 1.2
+     - the commit that adds these notes
+     - trial eco-1, the ECO on full-13's database
+     - base configuration: full-13's, SIGNOFF OPEN on mutants alone; ECO
+       configuration: no sign-off run on trial eco-1
    * - 1.1
      - b945d90
      - full-13 (commit 2c21049)
@@ -34,7 +39,7 @@ database.
 
 .. code-block:: text
 
-   git checkout 600d5c9                          # release 1.0, or the commit of 1.1
+   git checkout 600d5c9                          # release 1.0, or the commit of 1.1 or 1.2
    ln -s /var/cache/barinas_ltm/rebuild build    # an empty folder outside the checkout
    make signoff                                  # every stage, the sign-off run and the own checks
    make handoff                                  # the views in build/barinas_ltm/handoff/
@@ -64,7 +69,168 @@ from synthesis on, since the RTL differs.
      - Port timing table, and the models against the flat block
 
 IR drop, power and every path through a macro rest on the SRAM's typical
-timing and power view, so they are estimates in both releases.
+timing and power view, so they are estimates in every release.
+
+Release 1.2
+-----------
+
+Release 1.2 realigns the grid stream on s_grid_tlast (doc/interface.rst,
+Frame realignment). In release 1.1 a grid frame of another length, such as
+the one left when the statistics block is reset alone in mid-frame, offsets
+every later frame until this block is reset. The change is a metal-only ECO
+on release 1.1's routed database, so the cells, their places and the base
+layers are those of full-13.
+
+The frozen design is unchanged: its RTL, testbench, constraints and flow
+scripts are release 1.1's, and make still rebuilds full-13's database. The
+change lives in eco/. ``make eco-sources`` applies its patches to a copy in
+build/barinas_ltm_eco/sources/, and ``make eco-final`` and ``make eco-gds``
+(eco/eco.mk) build the change from build/barinas_ltm/6_final.odb into
+build/barinas_ltm_eco/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - eco/rtl.patch
+     - The drop register in ltm_grid_in, with s_grid_tlast and scan_en
+       brought to the unit (doc/spec.rst, Grid frame realignment)
+   * - eco/tb.patch
+     - Error frames in five runs of the bench, each with a source that
+       keeps sending
+   * - eco/edit.tcl
+     - Finds the spares, the unit's reset and the nets to cut by query on
+       full-13's final database, connects 12 spares and removes the wires
+       of the nets whose pins change
+   * - eco/route.py
+     - Routes those nets alone, in a scratch copy of the design in which
+       every other net is special wiring
+   * - eco/splice.py
+     - Copies the new wires into the edited database
+   * - eco/final.tcl
+     - Final database, DEF, netlist and SPEF with the fill kept, the spare
+       rules and the timing of the new paths
+   * - signoff/barinas_ltm_eco.toml
+     - The ECO's sign-off configuration
+
+The ECO adds, removes, moves and resizes no cell. Every wire outside the
+change is kept exactly, because the router works on the scratch copy and
+only the changed nets' wires are copied back. The change's wires run on M2
+to M5 with cuts V1 to V4. M1 and M6 to M9 are unchanged.
+
+.. list-table:: Changes from release 1.1
+   :header-rows: 1
+
+   * - Area
+     - Release 1.1
+     - Release 1.2
+   * - Grid stream
+     - s_grid_tlast ignored
+     - Frame realignment on s_grid_tlast; after a short frame or a block
+       reset in mid-frame the source must send its next frame at once
+   * - RTL
+     - Freeze 4df8e6d
+     - Freeze 4df8e6d with eco/rtl.patch: the drop register, which holds
+       grid_count[0] and pin_valid at 0
+   * - Testbench
+     - Twelve runs
+     - The same twelve runs with the error frames of eco/tb.patch
+   * - Layout
+     - Full-13
+     - Full-13 with 12 spares of the setup zone connected and 22 nets
+       routed again (trial eco-1)
+   * - Sign-off
+     - signoff/barinas_ltm.toml
+     - Also signoff/barinas_ltm_eco.toml, with a [frozen] table that starts
+       from full-13's final database and keeps base_layers, pins, outline,
+       ports and M1, M8 and M9, and without the allow entry for
+       s_grid_tlast
+
+The patched bench adds these error frames. After each, the frame that
+starts after the TLAST beat must be exact, solve_done must keep its
+one-cycle pulse, and no run may hang. The bench names each solve whose base
+is unspecified and does not compare it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Error frame
+   * - extremes
+     - Long frame of 301 grid beats
+   * - size_wide
+     - Short frame, then a full frame sent without waiting
+   * - stress
+     - Frame abandoned and sent again from its first beat
+   * - reset
+     - Reset of the block inside a frame while the source keeps sending
+   * - backpressure
+     - Frame without TLAST, ended by TLAST on a configuration beat; TLAST
+       on the last configuration beat of a normal frame
+
+The locked bench passes unchanged on the patched RTL
+(eco/design_locked_bench.json), with release 1.1's figures: a solve of
+18,383 cycles and a latency of 14.
+
+**The block is not signed off.** The base configuration judges release
+1.1's database, which the frozen flow rebuilds, and its verdict is
+full-13's: SIGNOFF OPEN on the mutants check alone. The ECO's configuration
+includes the same locked limits, names the patched design and bench, and
+adds the [frozen] table and the ECO's own targets: no cell added, removed,
+moved or resized, no net routed again beyond the change's 22, and release
+1.1's hand-off margins (hold 10 ps at FF, slew and capacitance 5% under
+every limit). The figures of trial eco-1 come from the ECO's final stage on
+its own extraction, not from a sign-off run.
+
+.. list-table:: Frozen figures
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 (full-13)
+     - Release 1.2 (trial eco-1)
+   * - Cells added, removed, moved or resized
+     -
+     - none
+   * - Nets routed again
+     -
+     - 22, the nets whose pins change
+   * - Spare cells connected
+     - 0 of 224
+     - 12 of 224
+   * - Layers changed
+     -
+     - M2 to M5, V1 to V4
+   * - Setup at SS, 1.0 GHz
+     - +27.8 ps
+     - +27.8 ps
+   * - Hold at FF
+     - +10.4 ps
+     - +10.4 ps
+   * - s_grid_tlast to drop, setup at SS
+     - no path
+     - +337.5 ps
+
+The other new paths are in doc/integration.rst (Grid frame end).
+
+Not run for release 1.2:
+
+* ``signoff run --release``, which is made only on a SIGNOFF PASS.
+* A source that waits after a short frame or a block reset in mid-frame.
+  The patched bench always sends on, and such a source leaves the block
+  frozen by design, as in release 1.1.
+* A full run with the timing ECO's freed-net route. Outside the change,
+  release 1.2 keeps release 1.1's wires.
+
+Limits of release 1.2:
+
+* After a short frame or a reset of this block in mid-frame, the block
+  recovers only if the source sends its next frame at once.
+* drop is in no scan chain and is 0 at every capture, so scan patterns do
+  not test the gates that set it.
+* spare_setup3, the group nearest the grid pins, has one INVx1 and one
+  DFFHQNx1 left.
+* The limits of release 1.1 stand.
 
 Release 1.1
 -----------

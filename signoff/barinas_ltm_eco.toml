@@ -46,10 +46,33 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "in scan shift the synchronizer's second stage takes its scan input, so the first stage drives nothing; rst_n is held inactive while the chains shift"
 
-# Metal-only change: every cell of release 1.1 stays in place with its size, and the first
-# metal and the top two supply layers are untouched
+# Metal-only change: every cell of release 1.1 stays in place with its size. The changed nets
+# are routed on M2 to M5, so M6 to M9 stay as they are. M1 cannot be held: each new pin
+# connection lands a VIA12 whose bottom enclosure is M1 metal.
 [frozen]
 start = "$base/6_final.odb"
 keep = ["base_layers", "pins", "outline", "ports"]
-layers = ["M1", "M8", "M9"]
-reason = "release 1.2 connects spare cells of release 1.1 in the upper layers only"
+layers = ["M6", "M7", "M8", "M9"]
+reason = "release 1.2 connects spare cells of release 1.1 with wires on M2 to M5 only"
+
+# Targets of the metal-only change: the 22 nets whose pins it changes are the only ones
+# routed again
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 22
