@@ -49,14 +49,24 @@ $(ECO_BUILD)/eco_1_edit.odb: $(ECO_BUILD)/eco_1_edit.key
 	$(ECO_ENV) $(OPENROAD) eco/edit.tcl $(call eco_logged,eco_1_edit)
 
 $(ECO_BUILD)/eco_2_route.key: $(ECO_BUILD)/eco_1_edit.odb FORCE
-	@$(STAMP) $(ECO_BUILD)/eco_1_edit.odb eco/route.py eco/splice.py $(ECO_LIBRARY)
+	@$(STAMP) $(ECO_BUILD)/eco_1_edit.odb eco/route.py eco/splice.py eco/check_route.tcl $(ECO_LIBRARY)
 
+# Route, splice and check up to four times, each pass keeping the changed nets away from the
+# markers of the one before.
+ECO_ROUTE_PASSES := 1 2 3 4
 $(ECO_BUILD)/eco_2_route.odb: $(ECO_BUILD)/eco_2_route.key
 	@echo "flow: routing of the ECO's nets"
-	rm -f $@
-	$(ECO_ENV) ECO_THREADS=4 openroad -python -exit -no_init eco/route.py $(call eco_logged,eco_2_route)
-	$(ECO_ENV) openroad -python -exit -no_init eco/splice.py $(call eco_logged,eco_3_splice)
-	test -s $@
+	rm -f $@ $(ECO_BUILD)/reports/eco_keepouts.txt
+	@for pass in $(ECO_ROUTE_PASSES); do \
+	  echo "eco: routing pass $$pass"; \
+	  $(ECO_ENV) ECO_THREADS=4 openroad -python -exit -no_init eco/route.py $(call eco_logged,eco_2_route_$$pass) || exit 1; \
+	  $(ECO_ENV) openroad -python -exit -no_init eco/splice.py $(call eco_logged,eco_3_splice_$$pass) || exit 1; \
+	  $(ECO_ENV) openroad -exit -no_init -threads 4 eco/check_route.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco_4_check_$$pass.log | grep -E '^(eco|FLOW FAIL)' || true; \
+	  markers=$$(sed -n 's/^eco_route_markers //p' $(ECO_BUILD)/logs/eco_4_check_$$pass.log); \
+	  test -n "$$markers" || { echo "FLOW FAIL: the route check of pass $$pass gave no count"; exit 1; }; \
+	  test "$$markers" -eq 0 && exit 0; \
+	done; \
+	echo "FLOW FAIL: markers next to the changed nets after $(words $(ECO_ROUTE_PASSES)) passes"; rm -f $@; exit 1
 
 $(ECO_BUILD)/6_final.key: $(ECO_BUILD)/eco_2_route.odb FORCE
 	@$(STAMP) $(ECO_BUILD)/eco_2_route.odb eco/final.tcl eco/checks.tcl flow/lib/final.tcl $(ECO_LIBRARY)

@@ -86,6 +86,74 @@ proc reset_input {register reset} {
   fail "no input of [$gate getName] comes from [$reset getName]"
 }
 
+# Highest routing level that a net's wire reaches, 0 for a net without a wire.
+proc wire_level {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set level 0
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+      set level [expr {max($level, [[$decoder getLayer] getRoutingLevel])}]
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+      set level [expr {max($level, [[[$decoder getTechVia] getTopLayer] getRoutingLevel])}]
+    } elseif {$op == $::odb::dbWireDecoder_VIA} {
+      set level [expr {max($level, [[[$decoder getVia] getTopLayer] getRoutingLevel])}]
+    }
+  }
+  return $level
+}
+
+# Nets of a buffer tree below a net, the net itself first.
+proc buffer_tree {net} {
+  set nets {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+        lappend pending [[output_iterm [$iterm getInst]] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# Of the nets given that feed logic, the one with a pin nearest an instance whose wire stays
+# within the ECO's routing layers, since a net that is routed again loses its wires on the
+# layers above, and a net between two buffers would load the path that it buffers.
+proc nearest_net {nets inst} {
+  global route_top_level
+  set best ""
+  foreach net $nets {
+    set logic 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_buffer [$iterm getInst]]} {
+        set logic 1
+      }
+    }
+    if {!$logic || [wire_level $net] > $route_top_level} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set gap [distance [$iterm getInst] $inst]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $net
+        set best_gap $gap
+      }
+    }
+  }
+  if {$best eq ""} {
+    fail "no net of [[lindex $nets 0] getName] stays within the routing layers"
+  }
+  return $best
+}
+
 proc distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -138,26 +206,6 @@ if {$open_term eq ""} {
   fail "no input of [$tready_gate getName] comes from a gate on the reset"
 }
 
-# tvalid after the port buffers: the first net from the port that feeds logic
-set valid [[$block findBTerm s_grid_tvalid] getNet]
-while {1} {
-  set next ""
-  foreach iterm [$valid getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    if {![is_buffer [$iterm getInst]]} {
-      set next ""
-      break
-    }
-    set next [[output_iterm [$iterm getInst]] getNet]
-  }
-  if {$next eq ""} {
-    break
-  }
-  set valid $next
-}
-
 # tready in true polarity: the logic net behind the output buffers
 set ready [[$block findBTerm s_grid_tready] getNet]
 while {[is_buffer [driver $ready]]} {
@@ -172,7 +220,7 @@ set last [[$block findBTerm s_grid_tlast] getNet]
 if {[llength [$last getITerms]] != 0} {
   fail "s_grid_tlast already has a load"
 }
-foreach {label net} [list reset_n $reset_n reset $reset_high open_term $open_term valid $valid ready $ready last $last] {
+foreach {label net} [list reset_n $reset_n reset $reset_high open_term $open_term ready $ready last $last] {
   puts "eco: $label is [$net getName]"
 }
 
@@ -212,30 +260,12 @@ close $out
 set low [$block findNet ${prefix}_low]
 set high [$block findNet ${prefix}_high]
 
-# Scan enable: the branch of its tree nearest the group
-set scan_nets {}
-set pending [list [[$block findBTerm $scan_enable_port] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  lappend scan_nets $net
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
-      lappend pending [[output_iterm [$iterm getInst]] getNet]
-    }
-  }
-}
-set scan_branch ""
-foreach net $scan_nets {
-  foreach iterm [$net getITerms] {
-    set gap [distance [$iterm getInst] $cell(nor0)]
-    if {$scan_branch eq "" || $gap < $scan_gap} {
-      set scan_branch $net
-      set scan_gap $gap
-    }
-  }
-}
-puts "eco: scan_en branch [$scan_branch getName], [ord::dbu_to_microns $scan_gap] um from the group"
+# tvalid and scan_en: the branch of each buffer tree nearest the group, after the port buffer
+set routing_layers [expr {[info exists ::env(ECO_LAYERS)] ? $::env(ECO_LAYERS) : "M2-M5"}]
+set route_top_level [[[ord::get_db_tech] findLayer [lindex [split $routing_layers -] 1]] getRoutingLevel]
+set valid [nearest_net [lrange [buffer_tree [[$block findBTerm s_grid_tvalid] getNet]] 1 end] $cell(ao0)]
+set scan_branch [nearest_net [lrange [buffer_tree [[$block findBTerm $scan_enable_port] getNet]] 1 end] $cell(nor0)]
+puts "eco: valid is [$valid getName], scan_en branch [$scan_branch getName]"
 
 step "connecting the spares"
 set nets_before [net_signatures]
@@ -298,6 +328,17 @@ foreach kind {nand0 nand1} {
       fail "$kind $name is still tied"
     }
   }
+}
+
+# Read the new paths before routing, on placement estimates for the nets without wires.
+step "timing of the new paths before routing"
+estimate_parasitics -placement
+report_checks -corner slow -path_delay max -to [get_pins -of_objects [get_nets eco_grid_drop_next]] -digits 1 > $build/reports/eco_paths_placed.txt
+report_checks -corner slow -path_delay max -through [get_pins -of_objects [get_nets eco_grid_reset_n]] -digits 1 >> $build/reports/eco_paths_placed.txt
+report_checks -corner fast -path_delay min -to [get_pins -of_objects [get_nets eco_grid_drop_next]] -digits 1 >> $build/reports/eco_paths_placed.txt
+report_checks -corner fast -path_delay min -through [get_pins -of_objects [get_nets eco_grid_reset_n]] -digits 1 >> $build/reports/eco_paths_placed.txt
+foreach line [split [exec grep -E {slack|Startpoint} $build/reports/eco_paths_placed.txt] \n] {
+  puts "eco: [string trim $line]"
 }
 
 step "removing the wires of the changed nets"

@@ -81,6 +81,23 @@ for net in block.getNets():
     held += 1
 print(f"eco: {held} nets held with {shapes} shapes, {len(changed)} to route", flush=True)
 
+# Keep the changed nets away from the spots where the last pass broke a rule against a kept
+# wire. The router checks end-of-line and corner rules against its own wires but not
+# against special wiring, so sign-off's check of the spliced database finds them instead.
+keepouts = 0
+keepout_file = f"{build}/reports/eco_keepouts.txt"
+if os.path.exists(keepout_file):
+    units = block.getDbUnitsPerMicron()
+    with open(keepout_file) as stream:
+        for line in stream:
+            name, *box = line.split()
+            layer = block.getTech().findLayer(name)
+            if layer is None:
+                fail(f"unknown layer {name} in {keepout_file}")
+            odb.dbObstruction_create(block, layer, *[int(round(float(value) * units)) for value in box])
+            keepouts += 1
+print(f"eco: {keepouts} keep-out boxes from earlier passes", flush=True)
+
 step("global routing of the changed nets")
 tcl(f"set_thread_count {threads}")
 tcl(f"set_routing_layers -signal {layers} -clock {layers}")
