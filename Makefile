@@ -126,38 +126,63 @@ select-copies:
 test-select-copies:
 	$(call bad_case,select-copies,$(SELECT_COPIES_DIR),bench_monitors.sh select-copies,^select-copies: (bad case|FAIL [0-9]+ failures),tests/cases/select_copies_bad.expect)
 
-# Whole sign-off: every stage to GDS, the sign-off run in both modes at every corner, and the
-# project's own checks beside it on 4 threads. SIGNOFF_FLAGS=--record renews runs/signoff.csv. The verdict of each stays in its report; the
-# target fails if either fails.
-signoff: $(BUILD)/6_final.gds
-	@BUILD=$(BUILD) CHECK_STAGE=6_final bash scripts/own_checks.sh > $(BUILD)/reports/own_checks.txt 2>&1 & own=$$!; \
+# Whole sign-off of release 1.1's database and of the ECO on it: every stage to GDS, the sign-off
+# run of each configuration in both modes at every corner, and the project's own checks of both
+# final databases. The two sign-off runs go one after the other on $(SIGNOFF_JOBS) jobs, and the own
+# checks of the base and then of the ECO run beside them on 4 threads. SIGNOFF_FLAGS applies to
+# both runs (--record renews runs/signoff.csv). The verdict of each stays in its own reports
+# folder, and the target fails if any fails.
+ECO_SIGNOFF_CONFIG := signoff/$(BLOCK)_eco.toml
+
+signoff: $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v
+	@( status=0; \
+	  BUILD=$(BUILD) CHECK_STAGE=6_final bash scripts/own_checks.sh > $(BUILD)/reports/own_checks.txt 2>&1 || status=1; \
+	  $(ECO_OWN_CHECKS) bash scripts/own_checks.sh > $(ECO_BUILD)/reports/own_checks.txt 2>&1 || status=1; \
+	  exit $$status ) & own=$$!; \
 	status=0; \
 	signoff run -j $(SIGNOFF_JOBS) -D build=$(BUILD) $(SIGNOFF_FLAGS) $(SIGNOFF_CONFIG) 2>&1 | tee $(BUILD)/reports/signoff.txt || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) -D build=$(ECO_BUILD) -D base=$(BUILD) $(SIGNOFF_FLAGS) $(ECO_SIGNOFF_CONFIG) 2>&1 \
+	  | tee $(ECO_BUILD)/reports/signoff.txt || status=1; \
 	wait $$own || status=1; \
-	cat $(BUILD)/reports/own_checks.txt; \
+	cat $(BUILD)/reports/own_checks.txt $(ECO_BUILD)/reports/own_checks.txt; \
 	exit $$status
 
-# Hand-off views of the final database. Each corner's timing model gets a session of its own.
-HANDOFF := $(BUILD)/handoff
+# Hand-off views of a final database: release 1.2's from the ECO with make handoff, and
+# release 1.1's from $(BUILD) with make handoff-base. Each corner's timing model gets a session
+# of its own.
+HANDOFF_BUILD ?= $(BUILD)
+HANDOFF := $(HANDOFF_BUILD)/handoff
 HANDOFF_CORNERS := SS FF TT
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := $(BLOCK).gds $(BLOCK).lef $(BLOCK).v $(BLOCK).spef \
   $(foreach corner,$(HANDOFF_CORNERS),$(BLOCK)_$(corner).lib $(BLOCK)_$(corner)_early.lib $(foreach mode,$(HANDOFF_MODES),$(BLOCK)_$(mode)_$(corner).sdc)) \
   $(BLOCK)_ports.rst $(BLOCK)_context.rst
-HANDOFF_CONTEXT := $(BUILD)/handoff_context
-handoff_logged = 2>&1 | tee $(BUILD)/logs/$(1).log | { grep --line-buffered -E '^(==|handoff_|FLOW FAIL)' || true; }
+HANDOFF_CONTEXT := $(HANDOFF_BUILD)/handoff_context
+handoff_flow_logged = 2>&1 | tee $(HANDOFF_BUILD)/logs/$(1).log | { grep --line-buffered -E '$(PROGRESS)' || true; }
+handoff_logged = 2>&1 | tee $(HANDOFF_BUILD)/logs/$(1).log | { grep --line-buffered -E '^(==|handoff_|FLOW FAIL)' || true; }
 
-.PHONY: handoff-sdc handoff-ports handoff-context test-handoff-context
+.PHONY: handoff-base handoff-views handoff-sdc handoff-ports handoff-context test-handoff-context
 
-handoff: $(BUILD)/6_final.gds | $(BUILD)/logs
+handoff: $(ECO_BUILD)/6_final.gds
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(ECO_BUILD)
+
+handoff-base: $(BUILD)/6_final.gds
+	@$(MAKE) --no-print-directory handoff-views HANDOFF_BUILD=$(BUILD)
+
+# The steps below read their database from HANDOFF_BUILD and rebuild no stage.
+handoff-views handoff-sdc handoff-context test-handoff-context: export FLOW_BUILD := $(HANDOFF_BUILD)
+
+handoff-views:
 	@echo "handoff: views of $(BLOCK) in $(HANDOFF)"
+	test -s $(HANDOFF_BUILD)/6_final.gds
+	mkdir -p $(HANDOFF_BUILD)/logs
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(BUILD)/6_final.gds $(HANDOFF)/$(BLOCK).gds
-	cp $(BUILD)/6_final.v $(HANDOFF)/$(BLOCK).v
-	cp $(BUILD)/6_final.spef $(HANDOFF)/$(BLOCK).spef
+	cp $(HANDOFF_BUILD)/6_final.gds $(HANDOFF)/$(BLOCK).gds
+	cp $(HANDOFF_BUILD)/6_final.v $(HANDOFF)/$(BLOCK).v
+	cp $(HANDOFF_BUILD)/6_final.spef $(HANDOFF)/$(BLOCK).spef
 	for corner in $(HANDOFF_CORNERS); do \
-	  FLOW_HANDOFF_CORNER=$$corner $(OPENROAD) flow/lib/handoff.tcl $(call logged,handoff_$$corner) || exit 1; \
+	  FLOW_HANDOFF_CORNER=$$corner $(OPENROAD) flow/lib/handoff.tcl $(call handoff_flow_logged,handoff_$$corner) || exit 1; \
 	done
 	$(MAKE) --no-print-directory handoff-sdc
 	@status=0; \
@@ -169,9 +194,8 @@ handoff: $(BUILD)/6_final.gds | $(BUILD)/logs
 	echo "handoff: $(words $(HANDOFF_VIEWS)) views expected"; \
 	exit $$status
 
-# The next three work on the views in $(HANDOFF) and rebuild no stage.
 # stand-alone constraints, each port budget resolved at each corner from the final database
-handoff-sdc: | $(BUILD)/logs
+handoff-sdc:
 	for mode in $(HANDOFF_MODES); do \
 	  FLOW_HANDOFF_MODE=$$mode $(OPENROAD) scripts/handoff_sdc.tcl $(call handoff_logged,handoff_sdc_$$mode) || exit 1; \
 	done
@@ -181,20 +205,21 @@ handoff-ports:
 	python3 scripts/handoff_port_table.py $(HANDOFF) --results $(HANDOFF_CONTEXT)
 
 # the models and the abstract in the abutment context, against the flat block's own timing
-handoff-context: | $(BUILD)/logs
-	mkdir -p $(HANDOFF_CONTEXT)
+handoff-context:
+	mkdir -p $(HANDOFF_BUILD)/logs $(HANDOFF_CONTEXT)
 	for corner in $(HANDOFF_CORNERS); do \
 	  for view in model flat; do \
 	    FLOW_HANDOFF_CORNER=$$corner FLOW_HANDOFF_VIEW=$$view FLOW_HANDOFF_OUT=$(HANDOFF_CONTEXT)/$${view}_$$corner.txt \
 	      $(OPENROAD) scripts/handoff_timing.tcl $(call handoff_logged,handoff_$${view}_$$corner) || exit 1; \
 	  done; \
 	done
-	python3 scripts/handoff_context.py --lef $(HANDOFF)/$(BLOCK).lef --def $(BUILD)/6_final.def \
+	python3 scripts/handoff_context.py --lef $(HANDOFF)/$(BLOCK).lef --def $(HANDOFF_BUILD)/6_final.def \
 	  --bumps signoff/$(BLOCK).bumps.toml --results $(HANDOFF_CONTEXT) --table $(HANDOFF)/$(BLOCK)_context.rst
 
 # Remove one arc from the slow model and move one pin to the wrong edge, and require the
 # context check to fail on both.
-test-handoff-context: | $(BUILD)/logs $(BUILD)/reports
+test-handoff-context:
+	mkdir -p $(HANDOFF_BUILD)/logs $(HANDOFF_BUILD)/reports
 	rm -rf $(HANDOFF_CONTEXT)/bad
 	mkdir -p $(HANDOFF_CONTEXT)/bad
 	python3 tests/cases/handoff_context_bad.py $(HANDOFF) $(HANDOFF_CONTEXT)/bad
@@ -202,13 +227,13 @@ test-handoff-context: | $(BUILD)/logs $(BUILD)/reports
 	FLOW_HANDOFF_CORNER=SS FLOW_HANDOFF_VIEW=model FLOW_HANDOFF_LIB=$(HANDOFF_CONTEXT)/bad/$(BLOCK)_SS.lib \
 	  FLOW_HANDOFF_LEF=$(HANDOFF_CONTEXT)/bad/$(BLOCK).lef FLOW_HANDOFF_OUT=$(HANDOFF_CONTEXT)/bad/model_SS.txt \
 	  $(OPENROAD) scripts/handoff_timing.tcl $(call handoff_logged,handoff_model_SS_bad)
-	@if python3 scripts/handoff_context.py --lef $(HANDOFF_CONTEXT)/bad/$(BLOCK).lef --def $(BUILD)/6_final.def \
+	@if python3 scripts/handoff_context.py --lef $(HANDOFF_CONTEXT)/bad/$(BLOCK).lef --def $(HANDOFF_BUILD)/6_final.def \
 	  --bumps signoff/$(BLOCK).bumps.toml --results $(HANDOFF_CONTEXT)/bad --table $(HANDOFF_CONTEXT)/bad/context.rst \
-	  > $(BUILD)/reports/handoff_context_bad.txt 2>&1; then \
+	  > $(HANDOFF_BUILD)/reports/handoff_context_bad.txt 2>&1; then \
 	  echo "test-handoff-context: the check passed a damaged model and abstract"; exit 1; fi
-	@grep -E '^handoff_context: FAIL' $(BUILD)/reports/handoff_context_bad.txt
+	@grep -E '^handoff_context: FAIL' $(HANDOFF_BUILD)/reports/handoff_context_bad.txt
 	@while read -r expected; do \
-	  grep -qF "$$expected" $(BUILD)/reports/handoff_context_bad.txt || { echo "test-handoff-context: missing '$$expected'"; exit 1; }; \
+	  grep -qF "$$expected" $(HANDOFF_BUILD)/reports/handoff_context_bad.txt || { echo "test-handoff-context: missing '$$expected'"; exit 1; }; \
 	done < tests/cases/handoff_context_bad.expect
 	@echo "test-handoff-context: the check rejects the damaged model and abstract"
 

@@ -245,3 +245,15 @@ was found when the change was mapped onto release 1.1's netlist.
        (every error frame dropped up to its TLAST, no run hangs), on the
        patched RTL and in gatesim on the ECO's netlist; equivalence of the
        ECO's netlist with a synthesis of the patched RTL
+   * - 26
+     - Medium
+     - The plan keeps M1 and changes only V1 and the layers above. Every
+       new connection to a cell pin lands a VIA12, whose bottom enclosure
+       is M1 metal, so the frozen check finds 21 new VIA12 shapes on M1 when
+       M1 is held. The tvalid and scan_en nets that the first layout tapped
+       also reached M6, and routed again on M2 to M5 they lost two VIA56.
+     - M1 changes by the via landings alone, and no changed net has an M1
+       wire (eco/splice.py stops on one). The ECO taps only nets whose
+       wires stay within M2 to M5, so the frozen check holds M6 to M9.
+     - frozen check of the ECO's sign-off (layers M6 to M9); the layers
+       that eco/splice.py reports

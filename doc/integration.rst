@@ -129,8 +129,9 @@ the tree. The gates and ties are dont_touch in the database, and odb refuses
 to reconnect a dont_touch cell (ODB-0370), so clear the mark on each spare
 that the fix uses before you connect it.
 
-A metal-only change keeps every layer up to M1 and changes only V1 and the
-layers above it. In ASAP7 every cell pin is an M1 shape inside the cell, and
+A metal-only change keeps every cell and its place and changes only V1 and
+the layers above it, apart from the M1 enclosures of the new V1 vias on the
+pins. In ASAP7 every cell pin is an M1 shape inside the cell, and
 the flow routes signals on M2 to M7, so each spare pin is reached by a V1
 via from M2. To use a spare gate, cut its input wire from the tie net on M2
 or above, and join its pins to the new nets through V1 vias and wires on M2

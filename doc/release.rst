@@ -117,7 +117,8 @@ build/barinas_ltm_eco/.
 The ECO adds, removes, moves and resizes no cell. Every wire outside the
 change is kept exactly, because the router works on the scratch copy and
 only the changed nets' wires are copied back. The change's wires run on M2
-to M5 with cuts V1 to V4. M1 and M6 to M9 are unchanged.
+to M5 with cuts V1 to V4. M1 changes only by the bottom enclosures of the
+new VIA12s on the pins, and M6 to M9 are unchanged.
 
 .. list-table:: Changes from release 1.1
    :header-rows: 1
@@ -144,7 +145,7 @@ to M5 with cuts V1 to V4. M1 and M6 to M9 are unchanged.
      - signoff/barinas_ltm.toml
      - Also signoff/barinas_ltm_eco.toml, with a [frozen] table that starts
        from full-13's final database and keeps base_layers, pins, outline,
-       ports and M1, M8 and M9, and without the allow entry for
+       ports and M6 to M9, and without the allow entry for
        s_grid_tlast
 
 The patched bench adds these error frames. After each, the frame that

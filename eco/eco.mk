@@ -83,3 +83,62 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final_gds.key
 	@echo "flow: GDS of the ECO"
 	rm -f $@
 	bash flow/lib/gds.sh $(ECO_BUILD) 2>&1 | tee $(ECO_BUILD)/logs/6_gds.log | { grep -E '^\[(ERROR|WARNING)' || true; }
+
+# Own checks of the ECO's final database. The spare flop that holds drop has no scan input, so
+# scan_en must keep drop at 0 (eco_grid_drop_n at 1) through the whole shift.
+ECO_HELD := eco_grid_drop_n=1
+ECO_OWN_CHECKS := BUILD=$(ECO_BUILD) CHECK_STAGE=6_final CHECK_SOURCES=$(ECO_SOURCES) \
+  CHECK_SPARES_USED=$(ECO_BUILD)/reports/eco_spares.txt SCAN_HELD="$(ECO_HELD)"
+
+.PHONY: own-checks-eco check-floorplan-eco test-check-floorplan-eco scan-shift-eco test-scan-shift-eco reset-xcheck-eco test-reset-xcheck-eco
+
+own-checks-eco: $(ECO_BUILD)/6_final.odb $(ECO_SOURCES)/patched
+	$(ECO_OWN_CHECKS) bash scripts/own_checks.sh 2>&1 | tee $(ECO_BUILD)/reports/own_checks.txt
+
+# floorplan, scan and spare rules with the spares that the ECO connected
+check-floorplan-eco: $(ECO_BUILD)/6_final.odb
+	CHECK_DB=$< CHECK_SPARES_USED=$(ECO_BUILD)/reports/eco_spares.txt $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(ECO_BUILD)/reports/check_floorplan.txt | grep -E '^(ok|FAIL|check_floorplan)'
+
+# List the wrong spare flop as in use and require the spare rule to fail.
+test-check-floorplan-eco: $(ECO_BUILD)/6_final.odb
+	@echo "test-check-floorplan-eco: a wrong list of the spares in use on $<"
+	sed -f tests/cases/floorplan_eco_bad.sed $(ECO_BUILD)/reports/eco_spares.txt > $(ECO_BUILD)/reports/eco_spares_bad.txt
+	@if cmp -s $(ECO_BUILD)/reports/eco_spares.txt $(ECO_BUILD)/reports/eco_spares_bad.txt; then \
+	  echo "test-check-floorplan-eco: tests/cases/floorplan_eco_bad.sed changes nothing"; exit 1; fi
+	@if CHECK_DB=$< CHECK_SPARES_USED=$(ECO_BUILD)/reports/eco_spares_bad.txt $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(ECO_BUILD)/reports/floorplan_eco_bad.txt 2>&1; then \
+	  echo "test-check-floorplan-eco: the check passed a wrong list of spares"; exit 1; fi
+	@grep -E '^(ok|FAIL|check_floorplan)' $(ECO_BUILD)/reports/floorplan_eco_bad.txt
+	@while read -r expected; do \
+	  grep -qF "$$expected" $(ECO_BUILD)/reports/floorplan_eco_bad.txt || { echo "test-check-floorplan-eco: missing '$$expected'"; exit 1; }; \
+	done < tests/cases/floorplan_eco_bad.expect
+	@echo "test-check-floorplan-eco: the check rejects the wrong list"
+
+# scan shift through every chain of the ECO's netlist, with drop held at 0
+scan-shift-eco: $(ECO_BUILD)/6_final.odb
+	BUILD_DIR=$(ECO_BUILD)/scan_shift bash scripts/scan_shift.sh --held $(ECO_HELD) $<
+
+# Tie the scan_en input of the gate in front of drop low in a copy of the ECO's netlist, and
+# require the held check alone to fail.
+test-scan-shift-eco: $(ECO_BUILD)/6_final.odb
+	@echo "test-scan-shift-eco: tying off scan_en in front of drop in a copy of $<"
+	mkdir -p $(ECO_BUILD)/scan_shift
+	GOOD_DB=$< HELD_NET=$(firstword $(subst =, ,$(ECO_HELD))) BAD_NETLIST=$(ECO_BUILD)/scan_shift/held_bad.v \
+	  $(ECO_ENV) $(OPENROAD) tests/cases/scan_held_bad.tcl 2>&1 | tee $(ECO_BUILD)/logs/scan_held_bad.log | grep -E '^scan_held_bad'
+	@if BUILD_DIR=$(ECO_BUILD)/scan_shift_bad bash scripts/scan_shift.sh --held $(ECO_HELD) $(ECO_BUILD)/scan_shift/held_bad.v \
+	  > $(ECO_BUILD)/reports/scan_held_bad.txt 2>&1; then \
+	  echo "test-scan-shift-eco: the check passed a drop flop that scan_en does not hold"; exit 1; fi
+	@grep -E '^(scan_shift: FAIL|scan_shift_tb: held|SCAN SHIFT)' $(ECO_BUILD)/reports/scan_held_bad.txt
+	@while read -r expected; do \
+	  grep -qF "$$expected" $(ECO_BUILD)/reports/scan_held_bad.txt || { echo "test-scan-shift-eco: missing '$$expected'"; exit 1; }; \
+	done < tests/cases/scan_held_bad.expect
+	@echo "test-scan-shift-eco: the check rejects the unheld drop flop"
+
+# reset four-state simulation of the patched RTL
+reset-xcheck-eco: $(ECO_SOURCES)/patched
+	BUILD_DIR=$(ECO_BUILD)/xcheck RTL_DIR=$(ECO_SOURCES)/rtl bash scripts/reset_xcheck.sh
+
+# The bad case of the reset check on the patched RTL, which passes when the fault is caught
+test-reset-xcheck-eco: $(ECO_SOURCES)/patched
+	BUILD_DIR=$(ECO_BUILD)/xcheck RTL_DIR=$(ECO_SOURCES)/rtl bash scripts/reset_xcheck.sh --bad

@@ -22,7 +22,7 @@ step "checks"
 read_extracted 6_final
 report_slow_slack $build/reports/6_final_slack.txt
 report_cells $build/reports/6_final_cells.txt
-check_eco_spares $build/reports/eco_spares.txt
+report_eco_spares $build/reports/eco_spares.txt
 check_supplies 0
 check_antennas -report_file $build/reports/6_antenna.txt
 

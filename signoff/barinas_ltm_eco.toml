@@ -47,13 +47,13 @@ modes = ["shift"]
 reason = "in scan shift the synchronizer's second stage takes its scan input, so the first stage drives nothing; rst_n is held inactive while the chains shift"
 
 # Metal-only change: every cell of release 1.1 stays in place with its size. The changed nets
-# are routed on M2 to M5, so M7 to M9 stay as they are. M1 cannot be held, because each new pin
-# connection lands a VIA12 whose bottom enclosure is M1 metal, and M6 loses the two VIA56 of
-# the tvalid and scan_en nets, which are routed again.
+# are routed on M2 to M5 and were all within those layers before, so M6 to M9 stay as they
+# are. M1 cannot be held, because each new pin connection lands a VIA12 whose bottom enclosure
+# is M1 metal.
 [frozen]
 start = "$base/6_final.odb"
 keep = ["base_layers", "pins", "outline", "ports"]
-layers = ["M7", "M8", "M9"]
+layers = ["M6", "M7", "M8", "M9"]
 reason = "release 1.2 connects spare cells of release 1.1 with wires on M2 to M5 only"
 
 # Targets of the metal-only change: the 22 nets whose pins it changes are the only ones
