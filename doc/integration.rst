@@ -14,8 +14,9 @@ Figures on this page come from run full-13 (commit 2c21049), the routed
 database that release 1.1 hands off and on which release 1.2 makes its
 metal-only change (doc/release.rst), unless a table or paragraph names
 another run. Full-13 built the block in one `make signoff` from a clean
-checkout. The figures of the change itself come from trial eco-1. The block
-is not signed off, and the README lists what is open.
+checkout. The figures of the change itself come from run full-14 (commit
+50c21d1), which made the ECO on that database. The block is not signed off,
+and the README lists what is open.
 
 Outline and pins
 ----------------
@@ -296,9 +297,9 @@ With the first buffer alone, the path from s_grid_tlast missed hold at FF by
 reference register from which the port budgets count. Three more spare
 buffers (spare_setup3_buf1, spare_setup1_buf0 and spare_setup1_buf1) delay
 TLAST, and hold is then met at FF. The new paths read as follows after
-extraction of trial eco-1:
+extraction of full-14:
 
-.. list-table:: Paths of the grid frame realignment (trial eco-1)
+.. list-table:: Paths of the grid frame realignment (full-14)
    :header-rows: 1
 
    * - Path
@@ -306,16 +307,19 @@ extraction of trial eco-1:
      - Slack (ps)
    * - s_grid_tlast to drop
      - setup at SS
-     - +337.5
+     - +339.7
    * - s_grid_tuser through closing to drop
      - setup at SS
-     - +121.8
-   * - s_grid_tvalid to drop
+     - +134.5
+   * - unit reset to pin_valid, through drop's reset gate
+     - setup at SS
+     - +492.8
+   * - s_grid_tlast to drop
      - hold at FF
-     - +19.2
+     - +27.6
    * - drop to grid_count[0]
      - hold at FF
-     - +80.7
+     - +76.6
    * - whole block, worst path
      - setup at SS
      - +27.8, as release 1.1

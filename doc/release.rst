@@ -18,9 +18,9 @@ its ports do. Both describe the latest release.
      - Verdict
    * - 1.2
      - the commit that adds these notes
-     - trial eco-1, the ECO on full-13's database
-     - base configuration: full-13's, SIGNOFF OPEN on mutants alone; ECO
-       configuration: no sign-off run on trial eco-1
+     - full-14 (commit 50c21d1), the ECO on full-13's database
+     - base: SIGNOFF OPEN on mutants alone, as full-13; ECO: SIGNOFF OPEN
+       on mutants alone; no release run
    * - 1.1
      - b945d90
      - full-13 (commit 2c21049)
@@ -42,7 +42,8 @@ database.
    git checkout 600d5c9                          # release 1.0, or the commit of 1.1 or 1.2
    ln -s /var/cache/barinas_ltm/rebuild build    # an empty folder outside the checkout
    make signoff                                  # every stage, the sign-off run and the own checks
-   make handoff                                  # the views in build/barinas_ltm/handoff/
+   make handoff                                  # release 1.2's views in build/barinas_ltm_eco/handoff/
+   make handoff-base                             # release 1.1's views in build/barinas_ltm/handoff/
 
 A build folder serves one commit at a time. The content keys of the stages
 rebuild whatever changed between the two releases, which is every stage
@@ -140,7 +141,7 @@ new VIA12s on the pins, and M6 to M9 are unchanged.
    * - Layout
      - Full-13
      - Full-13 with 12 spares of the setup zone connected and 22 nets
-       routed again (trial eco-1)
+       routed again (full-14)
    * - Sign-off
      - signoff/barinas_ltm.toml
      - Also signoff/barinas_ltm_eco.toml, with a [frozen] table that starts
@@ -174,22 +175,29 @@ The locked bench passes unchanged on the patched RTL
 (eco/design_locked_bench.json), with release 1.1's figures: a solve of
 18,383 cycles and a latency of 14.
 
-**The block is not signed off.** The base configuration judges release
-1.1's database, which the frozen flow rebuilds, and its verdict is
-full-13's: SIGNOFF OPEN on the mutants check alone. The ECO's configuration
+**The block is not signed off.** Run full-14 built release 1.1's stages
+from an empty build folder with the frozen flow (``make -f flow/flow.mk
+gds`` at cfdc43e, whose stage inputs equal 50c21d1's), and then ran ``make
+signoff SIGNOFF_FLAGS=--record`` at 50c21d1, which found every base stage
+up to date by its content key, built the ECO and signed off both
+configurations. The rebuilt DEF and netlist equal full-13's byte for byte;
+the GDS and SPEF differ only in their date stamps. The base configuration's
+verdict is full-13's: SIGNOFF OPEN on the mutants check alone, 27 checks
+passing. The ECO's configuration
 includes the same locked limits, names the patched design and bench, and
 adds the [frozen] table and the ECO's own targets: no cell added, removed,
 moved or resized, no net routed again beyond the change's 22, and release
 1.1's hand-off margins (hold 10 ps at FF, slew and capacitance 5% under
-every limit). The figures of trial eco-1 come from the ECO's final stage on
-its own extraction, not from a sign-off run.
+every limit). Its verdict on full-14 is SIGNOFF OPEN: 28 checks pass, and
+mutants is open alone on its 'tool:' row (25 of 30, the same draw and
+survivors as the base).
 
 .. list-table:: Frozen figures
    :header-rows: 1
 
    * - Item
      - Release 1.1 (full-13)
-     - Release 1.2 (trial eco-1)
+     - Release 1.2 (full-14)
    * - Cells added, removed, moved or resized
      -
      - none
@@ -201,16 +209,23 @@ its own extraction, not from a sign-off run.
      - 12 of 224
    * - Layers changed
      -
-     - M2 to M5, V1 to V4
+     - wires on M2 to M5, cuts V1 to V4, and the M1 enclosures of 21 new
+       VIA12s; M6 to M9 held
    * - Setup at SS, 1.0 GHz
      - +27.8 ps
      - +27.8 ps
    * - Hold at FF
      - +10.4 ps
      - +10.4 ps
+   * - Worst slew, capacitance
+     - 285.9 ps, 16.62 fF
+     - 285.9 ps, 16.62 fF
    * - s_grid_tlast to drop, setup at SS
      - no path
-     - +337.5 ps
+     - +339.7 ps
+   * - s_grid_tlast to drop, hold at FF
+     - no path
+     - +27.6 ps
 
 The other new paths are in doc/integration.rst (Grid frame end).
 

@@ -1,12 +1,13 @@
 # Picture of the ECO's nets
 
 import os
-import struct
 import sys
-import zlib
 
 import klayout.db as db
 import numpy
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from picture import lef_sizes, write_png  # noqa: E402
 
 def_file, nets_file, spares_file, png_file = sys.argv[1:5]
 width = int(sys.argv[5]) if len(sys.argv) > 5 else 1200
@@ -63,17 +64,7 @@ def paint(box, color):
     image[y0:y1, x0:x1] = color
 
 
-# Take each cell's size from its LEF, since the views carry no drawn outline
-sizes = {}
-for lef in config.lef_files[1:]:
-    with open(lef) as stream:
-        name = None
-        for line in stream:
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
-            elif name and len(words) >= 4 and words[0] == "SIZE":
-                sizes[name] = db.Box(0, 0, int(float(words[1]) / layout.dbu), int(float(words[3]) / layout.dbu))
+sizes = lef_sizes(config.lef_files[1:], layout.dbu, db.Box)
 
 # Paint cells, the used spares over them, then the wires
 used = []
@@ -95,16 +86,5 @@ for box, color in wires:
 print(f"eco_png: {len(used)} spares and {len(wires)} wire shapes of {len(nets)} nets in "
       f"a frame of {frame.width() * layout.dbu:.1f} x {frame.height() * layout.dbu:.1f} um")
 
-# Write the PNG
-rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
-chunks = [
-    (b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)),
-    (b"IDAT", zlib.compress(rows, 9)),
-    (b"IEND", b""),
-]
-with open(png_file, "wb") as stream:
-    stream.write(b"\x89PNG\r\n\x1a\n")
-    for tag, data in chunks:
-        stream.write(struct.pack(">I", len(data)) + tag + data)
-        stream.write(struct.pack(">I", zlib.crc32(tag + data) & 0xFFFFFFFF))
+write_png(png_file, image)
 print(f"eco_png: wrote {png_file}")

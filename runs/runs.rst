@@ -398,3 +398,25 @@ cts.rst.
      - 80,064 / 95,627
      - 54.2%
      - SIGNOFF OPEN on mutants alone ('tool:' row); hold and slew with the hand-off margins; release 1.1 (full-13.rst, doc/release.rst)
+   * - trial eco-1 (grid realignment ECO on full-13's database)
+     - e4df218
+     - ECO final stage and sign-off of the ECO's configuration
+     - +27.8
+     - 0
+     - +10.4
+     - 0 tiles (22 nets)
+     - 0 in the scratch route, 13 in sign-off's routing check
+     - 80,064 / 95,627 (no cell added)
+     - 54.2%
+     - the router skips end-of-line and corner rules against special wiring, so a rule check of the spliced database and keep-outs follow; taps only on nets within M2 to M5, since M6 lost two VIA56; M1 cannot be held (eco-realign.rst)
+   * - full-14 (release 1.1's stages, the ECO, sign-off of both, hand-off)
+     - 50c21d1 (base stages built at cfdc43e)
+     - make signoff of both configurations, make handoff of the ECO
+     - +27.8
+     - 0
+     - +10.4
+     - 0 tiles
+     - 0 router, 0 deck
+     - 80,791 / 95,627 (patched RTL)
+     - 54.2%
+     - both SIGNOFF OPEN on mutants alone; frozen and goals pass (0 cells changed, 22 nets); release 1.2 (eco-realign.rst, doc/release.rst)

@@ -15,3 +15,19 @@ barinas_ltm,solve_lane_cycles,36766
 barinas_ltm,synth_cells,80064
 barinas_ltm,timed_endpoints,60984
 barinas_ltm,wire_length_um,1.04504e+06
+barinas_ltm_eco,bench_lanes,2
+barinas_ltm_eco,bench_pixel_latency,14
+barinas_ltm_eco,bench_solve_cycles,18383
+barinas_ltm_eco,cell_area_um2,14878.1
+barinas_ltm_eco,core_area_um2,40744.7
+barinas_ltm_eco,die_area_um2,43133.5
+barinas_ltm_eco,excepted_endpoints,0
+barinas_ltm_eco,exceptions,2
+barinas_ltm_eco,hold_slack_ns,0.010417
+barinas_ltm_eco,period_ns,1
+barinas_ltm_eco,power_mw,89.5696
+barinas_ltm_eco,setup_slack_ns,0.027846
+barinas_ltm_eco,solve_lane_cycles,36766
+barinas_ltm_eco,synth_cells,80791
+barinas_ltm_eco,timed_endpoints,60985
+barinas_ltm_eco,wire_length_um,1.04554e+06

@@ -4,11 +4,11 @@
 # Each tile takes the higher of its horizontal and vertical usage: white at 0%, blue to 50%,
 # yellow at 90%, red at 100% and over.
 
-import struct
 import sys
-import zlib
 
 import numpy
+
+from picture import write_png
 
 map_file, png_file = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
@@ -43,16 +43,6 @@ for py in range(height):
         tx = min(tiles_x - 1, px * tiles_x // width)
         image[py, px] = color(usage[ty, tx])
 
-data = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
-chunks = [
-    (b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)),
-    (b"IDAT", zlib.compress(data, 9)),
-    (b"IEND", b""),
-]
-with open(png_file, "wb") as stream:
-    stream.write(b"\x89PNG\r\n\x1a\n")
-    for tag, chunk in chunks:
-        stream.write(struct.pack(">I", len(chunk)) + tag + chunk)
-        stream.write(struct.pack(">I", zlib.crc32(tag + chunk) & 0xFFFFFFFF))
+write_png(png_file, image)
 over = int((usage > 100.0).sum())
 print(f"congestion_png: {tiles_x} x {tiles_y} tiles, {over} over 100%, wrote {png_file}")

@@ -1,12 +1,12 @@
 # Layout picture
 
 import os
-import struct
 import sys
-import zlib
 
 import klayout.db as db
 import numpy
+
+from picture import lef_sizes, write_png
 
 def_file, png_file = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
@@ -42,16 +42,7 @@ def paint(box, color):
 
 
 # The LEF views carry no drawn outline, so take each cell's size from its LEF
-sizes = {}
-for lef in config.lef_files[1:]:
-    with open(lef) as stream:
-        name = None
-        for line in stream:
-            words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
-                name = words[1]
-            elif name and len(words) >= 4 and words[0] == "SIZE":
-                sizes[name] = db.Box(0, 0, int(float(words[1]) / layout.dbu), int(float(words[3]) / layout.dbu))
+sizes = lef_sizes(config.lef_files[1:], layout.dbu, db.Box)
 
 # Paint standard cells, then macros, then the M9 straps, then the clock wires
 cells = 0
@@ -104,16 +95,5 @@ for layer_index in layout.layer_indexes():
 print(f"layout_png: {cells} cells, {len(macros)} macros and {clock_shapes} wires of "
       f"{len(clock_nets)} clock nets on a {width} x {height} picture")
 
-# Write the PNG
-rows = b"".join(b"\x00" + image[row].tobytes() for row in range(height))
-chunks = [
-    (b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)),
-    (b"IDAT", zlib.compress(rows, 9)),
-    (b"IEND", b""),
-]
-with open(png_file, "wb") as stream:
-    stream.write(b"\x89PNG\r\n\x1a\n")
-    for tag, data in chunks:
-        stream.write(struct.pack(">I", len(data)) + tag + data)
-        stream.write(struct.pack(">I", zlib.crc32(tag + data) & 0xFFFFFFFF))
+write_png(png_file, image)
 print(f"layout_png: wrote {png_file}")

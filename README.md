@@ -8,31 +8,40 @@ every pixel, two pixels per clock, through bilinear upsampling and an
 8-segment compression curve. It is one flat block on ASAP7 at 1.0 GHz (SS,
 0.63 V, 100 C) with ten fakeram_256x64 macros.
 
-![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-13-route.png)
+![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-14-route.png)
 
-The picture shows the routed block of run full-13 (464.4 x 92.9 um):
-standard cells in blue, the macros in dark red, the M9 power straps in green
-and the routed wires of the clock nets in black (scripts/layout_png.py on
-6_final.def).
+The picture shows the routed block of release 1.2, run full-14 (464.4 x
+92.9 um): standard cells in blue, the macros in dark red, the M9 power
+straps in green and the routed wires of the clock nets in black
+(scripts/layout_png.py on the ECO's 6_final.def). runs/full-14-eco.png shows
+the 22 nets of the ECO.
 
-**The block is not signed off.** Run full-13 is one
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-2c21049 with an empty build folder, which built every stage, both ECOs and
-the last repair included, and ran the sign-off and the own checks in
-2 h 48 min. Its verdict is SIGNOFF OPEN. 27 checks pass, and the one open item is mutants (25 of 30 caught, 26 needed), on a pending row that starts with 'tool:', since the command's proof stops at 20 s before it can replace two equivalent survivors (runs/mutant-proofs.rst). Setup passes at +27.8
-ps, hold at +10.4 ps at FF, and the worst slew is 285.9 ps at FF against the 320 ps limit (10.7% under). Every clock item
-passes (port registers 20.9 ps from the mean, clock slew 37.7
-ps), and routing, DRC and LVS are clean. Every own check passes: skew
-60.6 ps at SS and 44.8 ps at FF, utilization 54.2%, the stall path
-at +94.7 ps, the floorplan and spare rules, scan shift, the reset
-simulation and the sweep time. `make handoff` passes on full-13's database (every model within 4.6 ps of the flat block, worst hold margin 45.6 ps at FF), and its abstract equals full-12's, so the pins do not move.
-runs/full-13.rst has the record.
+**The block is not signed off.** Release 1.2 adds grid frame realignment on
+s_grid_tlast as a metal-only ECO on release 1.1's routed database: RTL and
+bench patches in eco/, 12 spare cells connected, and 22 nets routed again
+on M2 to M5 with every other wire kept (runs/eco-realign.rst). Run full-14
+built release 1.1's stages from an empty build folder and then ran one
+`make signoff SIGNOFF_FLAGS=--record` of commit 50c21d1, which reused those
+stages by their content keys, built the ECO and signed off both
+configurations. The base configuration (signoff/barinas_ltm.toml) gives
+full-13's verdict and figures: SIGNOFF OPEN, 27 checks passing, mutants open
+alone. The ECO's configuration (signoff/barinas_ltm_eco.toml) gives SIGNOFF
+OPEN: 28 checks pass, frozen and goals among them (no cell added, removed,
+moved or resized, 22 nets routed again against 22 allowed, base layers,
+pins, outline, ports and M6 to M9 kept), and mutants is open alone on its
+'tool:' row (25 of 30 caught, 26 needed, the same draw and survivors as the
+base, since the check's proof stops at 20 s before it can replace two
+equivalent survivors, runs/mutant-proofs.rst). Setup passes at +27.8 ps,
+hold at +10.4 ps at FF, and the worst slew is 285.9 ps at FF against the
+320 ps limit (10.7% under). Every own check passes on both final databases,
+and `make handoff` passes on the ECO's.
 
-**Releases** are named by commit (doc/release.rst). Release 1.1, commit
-b945d90, hands full-13's views to the integrator without sign-off, with spare
-cells, hold and slew margin in hand and one clock tree. Release 1.0, commit
-600d5c9, handed off full-12's views. Either rebuilds from its commit with
-`make signoff` and `make handoff` in an empty build folder.
+**Releases** are named by commit (doc/release.rst). Release 1.2 is the
+commit that carries these notes and hands off full-14's ECO views. Release
+1.1, commit b945d90, handed off full-13's views, and release 1.0, commit
+600d5c9, full-12's. Each rebuilds from its commit with `make signoff` in an
+empty build folder; `make handoff` writes release 1.2's views and `make
+handoff-base` release 1.1's.
 
 **RTL freeze.** The RTL is frozen at commit 4df8e6d (full-13 synthesized it
 to 80,064 cells, LANES = 2). It differs from the earlier freeze (94db090) in
@@ -55,40 +64,58 @@ and a core of 460.08 x 88.56 um, as doc/spec.rst (Outline) derives.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | +27.8 ps (pass) | full-13, 2c21049 |
-| Hold, 8 ps uncertainty | slack 0 or more; 10 ps at FF in hand for the SoC's flat timing | +10.4 ps at FF, +18.0 ps at TT, +19.5 ps at SS (pass) | full-13, 2c21049 |
-| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-13, 2c21049 |
-| Port register arrival | within 50 ps of the mean | 20.9 ps at SS, 17.9 ps at TT, 16.3 ps at FF (pass) | full-13, 2c21049 |
-| Stall path | positive slack at SS to every enable | +94.7 ps, extracted (own script) | full-13, 2c21049 |
-| Skew | 80 ps | 60.6 ps at SS, 44.8 ps at FF, extracted (own script, pass) | full-13, 2c21049 |
-| Clock slew | 60 ps | 37.7 ps at TT (pass) | full-13, 2c21049 |
-| Slew, capacitance | Liberty and SDC limits; 5% in hand at every corner | worst slew 282.0, 281.7 and 285.9 ps at SS, TT and FF against 320 (10.7% under at worst); worst capacitance 16.62 fF against 23.04 (pass) | full-13, 2c21049 |
-| SLVT share | 28% of cells at most | 1.7% | full-13, 2c21049 |
-| Utilization | 53% +/- 2 | 50.8% placed; 54.2% routed (pass) | full-13, 2c21049 |
-| Die area | at most 43,134 um2 | 43,133 um2 (goals pass) | full-13, 2c21049 |
-| Static IR drop | 2% per rail, 1.8 mW per macro | 1.43% VDD, 1.59% VSS (estimate: typical-only macro model) | full-13, 2c21049 |
-| Power | (reported) | 89.6 mW in the sign-off analysis, with the 1.8 mW per macro added (estimate) | full-13, 2c21049 |
-| Routing, DRC, LVS | no marker, no open or short | 0 router markers; routing, drc, lvs, placement and grid pass | full-13, 2c21049 |
-| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-13, 2c21049 |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 80,064 synthesized, 95,627 routed, with LANES = 2 | full-13, 2c21049 |
-| Spare cells | (hand-off) | 16 groups, 224 cells, 24.5 um2, all kept to the final database | full-13, 2c21049 |
-| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-13 sign-off run |
-| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-13 own checks |
-| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-13 sign-off run |
-| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass, on the RTL and on both netlists (gatesim) | full-13 sign-off run |
-| Coverage | 90% of lines and branches | pass | full-13 sign-off run |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 25 of 30 overall (open, 'tool:' row); control passes (18 of 20) | full-13 sign-off run |
-| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | full-13 own checks |
-| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,200 to 1,201 flops (the 32 spare flops are in none); a pattern shifts through every chain of the final netlist | full-13 own checks |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack 0 or more at sign-off | +27.8 ps (pass) | full-14 ECO, 50c21d1 |
+| Hold, 8 ps uncertainty | slack 0 or more; 10 ps at FF in hand for the SoC's flat timing | +10.4 ps at FF, +18.0 ps at TT, +18.9 ps at SS (pass) | full-14 ECO, 50c21d1 |
+| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift); BUFx4 driver, 5 fF | sdc, constrained and exceptions pass | full-14 ECO, 50c21d1 |
+| Port register arrival | within 50 ps of the mean | 20.9 ps at SS, 17.9 ps at TT, 16.3 ps at FF (pass) | full-14 ECO, 50c21d1 |
+| Stall path | positive slack at SS to every enable | +94.7 ps, extracted (own script) | full-14 ECO, 50c21d1 |
+| Skew | 80 ps | 60.6 ps at SS, 44.8 ps at FF, extracted (own script, pass) | full-14 ECO, 50c21d1 |
+| Clock slew | 60 ps | 37.7 ps at TT (pass) | full-14 ECO, 50c21d1 |
+| Slew, capacitance | Liberty and SDC limits; 5% in hand at every corner | worst slew 282.0, 281.7 and 285.9 ps at SS, TT and FF against 320 (10.7% under at worst); worst capacitance 16.62 fF against 23.04 (pass) | full-14 ECO, 50c21d1 |
+| SLVT share | 28% of cells at most | 1.7% | full-14 ECO, 50c21d1 |
+| Utilization | 53% +/- 2 | 50.8% placed; 54.2% routed (pass) | full-14 ECO, 50c21d1 |
+| Die area | at most 43,134 um2 | 43,133 um2 (goals pass) | full-14 ECO, 50c21d1 |
+| Static IR drop | 2% per rail, 1.8 mW per macro | 1.43% VDD, 1.59% VSS (estimate: typical-only macro model) | full-14 ECO, 50c21d1 |
+| Power | (reported) | 89.6 mW in the sign-off analysis, with the 1.8 mW per macro added (estimate) | full-14 ECO, 50c21d1 |
+| Routing, DRC, LVS | no marker, no open or short | 0 router markers; routing, drc, lvs, placement and grid pass | full-14 ECO, 50c21d1 |
+| Equivalence, gate-level simulation, RTL match | final netlist equal to synthesis and RTL; bench passes on both netlists | equiv, gatesim and rtl pass | full-14 ECO, 50c21d1 |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 80,064 synthesized (release 1.1 RTL), 80,791 for the patched RTL, 95,627 routed, with LANES = 2 | full-14 ECO, 50c21d1 |
+| Spare cells | (hand-off) | 16 groups, 224 cells, 24.5 um2; 12 used by the ECO (setup zone 12 used, 36 left; middle 96 and curve 48 left, ties aside) | full-14 ECO, 50c21d1 |
+| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | bench, full-14 ECO sign-off run |
+| Level-0 sweep | 1,200 / LANES cycles | 600 (steady state) | tb/ltm_sweep_tb.sv, full-14 ECO own checks |
+| Pixel-to-gain latency | 16 cycles at most | 14 | bench, full-14 ECO sign-off run |
+| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items pass with the patched bench, on the patched RTL and on both netlists (gatesim) | full-14 ECO sign-off run |
+| Coverage | 90% of lines and branches | pass | full-14 ECO sign-off run |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 25 of 30 overall (open, 'tool:' row); control passes (18 of 20) | full-14 ECO sign-off run |
+| Reset | no unknown control output after reset | pass, 20,084 cycles from an all-X start | full-14 ECO own checks |
+| Scan | 12 chains balanced within one flop, shifting | 12 chains of 1,200 to 1,201 flops (the 32 spare flops are in none); a pattern shifts through every chain of the ECO netlist, with drop held at 0 for all 2,482 clocks | full-14 ECO own checks |
+| Metal-only change | no cell added, removed, moved or resized; only the change's nets routed again; base layers, pins, outline and ports kept | 0 added, removed, moved or resized; 22 nets routed again (goal: 22); base_layers, pins, outline, ports and M6 to M9 unchanged (frozen and goals pass) | full-14 ECO, 50c21d1 |
+| Grid frame realignment | every frame that starts after the TLAST beat exact; one-cycle solve_done; no hang | short, long, restarted and reset-cut frames and TLAST on a configuration beat in five runs of the patched bench: pass, also in gatesim | full-14 ECO sign-off run |
+| Locked bench on the patched RTL | passes unchanged with release 1.1's figures | pass: solve 18,383 cycles, latency 14 (eco/design_locked_bench.json) | CI on a fresh clone of 50c21d1 |
 
 The randomized back-pressure run gives a gain stream identical, bit for bit,
 to the unstalled run: on the RTL in the bench item of the sign-off run, and
-on the synthesized and final netlists in its gatesim item (full-13).
+on the synthesized and final netlists in its gatesim item (full-14, release 1.1 and release 1.2).
 
 ## What is closed and what is open
 
 Closed:
 
+- Release 1.2's grid frame realignment on s_grid_tlast (doc/interface.rst,
+  Frame realignment): RTL and bench patches in eco/, applied by make to
+  copies, and a metal-only ECO on release 1.1's routed database
+  (runs/eco-realign.rst). 12 spare cells are connected and 22 nets routed
+  again around every kept wire, and the ECO's frozen check and goals pass.
+  The patched bench adds short, long, restarted and reset-cut frames and
+  TLAST on a configuration beat to five of its twelve runs, and the locked
+  bench still passes on the patched RTL with release 1.1's figures. Every
+  own check passes on the ECO's database, and `make handoff` writes release
+  1.2's views from it.
+- Review cases 21 to 26 of the change, each with the test or run that covers
+  it (doc/design_review.rst). Two were found against the netlist and the
+  layout: drop clears only grid_count[0] and pin_valid, since synthesis
+  merged the count's upper reset with s_grid_tready's, and M1 cannot be
+  held, since every new pin connection lands a VIA12.
 - The specification (doc/spec.rst), port-level behaviour (doc/interface.rst),
   integration notes (doc/integration.rst) and the design review table
   (doc/design_review.rst), and the release notes of releases 1.0 and 1.1
@@ -126,7 +153,9 @@ Closed:
 - The hand-off scripts: stand-alone constraints per mode and corner, the port
   timing table and the context check of models and abstract (`make
   handoff`), with a late and an early model per corner. `make handoff` passes on full-13: every port of every model agrees with the flat block within 4.6 ps (10 ps allowed), and the port table meets every budget (worst hold margin 45.6 ps at FF, doc/integration.rst).
-- CI builds the flow to placement in an empty folder of its own.
+- CI builds the flow to placement in an empty folder of its own, and runs
+  release 1.2's bench and the locked bench on the patched RTL. A fresh clone
+  of 50c21d1 passed its 25 steps in 1,105 s.
 
 Open (signoff/pending lists mutants and the incremental timing ECO with
 their figures):
@@ -148,10 +177,13 @@ their figures):
   the slew limit against 23 for the last ECO to repair. It was run after
   full-13 had started, so `eco_reroute` stays at `all` at release 1.1, and
   no full run with the freed route has reached sign-off yet.
-- Sign-off of the release: releases 1.0 and 1.1 (doc/release.rst) went on
-  without sign-off, as the block's requirements allow for a fault of the
-  sign-off command. Full-13's verdict is SIGNOFF OPEN on the mutants check
-  alone, so no release run was made on it.
+- The ECO's configuration has the same mutants row
+  (barinas_ltm_eco:mutants:all): the patched RTL draws the same 30 mutants
+  with the same survivors, none in the realignment logic.
+- Sign-off of the release: releases 1.0, 1.1 and 1.2 (doc/release.rst) went
+  on without sign-off, as the block's requirements allow for a fault of the
+  sign-off command. Full-14's verdicts are SIGNOFF OPEN on the mutants check
+  alone in both configurations, so no release run was made on it.
 
 Known weaknesses:
 
@@ -188,9 +220,29 @@ Known weaknesses:
 - The last ECO and the last repair each free about 1,000 nets that they did
   not touch, by the rule that frees nets whose wires run along a pin across
   a gcell line, and route them again.
-- CI built the flow to placement from nothing in a fresh clone of f27a00a
-  in 1,224 s for 20 steps, 24 s over the 20-minute aim, while full-13 ran
-  beside it.
+- Full-14 is not one `make signoff` from an empty folder. Its base stages
+  were built from an empty folder at cfdc43e, whose stage inputs equal
+  50c21d1's, and `make signoff` at 50c21d1 found them up to date by their
+  keys. The rebuilt DEF and netlist equal full-13's byte for byte, but the
+  databases from global routing on do not, although every report of those
+  stages is the same, so "byte for byte" holds for the layout, not for the
+  .odb files.
+- The router does not apply end-of-line and corner rules against special
+  wiring, so the ECO's route needs a check of the spliced database and a
+  second pass with keep-outs (8 markers, then 0). The loop stops after four
+  passes.
+- After a short frame or a reset of the block alone in mid-frame, the block
+  recovers only if the grid source sends its next frame at once; a source
+  that waits on the pixel or gain stream leaves it frozen, as in release
+  1.1. Configuration beats dropped after an error are not applied.
+- drop is in no scan chain and is 0 at every capture, so scan patterns do
+  not test the gates that set it. The scan_en term of its clear is seen only
+  by the scan shift simulation, which covers shift and not capture.
+- The bench resets the block in mid-frame only while the pixel stream is
+  idle, and the reset check's bad case on the patched RTL would not catch a
+  missing reset of drop itself.
+- spare_setup3, the group nearest the grid pins, has one INVx1 and one
+  DFFHQNx1 left.
 - With two lanes the write queues never hold more than one entry, so the
   sequencer's over-full holds (rtl/ltm_sequencer.sv, the room checks on the
   solution and right-hand-side loads) never fire. The lines that coverage
