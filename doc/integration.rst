@@ -263,7 +263,7 @@ generated from (by the checksum of 6_final.odb). The clock is propagated in
 every file, so time the block with its netlist and SPEF or with its model,
 never with an ideal clock.
 
-.. list-table:: Mean clock arrival at the registers (full-13, commit 2c21049)
+.. list-table:: Mean clock arrival at the registers (full-14, commit 50c21d1)
    :header-rows: 1
 
    * - Corner
@@ -289,8 +289,9 @@ From release 1.2 it drives one spare BUFx2 (spare_setup3_buf0) at about
 x = 42 um, y = 68 um, about 40 um of wire from the pin, and reaches the drop
 register through three more spare buffers and three x1 gates. It keeps the
 380 ps input budget of the other grid inputs. The port tables below are
-release 1.1's, in which s_grid_tlast has no arc. In release 1.2's views it
-gains a setup and a hold arc, since it now has a load.
+release 1.2's (full-14), in which s_grid_tlast has a setup and a hold arc:
+its setup margin is 414.1 ps at SS and its hold margin 57.9 ps at FF. In
+release 1.1's views it has no arc.
 
 With the first buffer alone, the path from s_grid_tlast missed hold at FF by
 12.0 ps, because the spare flop's clock arrives 28 ps after the clock of the
@@ -365,7 +366,7 @@ arrival less the driver's delay) and include the clock uncertainty of 30 ps
 for setup and 8 ps for hold, without on-chip variation. The full-13 result
 follows.
 
-.. list-table:: Port timing at SS (full-13, commit 2c21049): insertion delay 379.1 to 486.3 ps, mean register arrival 448.2 ps behind the clk pin
+.. list-table:: Port timing at SS (full-14, commit 50c21d1): insertion delay 379.1 to 486.3 ps, mean register arrival 448.2 ps behind the clk pin
    :header-rows: 1
 
    * - Port
@@ -412,28 +413,34 @@ follows.
      - 120.8
    * - s_grid_tdata[63:0]
      - in
-     - -256.9 [47]
-     - 344.9 [19]
-     - 398.7
-     - 95.3
+     - -255.3 [32]
+     - 344.5 [3]
+     - 397.1
+     - 95.7
+   * - s_grid_tlast
+     - in
+     - -272.3
+     - 332.9
+     - 414.1
+     - 107.3
    * - s_grid_tready
      - out
-     - 612.7
-     - 592.2
-     - 405.5
-     - 136.0
+     - 632.1
+     - 609.9
+     - 386.1
+     - 153.7
    * - s_grid_tuser
      - in
-     - 0.2
-     - 333.0
-     - 141.6
-     - 107.2
+     - -0.4
+     - 333.8
+     - 142.2
+     - 106.4
    * - s_grid_tvalid
      - in
-     - -17.1
-     - 337.1
-     - 158.9
-     - 103.1
+     - -16.6
+     - 336.7
+     - 158.4
+     - 103.5
    * - s_pix_tdata[31:0]
      - in
      - -255.1 [0]
@@ -466,21 +473,21 @@ follows.
      - 108.8
    * - scan_en (estimate)
      - in
-     - 796.0
+     - 796.1
      - 182.1
-     - 8345.8
+     - 8345.7
      - 258.1
    * - scan_in[11:0]
      - in
      - -146.2 [10]
-     - 364.8 [5]
+     - 365.4 [5]
      - 288.0
-     - 75.4
+     - 74.8
    * - scan_out[11:0]
      - out
-     - 802.7 [11]
+     - 802.0 [11]
      - 563.1 [1]
-     - 215.5
+     - 216.2
      - 106.9
    * - solve_done
      - out
@@ -491,7 +498,7 @@ follows.
 
 No arc at SS: s_grid_tlast.
 
-.. list-table:: Port timing at TT (full-13, commit 2c21049): insertion delay 288.7 to 376.9 ps, mean register arrival 343.9 ps behind the clk pin
+.. list-table:: Port timing at TT (full-14, commit 50c21d1): insertion delay 288.7 to 376.9 ps, mean register arrival 343.9 ps behind the clk pin
    :header-rows: 1
 
    * - Port
@@ -538,28 +545,34 @@ No arc at SS: s_grid_tlast.
      - 82.3
    * - s_grid_tdata[63:0]
      - in
-     - -207.8 [47]
-     - 268.9 [19]
-     - 453.9
-     - 67.0
+     - -207.5 [47]
+     - 269.4 [3]
+     - 453.6
+     - 66.5
+   * - s_grid_tlast
+     - in
+     - -220.1
+     - 259.8
+     - 466.2
+     - 76.1
    * - s_grid_tready
      - out
-     - 458.5
-     - 442.7
-     - 455.4
-     - 90.8
+     - 476.7
+     - 458.4
+     - 437.2
+     - 106.5
    * - s_grid_tuser
      - in
-     - -24.9
-     - 257.0
-     - 271.0
-     - 78.9
+     - -25.5
+     - 257.6
+     - 271.6
+     - 78.3
    * - s_grid_tvalid
      - in
-     - -38.0
-     - 260.7
-     - 284.1
-     - 75.2
+     - -37.7
+     - 260.4
+     - 283.8
+     - 75.5
    * - s_pix_tdata[31:0]
      - in
      - -212.1 [0]
@@ -599,14 +612,14 @@ No arc at SS: s_grid_tlast.
    * - scan_in[11:0]
      - in
      - -82.9 [10]
-     - 265.6 [5]
+     - 266.2 [5]
      - 329.0
-     - 70.3
+     - 69.7
    * - scan_out[11:0]
      - out
-     - 632.0 [11]
+     - 631.3 [11]
      - 424.5 [1]
-     - 281.9
+     - 282.6
      - 72.6
    * - solve_done
      - out
@@ -617,7 +630,7 @@ No arc at SS: s_grid_tlast.
 
 No arc at TT: s_grid_tlast.
 
-.. list-table:: Port timing at FF (full-13, commit 2c21049): insertion delay 237.6 to 314.6 ps, mean register arrival 284.3 ps behind the clk pin
+.. list-table:: Port timing at FF (full-14, commit 50c21d1): insertion delay 237.6 to 314.6 ps, mean register arrival 284.3 ps behind the clk pin
    :header-rows: 1
 
    * - Port
@@ -664,28 +677,34 @@ No arc at TT: s_grid_tlast.
      - 59.5
    * - s_grid_tdata[63:0]
      - in
-     - -178.7 [47]
-     - 228.0 [19]
-     - 484.4
-     - 48.3
+     - -178.5 [47]
+     - 228.4 [3]
+     - 484.2
+     - 47.9
+   * - s_grid_tlast
+     - in
+     - -188.8
+     - 218.4
+     - 494.5
+     - 57.9
    * - s_grid_tready
      - out
-     - 369.7
-     - 357.2
-     - 484.6
-     - 64.9
+     - 387.1
+     - 371.7
+     - 467.2
+     - 79.4
    * - s_grid_tuser
      - in
-     - -36.8
-     - 217.8
-     - 342.5
-     - 58.5
+     - -37.5
+     - 218.4
+     - 343.2
+     - 57.9
    * - s_grid_tvalid
      - in
-     - -48.5
-     - 219.5
-     - 354.2
-     - 56.8
+     - -48.3
+     - 219.3
+     - 354.0
+     - 57.0
    * - s_pix_tdata[31:0]
      - in
      - -183.8 [15]
@@ -730,9 +749,9 @@ No arc at TT: s_grid_tlast.
      - 53.6
    * - scan_out[11:0]
      - out
-     - 531.9 [11]
+     - 531.3 [11]
      - 344.7 [1]
-     - 322.4
+     - 323.0
      - 52.4
    * - solve_done
      - out
@@ -760,7 +779,7 @@ signoff/barinas_ltm.bumps.toml on an M9 pin of its rail.
 moves m_gain_tvalid to the north edge, and requires the check to fail on
 both.
 
-.. list-table:: Model against flat block, worst difference of slack, model less flat (full-13, commit 2c21049)
+.. list-table:: Model against flat block, worst difference of slack, model less flat (full-14, commit 50c21d1)
    :header-rows: 1
 
    * - Corner
@@ -769,33 +788,39 @@ both.
      - Output setup (ps)
      - Output hold (ps)
    * - SS
-     - +4.6 (s_grid_tdata[63:0])
-     - -4.3 (s_grid_tdata[63:0])
+     - +5.1 (s_grid_tlast)
+     - -4.9 (s_grid_tlast)
      - +0.5 (m_gain_tdata[31:0])
      - -0.5 (m_gain_tdata[31:0])
    * - TT
-     - +3.1 (s_grid_tdata[63:0])
-     - -2.9 (s_grid_tdata[63:0])
+     - +3.2 (s_grid_tlast)
+     - -3.0 (s_grid_tlast)
      - +0.5 (m_gain_tdata[31:0])
      - -0.5 (m_gain_tdata[31:0])
    * - FF
-     - +2.1 (s_grid_tuser)
+     - +2.1 (s_grid_tlast)
      - -2.0 (s_grid_tdata[63:0])
      - +0.5 (m_gain_tdata[31:0])
      - -0.5 (m_gain_tdata[31:0])
 
-Every port agrees within 4.6 ps at every corner, and the check passes. On
+Every port agrees within 5.1 ps at every corner (10 ps allowed), and the
+check passes. The largest differences are on s_grid_tlast, whose path now
+runs through four buffers and three gates to the drop register; release
+1.1's views agreed within 4.6 ps. On
 full-7's views output hold did not agree (14 to 23 ps, the single late arc
 above); the early models close that gap.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view into build/barinas_ltm/handoff/ and then
-runs the constraint writer, the context check and the port table. A failing
-check fails the target. The views of full-13 were written from its database
-(commit 2c21049), and `make handoff` passed on them. Its abstract equals
-full-12's, so the pins and obstructions of release 1.0 stand.
+``make handoff`` writes every view of release 1.2 into
+build/barinas_ltm_eco/handoff/ and then runs the constraint writer, the
+context check and the port table. ``make handoff-base`` does the same for
+release 1.1 in build/barinas_ltm/handoff/. A failing check fails the
+target. The views of release 1.2 were written from full-14's ECO database
+(commit 50c21d1), and `make handoff` passed on them. Its abstract equals
+full-13's and full-12's apart from the generator line, so the pins and
+obstructions of releases 1.0 and 1.1 stand.
 
 .. list-table::
    :header-rows: 1

@@ -185,12 +185,19 @@ the GDS and SPEF differ only in their date stamps. The base configuration's
 verdict is full-13's: SIGNOFF OPEN on the mutants check alone, 27 checks
 passing. The ECO's configuration
 includes the same locked limits, names the patched design and bench, and
-adds the [frozen] table and the ECO's own targets: no cell added, removed,
-moved or resized, no net routed again beyond the change's 22, and release
-1.1's hand-off margins (hold 10 ps at FF, slew and capacitance 5% under
-every limit). Its verdict on full-14 is SIGNOFF OPEN: 28 checks pass, and
-mutants is open alone on its 'tool:' row (25 of 30, the same draw and
-survivors as the base).
+adds the [frozen] table and the ECO's own goals: no cell added, removed,
+moved or resized, and no net routed again beyond the change's 22. Its
+verdict on full-14 is SIGNOFF OPEN: 28 checks pass, and mutants is open
+alone on its 'tool:' row (25 of 30, the same draw and survivors as the
+base). Release 1.1's hand-off margins hold on the ECO: hold +10.4 ps at FF,
+the worst slew 10.7% and the worst capacitance 27.9% under their limits.
+These margins are read from the run's items and are not goals of the
+configuration.
+
+``make handoff`` passed on full-14's ECO database. Every model agrees with
+the flat block within 5.1 ps (on s_grid_tlast at SS), the worst port hold
+margin is 45.6 ps at FF (s_grid_tlast: 57.9 ps), and the abstract equals
+release 1.1's apart from its generator line.
 
 .. list-table:: Frozen figures
    :header-rows: 1

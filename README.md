@@ -152,7 +152,11 @@ Closed:
   doc/integration.rst).
 - The hand-off scripts: stand-alone constraints per mode and corner, the port
   timing table and the context check of models and abstract (`make
-  handoff`), with a late and an early model per corner. `make handoff` passes on full-13: every port of every model agrees with the flat block within 4.6 ps (10 ps allowed), and the port table meets every budget (worst hold margin 45.6 ps at FF, doc/integration.rst).
+  handoff`), with a late and an early model per corner. `make handoff` passes on full-14's ECO database: every port of every model
+  agrees with the flat block within 5.1 ps (10 ps allowed; 4.6 ps on
+  release 1.1's views), the port table meets every budget (worst hold margin
+  45.6 ps at FF, s_grid_tlast 57.9 ps, doc/integration.rst), and the
+  abstract equals release 1.1's.
 - CI builds the flow to placement in an empty folder of its own, and runs
   release 1.2's bench and the locked bench on the patched RTL. A fresh clone
   of 50c21d1 passed its 25 steps in 1,105 s.
@@ -308,14 +312,17 @@ floorplan, spare and scan rule checks, the stall-path slack and the scan
 shift simulation, each own check with its bad-input case. CI builds in a
 new, empty folder of its own on every run and refuses to start where build/
 already exists, so its flow to placement shows that the committed files
-build from nothing; it removes the folder after a pass. CI aims at 20
-minutes. In a fresh clone of f27a00a with an empty HOME, `.ci/run` passed
-20 of 20 steps in 1,224 s, the flow to placement taking 453 s, while
-full-13 ran beside it.
+build from nothing; it removes the folder after a pass. It also applies the
+ECO's patches and runs release 1.2's bench, the locked bench on the patched
+RTL and the reset simulation of the patched RTL. CI aims at 20 minutes. In a
+fresh clone of 50c21d1 with an empty HOME, `.ci/run` passed 25 of 25 steps
+in 1,105 s while the last stages of full-14's base ran beside it. The
+ECO's coverage, mutants and gate-level simulation run in `make signoff`.
 
 Other project checks. They cover only what `signoff` does not measure.
 `make signoff` runs every one but the model test and the mutant check on
-the final database (scripts/own_checks.sh), and CI runs those two.
+both final databases, release 1.1's and the ECO's (scripts/own_checks.sh),
+and CI runs those two.
 
 | Command | What it checks |
 |---|---|
@@ -330,6 +337,10 @@ the final database (scripts/own_checks.sh), and CI runs those two.
 | `make survivor-monitors` and `make test-survivor-monitors` | watch-only monitors bound into the bench over all twelve runs, which count the conditions that survivors 3, 8, 14 and 30 need to reach a port (a red solution word taken before the solve wrote it, a shift of the red right-hand-side queue, an own-solution word from a queue, block 1 of the odd coarse row read after a reset before it is loaded) and require each count to be zero, and that two weakened monitors fail |
 | `make select-copies` and `make test-select-copies` | a watch-only monitor bound into the bench over all twelve runs that compares the six half-flag copies and the eight idle-select copies of the sequencer with the single register and the decode that they replace, in every gclk and clk cycle, and that a copy fed from the wrong stage and one reset to the wrong value fail |
 | `make test-spares` | that the flow's spare check (run at placement, after the tree's repair and in the final stage) fails on a resized and a removed spare |
+| `make own-checks-eco` | the own checks on the ECO's database: the floorplan and spare rules with the 12 used spares, skew, stall path, scan shift, and the reset simulation and sweep time of the patched RTL |
+| `make check-floorplan-eco` and `make test-check-floorplan-eco` | the spare rule with the list of used spares, and that a wrong list fails |
+| `make scan-shift-eco` and `make test-scan-shift-eco` | the scan shift of the ECO's netlist with drop held at 0 (eco_grid_drop_n at 1) after every clock, and that a copy with drop's scan_en input tied low fails |
+| `make reset-xcheck-eco` and `make test-reset-xcheck-eco` | the four-state reset simulation of the patched RTL, and that a planted bug fails it |
 | `make ir-workload` | static IR drop with the SRAMs at their workload power alone, without the 1.8 mW that the sign-off analysis adds to each (signoff/barinas_ltm_workload.toml, runs/ir-workload.rst) |
 
 The block is flat, so there is no hierarchy to time flat.
@@ -337,9 +348,11 @@ The block is flat, so there is no hierarchy to time flat.
 ## Build
 
     make place          # synthesis, floorplan, placement (build/barinas_ltm)
-    make gds            # clock tree, routing, timing ECO, last ECO and last repair, fill and GDS
-    make handoff        # GDS, abstract LEF, netlist, SPEF, SDC, and a late and an early Liberty model per corner
-    make signoff        # every stage, the whole sign-off run and the own checks
+    make gds            # clock tree, routing, timing ECO, last ECO and last repair, fill and GDS (release 1.1)
+    make eco-gds        # release 1.2: patched copies, spare connections, routing of the changed nets, final views (build/barinas_ltm_eco)
+    make handoff        # release 1.2's views: GDS, abstract LEF, netlist, SPEF, SDC, a late and an early Liberty model per corner
+    make handoff-base   # the same views of release 1.1
+    make signoff        # every stage of both, the sign-off run of each configuration and the own checks of both
     python3 -m model.gen_cases    # regenerate tests/cases from the model
 
 build/ should be a link to a folder under /var/cache, such as
