@@ -17,7 +17,7 @@ its ports do. Both describe the latest release.
      - Run
      - Verdict
    * - 1.2
-     - the commit that adds these notes
+     - 7e1ae47
      - full-14 (commit 50c21d1), the ECO on full-13's database
      - base: SIGNOFF OPEN on mutants alone, as full-13; ECO: SIGNOFF OPEN
        on mutants alone; no release run

@@ -36,8 +36,8 @@ hold at +10.4 ps at FF, and the worst slew is 285.9 ps at FF against the
 320 ps limit (10.7% under). Every own check passes on both final databases,
 and `make handoff` passes on the ECO's.
 
-**Releases** are named by commit (doc/release.rst). Release 1.2 is the
-commit that carries these notes and hands off full-14's ECO views. Release
+**Releases** are named by commit (doc/release.rst). Release 1.2 is
+commit 7e1ae47 and hands off full-14's ECO views. Release
 1.1, commit b945d90, handed off full-13's views, and release 1.0, commit
 600d5c9, full-12's. Each rebuilds from its commit with `make signoff` in an
 empty build folder; `make handoff` writes release 1.2's views and `make
