@@ -555,6 +555,7 @@ module barinas_ltm
     .clk           (clk),
     .rst           (rst_gain_out),
     .stall         (stall_east),
+    .scan_en       (scan_en),
     .push          (gain_push),
     .push_data     (gain_data),
     .push_user     (gain_user),

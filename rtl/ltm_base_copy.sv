@@ -99,7 +99,7 @@ module ltm_base_copy
       : {odd_nodes[31:16], even_nodes[31:16], odd_nodes[15:0], even_nodes[15:0]};
 
     always @(posedge clk) begin
-      if (!rst && !stall) begin
+      if (!rst && !stall && !scan_en) begin
         assert (!(mine && write_valid[p] && !write_high[p])) else $error("base copy reads one row parity twice in a row");
       end
     end

@@ -541,9 +541,10 @@ module ltm_curve
   assign out_user = stage_user[DEPTH];
   assign out_last = stage_last[DEPTH];
 
-  // Inside a frame the stall guarantees a beat in every enabled cycle
+  // Inside a frame the stall guarantees a beat in every enabled cycle. In
+  // scan shift the open gates step the count without a beat.
   always @(posedge clk) begin
-    if (!rst && !stall) begin
+    if (!rst && !stall && !scan_en) begin
       assert (!frame_active || head_valid) else $error("curve path starved inside a pixel frame");
     end
   end

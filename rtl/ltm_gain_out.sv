@@ -4,6 +4,7 @@ module ltm_gain_out (
   input  logic        clk,
   input  logic        rst,
   input  logic        stall,
+  input  logic        scan_en,
 
   input  logic        push,
   input  logic [31:0] push_data,
@@ -103,7 +104,7 @@ module ltm_gain_out (
 
   // Pushes come only from enabled cycles and always fit
   always @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && !scan_en) begin
       assert (!(push && stall)) else $error("gain push in a stall cycle");
       assert (!(push_skid && skid_left == 2'(SKID))) else $error("gain buffer overflow");
     end

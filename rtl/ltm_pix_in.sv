@@ -41,13 +41,18 @@ module ltm_pix_in
   logic        pin_frame;
 
   logic       accept;
+  logic       keep;
   logic [2:0] count_next;
   logic       line_done;
   logic       frame_done;
   logic       pin_frame_next;
 
+  // A frame starts only at a beat with tuser, so outside a frame every
+  // other beat is accepted and discarded. This finds the source's frames
+  // again after a reset of this block alone.
   assign accept = s_pix_tvalid & s_pix_tready;
-  assign count_next = count + 3'(accept) - 3'(pop);
+  assign keep = accept & (pin_frame | s_pix_tuser);
+  assign count_next = count + 3'(keep) - 3'(pop);
 
   // Present the oldest beat
   assign head_valid = count != 3'd0;
@@ -68,10 +73,10 @@ module ltm_pix_in
   // Find the last beat of a line and of a frame at the pin
   assign line_done = (pin_column + 12'd1) == image_width[12:1];
   assign frame_done = line_done & ((pin_line + 13'd1) == image_height);
-  assign pin_frame_next = (pin_frame | accept) & ~(accept & frame_done);
+  assign pin_frame_next = (pin_frame | keep) & ~(keep & frame_done);
 
   // A high tready means the entry at the write pointer is free, so it may
-  // load whatever the pins carry.
+  // load whatever the pins carry. A discarded beat is overwritten by the next.
   always_ff @(posedge clk) begin
     if (s_pix_tready) begin
       entry[write_pointer] <= {s_pix_tlast, s_pix_tuser, s_pix_tdata};
@@ -84,7 +89,7 @@ module ltm_pix_in
       read_pointer <= '0;
       count <= '0;
     end else begin
-      write_pointer <= write_pointer + 2'(accept);
+      write_pointer <= write_pointer + 2'(keep);
       read_pointer <= read_pointer + 2'(pop);
       count <= count_next;
     end
@@ -98,7 +103,7 @@ module ltm_pix_in
       pin_frame <= 1'b0;
     end else begin
       pin_frame <= pin_frame_next;
-      if (accept) begin
+      if (keep) begin
         pin_column <= line_done ? 12'd0 : pin_column + 12'd1;
         if (line_done) begin
           pin_line <= frame_done ? 13'd0 : pin_line + 13'd1;
