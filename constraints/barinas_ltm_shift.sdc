@@ -8,8 +8,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# Hold scan_en high, so that every flop shifts through SI and the SRAM enables are held off.
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free, timed as an input like the other test ports. A clock gate whose SE is
+# held at 1 passes no clock edge in the timer, and holding the scan flops' SE pins instead would
+# leave scan_en untimed at them. Free, every scan flop is timed through SI and D, the gated
+# registers keep their clocks, and scan_en is timed to every SE pin, clock gate and macro enable.
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -146,7 +146,7 @@ proc read_constraints {files} {
 
 # Time the functional mode with scan_en released, so that shift paths get hold repair too.
 # Paths from scan_en itself get the shift period for setup, because scan_en only changes
-# between shift and capture and the shift mode times it at that period.
+# between shift and capture, and sign-off's shift mode times it at that period.
 proc read_flow_constraints {} {
   global func_sdc scan_enable_port shift_cycles
   read_constraints [list $func_sdc]
