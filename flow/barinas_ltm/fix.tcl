@@ -30,9 +30,9 @@ set fix_routing_adjustment 0.0
 # worst hold paths by 0.4 ps at most (runs/estimate-vs-extraction.rst, full-12). This repair
 # reads every wire as routed except its own hold buffers' nets, which come from the placement
 # estimate at a median 0.72 of the extracted wire delay (same record), about 0.6 ps on each
-# short net of a hold chain. On full-12 the route took 1.9 ps of a 12 ps margin, so it aims 3 ps
-# above the 10 ps hand-off, to leave a picosecond for a database that routes differently.
-set last_hold_margin 13
+# short net of a hold chain. The route took 1.9 ps of a 12 ps margin on full-12 and 5.7 ps of
+# 13 ps on full-15 (runs/full-15.rst), so it aims 7 ps above the 10 ps hand-off.
+set last_hold_margin 17
 
 # Slew aim of this repair, in this session only. Full-12's worst pins sit on BUFx24 nets of 19
 # to 53 loads that design repair reads inside the limit from its own estimate and no route
