@@ -769,6 +769,40 @@ middle of its branch buffers, up to 44 um off the H-tree's line. The cell
 delays come within 8 ps of the plan at each level and about 17 ps under it
 in all (per-level figures of the routed stage in runs/full-15.rst).
 
+The plan for the next build (full-16) therefore starts from full-15's routed
+tree, level by level, on the checks' basis, and changes only what the new
+rule changes. Full-15's routed stage gives 356.5 ps for the register mean and
+sign-off 4.0 ps more. The trunk and H-tree wires carried about 72 ps of it:
+18.4 ps on a root branch and 8.6 ps from a level-3 node to its taps, as
+measured, and 18.9, 18.9, 5.5 and 1.9 ps on the two trunk stretches and
+levels 1 and 2, which are the Elmore figures above scaled by the 2.2 that the
+root branch shows. At three times the minimum width the wire resistance is
+two thirds of double width's, with the capacitance taken as unchanged, since
+the wider spacing offsets the wider plate. If the whole 72 ps scales, the
+wires lose 24 ps. If only the straight-wire part scales (72 / 2.2 ps), and
+the vias and detours that make up the rest do not, they lose 11 ps. The plan
+takes the midpoint:
+
+.. list-table:: Plan for full-16 at SS, on the checks' basis (ps)
+   :header-rows: 1
+
+   * - Term
+     - Figure
+   * - full-15, register mean at the routed stage
+     - 356.5
+   * - full-15, routed stage to sign-off
+     - +4.0
+   * - trunk and H-tree wires at three times the minimum width
+     - -17.5 (-11 to -24)
+   * - SRAM buffers moved from the branches to the taps
+     - 0
+   * - plan
+     - 343.0
+
+The sizing holds each level to its median, so the SRAM buffers on the taps
+change the register mean by less than a picosecond. The goal is 343.0 ps
+within 15 ps, which covers both ends of the wire term.
+
 The plan also sets the clock power. In release 1.2's sign-off, the clock
 group drew 15.95 mW at TT: 8.42 mW in the 1,927 balance buffers, 5.20 mW in
 621 tree buffers, 1.72 mW in the gate copies, 0.41 mW in 379 dummy loads

@@ -44,14 +44,15 @@ modes = ["shift"]
 reason = "in scan shift the synchronizer's second stage takes its scan input, so the first stage drives nothing; rst_n is held inactive while the chains shift"
 
 # Release 2.0 targets. Release 1.2's figures from full-14's sign-off: clock_power_mw 15.95 and
-# power_mw 89.57. The insertion plan is doc/spec.rst's (Floorplan and clocking).
+# power_mw 89.57. The insertion plan is doc/spec.rst's for full-16 (Floorplan and clocking); the
+# first plan, 378.7 ps, missed full-15 by 18.2 ps.
 [[goal]]
 figure = "clock_arrival_clk_func_SS_ns"
 max = 0.430
 
 [[goal]]
 figure = "insertion_from_plan_ps"
-value = "clock_arrival_clk_func_SS_ns * 1000 - 378.7"
+value = "clock_arrival_clk_func_SS_ns * 1000 - 343.0"
 min = -15
 max = 15
 
