@@ -101,10 +101,13 @@ The scan chains are twelve chains of 1,200 to 1,201 flops from scan_in[i] to
 scan_out[i], 14,405 flops in all. The grid input's drop register shifts in one
 of them like any other register, and the spare flops are in none. Connect
 them to the SoC's test controller, which shifts them at 100 MHz with scan_en
-high. scan_en is held low in functional mode and high in shift mode, so
-neither mode times it at speed. Between shift and capture it must settle
-within one shift period (10 ns) of the clock edge that changes it. The flow
-times that transition with a ten-cycle multicycle path at 1.0 GHz.
+high. scan_en is held low in functional mode. The shift mode leaves it free
+and times it at 100 MHz as an input with the 2.0 ns budget of the other test
+ports, to every scan flop's SE pin, every clock gate and the macro enables,
+so every scan flop is timed through both SI and D in that mode. Between
+shift and capture scan_en must settle within one shift period (10 ns) of the
+clock edge that changes it. The flow repairs the same paths at 1.0 GHz with
+a ten-cycle multicycle path on scan_en.
 
 Spare cells
 -----------
@@ -951,6 +954,22 @@ from its first beat, costs one solve with an unspecified base, and neither
 the abandoned nor the repeated frame is solved. The frame after them is
 solved exactly. Release 1.1 stays offset after it until this block is
 reset.
+
+Your pixel source must set s_pix_tuser on the first beat of every frame,
+because the block starts a pixel frame only at such a beat and discards
+every other beat outside a frame. After a reset of this block alone, your
+pixel source may keep its presented beat and go on with its frame: the block
+discards the rest of that frame and takes your next frame whole. After a
+grid frame that changes W or H, start no pixel frame until the solve_done
+that follows it (doc/interface.rst, Pixel and gain streams).
+
+Notes for the tone-apply block
+------------------------------
+
+A gain beat presented when a reset of this block acts is withdrawn, and the
+gains of the pixel beats in flight are lost, so the gain frame in progress
+ends without TLAST. The next gain beat after the reset carries m_gain_tuser
+and starts a whole frame.
 
 Acceptance by the tone-apply block
 ----------------------------------

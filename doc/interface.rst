@@ -188,18 +188,27 @@ Pixel and gain streams
 A pixel frame of W x H pixels is H lines of W / 2 beats, in raster order.
 Beat m of a line carries pixel 2m in tdata[15:0] and pixel 2m + 1 in
 tdata[31:16]. W, H and the position steps come from the active curve
-settings. The block counts beats and lines from W and H and carries
-s_pix_tuser and s_pix_tlast through to m_gain_tuser and m_gain_tlast of the
-gain beat for the same pixels, without checking them. Gain beats leave in the
-order of the pixel beats, with the same layout.
+settings. The source sets s_pix_tuser on the first beat of every frame.
 
-A pixel frame starts when its first beat is accepted at the pin, and ends
-when its last beat (beat W / 2 of line H) has been accepted. Its gains use the
-base and curve settings that were active when it started.
+A pixel frame starts when a beat with s_pix_tuser high is accepted outside a
+frame, and ends when its last beat (beat W / 2 of line H, counted from W and
+H) has been accepted. Inside a frame the block does not check s_pix_tuser or
+s_pix_tlast. It carries both to m_gain_tuser and m_gain_tlast of the gain
+beat for the same pixels. Outside a frame it accepts every beat with
+s_pix_tuser low and discards it, at full rate and with no gain beat, so it
+finds the source's next frame after a reset of the block alone or a frame of
+another length. Gain beats leave in the order of the pixel beats, with the
+same layout. A frame's gains use the base and curve settings that were
+active when it started.
+
+After a grid frame that changes W or H, start no pixel frame until the
+solve_done that follows it. Frames that start after that solve_done are
+counted in the new size.
 
 Without back-pressure on m_gain and with no gap in s_pix, the gain beat of a
-pixel beat appears at most 16 cycles after the edge that accepted the pixel
-beat.
+pixel beat appears 14 cycles after the edge that accepted the pixel beat, and
+15 cycles for beats still in flight when a frame starts after a cycle without
+a pixel transfer (Where requests meet). It never takes more than 16.
 
 Solve and base swap
 -------------------
@@ -207,9 +216,12 @@ Solve and base swap
 A solve starts after the 300th grid beat has been accepted. When it has
 finished, the block waits until no pixel frame is in progress, copies the new
 base (150 cycles, during which s_pix_tready is low), makes the frame's curve
-settings active, and asserts solve_done for one cycle. s_pix_tready can rise
-again in the cycle after solve_done. solve_done is not held by back-pressure
-on m_gain.
+settings active, and asserts solve_done for one cycle. s_pix_tready rises in
+the cycle after solve_done. solve_done is not held by back-pressure on
+m_gain. With nothing stalling, solve_done comes 171 cycles after the last
+beat of the frame that the swap waited for, with s_pix_tready low from the
+cycle after that beat, and 158 cycles after s_pix_tready falls when no frame
+is in progress.
 
 Before the first solve_done after reset there is no base and s_pix_tready is
 low.
@@ -233,6 +245,17 @@ Where requests meet
        base.
    * - Pixel frame offered right after reset
      - Not accepted until the first solve_done.
+   * - Pixel beats outside a frame with s_pix_tuser low (the rest of a frame
+       that a reset of the block cut, or beats after the end of a long frame)
+     - Accepted and discarded, with no gain beat, up to the next beat with
+       s_pix_tuser high, which starts a frame.
+   * - Pixel frame shorter than W x H
+     - The block completes its count with the first beats of the next source
+       frame, which get gains for the wrong positions, and discards the rest
+       of that frame. The frame after them is exact. A source that waits
+       after the short frame leaves the block frozen inside its frame.
+   * - Pixel frame that starts after a cycle without a pixel transfer
+     - The block stalls for one cycle after its first beat.
    * - A solve finishes while a pixel frame is in progress
      - The frame finishes on the old base. s_pix_tready falls in the cycle
        after the frame's last beat is accepted, so no beat of the next frame
@@ -277,6 +300,10 @@ sources must not make one stream wait on the other:
   frame at once, without waiting on the pixel stream, on solve_done or on
   the gain stream. A source that waits leaves the block frozen, as release
   1.1 does.
+* After a pixel frame that it ended early, the pixel source must send its
+  next frame at once, for the same reason. A reset of the block alone needs
+  no such rule on the pixel stream, because the block discards the rest of
+  the cut frame.
 
 A source may pause within a frame; the block then freezes and resumes with no
 loss.
@@ -288,12 +315,21 @@ rst_n is asynchronous and active low, with a minimum low time of 8 cycles.
 The block is in reset from the fourth rising edge after rst_n falls to the
 third rising edge after rst_n rises. In that time s_grid_tready,
 s_pix_tready, m_gain_tvalid and solve_done are low, so no transfer happens.
-s_grid_tready rises at the fourth rising edge after rst_n rises at the
-earliest.
+s_grid_tready rises at the fourth rising edge after rst_n rises, or one edge
+later where rst_n rises inside the synchronizer's capture window.
+
 Reset clears every frame in progress and the drop state, returns the
 configuration registers to their reset values and discards the base, so the
 pixel stream waits for a new solve. The first cycle after reset can carry a
-grid beat if s_grid_tready is high in it.
+grid beat if s_grid_tready is high in it. A gain beat presented when reset
+acts is withdrawn, and the gains of the pixel beats in flight are lost, so
+the gain frame in progress ends without TLAST.
+
+A pixel source that is not reset with the block may keep its presented beat
+and go on with its frame. From the cycle after the first solve_done the
+block accepts and discards the rest of that frame, and its next frame starts
+at the source's next beat with s_pix_tuser high. Every frame from there on
+gets the gains of its own pixels.
 
 Scan
 ----

@@ -146,7 +146,7 @@ The weights of level k+1 come from level k. With fine nodes at (2X, 2Y) to
 (2X+1, 2Y+1):
 
 * east weight of (X, Y) = floor((E(2X+1, 2Y) + E(2X+1, 2Y+1)) / 2), and
-  E(2X+1, 2Y) alone when fine row 2Y+1 does not exist;
+  E(2X+1, 2Y) itself, not halved, when fine row 2Y+1 does not exist;
 * south weight of (X, Y) = floor((S(2X, 2Y+1) + S(2X+1, 2Y+1)) / 2);
 * both are zero where the coarse edge leaves level k+1.
 
@@ -162,7 +162,9 @@ At level 0 with d = 64 (all weights zero) the reciprocal saturates to 65535,
 one LSB below 1.0.
 
 The setup unit takes one level-0 node per cycle, so a grid beat takes four
-cycles and the grid input buffer holds the stream back. It computes one
+cycles and the grid input buffer holds the stream back. 300 grid beats sent
+at full rate are taken in about 1,550 cycles, because the coarse reciprocals
+take cycles between them. It computes one
 reciprocal per cycle. The level-0 values for a row are written once the next
 grid row has arrived, because the south weights need it. A coarse row is
 written as soon as the finer rows that it spans are complete, so only the
@@ -276,10 +278,12 @@ post-sweep at level 0 about 40 extra cycles.
 
 A level-0 sweep takes 1200 / LANES cycles in steady state (300 with four
 lanes). A solve, from the last grid beat to solve_done, must take fewer than
-48000 / LANES cycles (11999 with four lanes). The schedule depends on no data,
-so with two lanes and nothing stalling a solve takes exactly 18,383 cycles
-from the edge that accepts the 300th grid beat to solve_done, and 18,381 for
-the first solve after reset, because s_pix_tready is then already low.
+48000 / LANES cycles (11999 with four lanes). The schedule depends on no
+data. With two lanes, the grid frame sent without a gap and nothing
+stalling, a solve takes exactly 18,383 cycles from the edge that accepts the
+300th grid beat to solve_done, and one more for each pixel frame that starts
+after a cycle without a pixel transfer during the solve. The first solve
+after reset takes 18,381 cycles, because s_pix_tready is then already low.
 
 Base copy
 ---------
@@ -327,9 +331,11 @@ which is curve(b) - b + (k - 1)(L - b), with k the detail gain. With k = 1.0
 
 Supported image sizes are widths from 64 to 4096 in steps of 2 and heights
 from 32 to 3072. The host sets step_x to round(40 * 65536 / W) and step_y to
-round(30 * 65536 / H). The block counts W / 2 beats a line and H lines a frame
-from the active size; TUSER and TLAST are carried to the gain beat of the same
-pixels.
+round(30 * 65536 / H). A frame starts at a beat with TUSER high, and the
+block counts W / 2 beats a line and H lines from that beat, with the active
+size. Outside a frame the pixel input discards every beat without TUSER, so
+that after a reset of the block alone the count starts again on the source's
+next frame. TUSER and TLAST are carried to the gain beat of the same pixels.
 
 Configuration
 -------------
@@ -433,8 +439,10 @@ ahead, and the push of the current cycle. The grid term uses the pin register's 
 grid buffer's empty and one-beat flags, and a flag that the setup unit sets a
 cycle ahead when its beat buffer will run dry with the frame still open. The
 pixel term uses the pixel buffer's empty and one-beat flags and the curve
-path's last-column and last-line flags, each decoded a cycle ahead. Each term
-is equal, cycle for cycle, to the rule above.
+path's last-column and last-line flags, each decoded a cycle ahead. The
+pixel term does not see a beat accepted in the same cycle, so a frame whose
+first beat follows a cycle without a pixel transfer stalls the block for one
+cycle after that beat.
 
 Beats already buffered are always used, so a stream that ends while the block
 is stalled never leaves it frozen. Outside a frame an idle stream never
@@ -449,7 +457,8 @@ starts and hands it on at release.
 The pixel-to-gain latency is the number of cycles from the clock edge that
 accepts a pixel beat at s_pix to the edge that first presents its gain beat
 on m_gain with m_gain_tvalid high. Without back-pressure and with no pixel gap
-it is 14 cycles, and it must never exceed 16 cycles.
+it is 14 cycles, and 15 for beats still in flight when a frame starts after a
+cycle without a pixel transfer. It must never exceed 16 cycles.
 
 Reset
 -----
@@ -461,7 +470,8 @@ stage. Control state takes its reset values at the fourth rising edge after
 rst_n falls, and can change again from the third rising edge after rst_n
 rises. The block is in reset between those two edges. The registered
 s_grid_tready, which follows the grid input's control state, rises at the
-fourth rising edge after rst_n rises at the earliest. Reset overrides the
+fourth rising edge after rst_n rises, or one edge later where rst_n rises
+inside the synchronizer's capture window. Reset overrides the
 stall. Datapath registers and macro contents are not reset. The minimum reset
 length is 8 cycles of clk with rst_n low, which covers the synchronizer, the
 distribution stage and the two-entry skid buffers with margin.
@@ -469,7 +479,8 @@ distribution stage and the two-entry skid buffers with margin.
 While the block is in reset, s_grid_tready, s_pix_tready, m_gain_tvalid and
 solve_done are low. After reset the configuration registers hold their reset
 values, no frame is in progress, the grid stream is accepted, and the pixel
-stream is not accepted until the first solve_done.
+stream is not accepted until the first solve_done. The first pixel frame then
+starts at the first accepted beat with s_pix_tuser high.
 
 Grid frame realignment
 ----------------------
