@@ -6,7 +6,8 @@ readers who had no part in it, each working concrete cases through it. Every
 fault below was shown with a failing case and fixed in the plan before the
 specification was written. Cases 19 and 20 came from a second reading of the
 plan and the requirements, cases 21 to 26 from the change of release 1.2
-and cases 27 to 30 from the change of release 2.0 (below). The last column
+cases 27 to 30 from the change of release 2.0 and cases 31 to 36 from the
+change of the pixel framing (below). The last column
 names the test or run that covers each case; its state is in the README.
 
 .. list-table::
@@ -345,3 +346,83 @@ tree.
      - drop joins the reset of the whole count and of pin_valid, and open
        has a process of its own with the unit's reset alone.
      - tb/ltm_grid_in_tb.sv, with its bad case (make test-grid-realign)
+
+The change of the pixel framing starts a pixel frame only at a beat with
+s_pix_tuser and discards every other beat outside a frame, so that frames
+are found again after a reset of the block alone. It also turns the RTL's
+assertions off while scan_en is high and leaves scan_en free in the shift
+mode's constraints. It was read against the requirements, the RTL, the
+specification, the interface, the integration notes and the sign-off
+configuration, with cycle-by-cycle simulation of the cases below. Each fix
+is in the documents or the configuration. The RTL was not changed for any
+of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 28
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - 31
+     - Medium
+     - The documents tied the one-cycle stall at a frame's start to a cycle
+       without a pixel transfer. It follows any cycle in which no beat was
+       kept: six discarded beats run straight into a frame, and the block
+       stalls after its first beat. Two such frames during a solve make it
+       18,385 cycles long, where the text gave 18,383.
+     - The specification and interface name the condition as a cycle in
+       which no pixel beat was kept (no transfer, or a discarded beat).
+     - No committed test. The ports bench holds the latency to 16 cycles
+       only, and the locked bench's unstalled solves have no discarded beat.
+   * - 32
+     - Low
+     - "solve_done comes 158 cycles after s_pix_tready falls when no frame is
+       in progress" fails when the last beat came shortly before: with 0 to
+       10 cycles between them, solve_done came 169 to 159 cycles after the
+       fall, because the swap also waits for the curve path to empty.
+     - The interface gives the later of 158 cycles after the fall and 171
+       cycles after the last kept beat, and the specification's exact solve
+       time excludes a swap that waits.
+     - No committed test.
+   * - 33
+     - Medium
+     - The rule "after a grid frame that changes W or H, start no pixel frame
+       until the solve_done that follows it" lets a source send a frame of
+       the old size after that solve_done, where it is counted in the new
+       size as a short frame on the new base.
+     - The rule forbids a frame of the new size before that solve_done and a
+       frame of the old size after it.
+     - No committed test. The interface gives the outcome of a short frame.
+   * - 34
+     - Low
+     - The interface said that beats outside a frame are discarded at full
+       rate and that the block finds the next frame after a frame of any
+       other length. s_pix_tready still needs room in the pixel buffer, and
+       after a short frame the next frame completes the count, so only the
+       frame after it is exact.
+     - The interface says "while the pixel buffer has room" and names a
+       longer frame. The short frame has a row of its own.
+     - tb/barinas_ltm_ports_tb.sv, runs reset_frame and reset_wait (full-rate
+       discard with a free gain sink)
+   * - 35
+     - Low
+     - With scan_en free in the shift mode, the reason of the shift-mode
+       crossing entry for rst_n ("the first stage drives nothing") is false,
+       and an entry of scheme other is taken on its reason alone.
+     - One synchroniser entry covers rst_n in both modes, and the crossings
+       check verifies its structure in each.
+     - sign-off crossings (both modes), first on a copy of full-16's placed
+       database and then on its final one
+   * - 36
+     - Low
+     - s_grid_tready and s_pix_tready fall only at the edge at which reset
+       acts, so a beat presented then is transferred at that edge and lost.
+       This is older than the change. With the new framing it costs at most
+       the frame that the beat belongs to.
+     - The interface says so (Reset). The ready outputs are not moved a
+       cycle earlier under this change.
+     - tb/barinas_ltm_ports_tb.sv, runs reset_frame and reset_wait, in which
+       beats are accepted at each edge after rst_n falls

@@ -960,8 +960,9 @@ because the block starts a pixel frame only at such a beat and discards
 every other beat outside a frame. After a reset of this block alone, your
 pixel source may keep its presented beat and go on with its frame: the block
 discards the rest of that frame and takes your next frame whole. After a
-grid frame that changes W or H, start no pixel frame until the solve_done
-that follows it (doc/interface.rst, Pixel and gain streams).
+grid frame that changes W or H, start no pixel frame of the new size before
+the solve_done that follows it, and none of the old size after it
+(doc/interface.rst, Pixel and gain streams).
 
 Notes for the tone-apply block
 ------------------------------

@@ -195,20 +195,21 @@ frame, and ends when its last beat (beat W / 2 of line H, counted from W and
 H) has been accepted. Inside a frame the block does not check s_pix_tuser or
 s_pix_tlast. It carries both to m_gain_tuser and m_gain_tlast of the gain
 beat for the same pixels. Outside a frame it accepts every beat with
-s_pix_tuser low and discards it, at full rate and with no gain beat, so it
-finds the source's next frame after a reset of the block alone or a frame of
-another length. Gain beats leave in the order of the pixel beats, with the
+s_pix_tuser low and discards it, with no gain beat, while the pixel buffer
+has room. It thus finds the source's next frame after a reset of the block
+alone or a frame longer than W x H. Gain beats leave in the order of the pixel beats, with the
 same layout. A frame's gains use the base and curve settings that were
 active when it started.
 
-After a grid frame that changes W or H, start no pixel frame until the
-solve_done that follows it. Frames that start after that solve_done are
-counted in the new size.
+After a grid frame that changes W or H, start no frame of the new size
+before the solve_done that follows it, and no frame of the old size after
+it. Frames that start after that solve_done are counted in the new size.
 
 Without back-pressure on m_gain and with no gap in s_pix, the gain beat of a
 pixel beat appears 14 cycles after the edge that accepted the pixel beat, and
-15 cycles for beats still in flight when a frame starts after a cycle without
-a pixel transfer (Where requests meet). It never takes more than 16.
+15 cycles for beats still in flight when a frame starts after a cycle in
+which no pixel beat was kept (Where requests meet). It never takes more than
+16.
 
 Solve and base swap
 -------------------
@@ -220,8 +221,10 @@ settings active, and asserts solve_done for one cycle. s_pix_tready rises in
 the cycle after solve_done. solve_done is not held by back-pressure on
 m_gain. With nothing stalling, solve_done comes 171 cycles after the last
 beat of the frame that the swap waited for, with s_pix_tready low from the
-cycle after that beat, and 158 cycles after s_pix_tready falls when no frame
-is in progress.
+cycle after that beat. When no frame is in progress, it comes 158 cycles
+after s_pix_tready falls, or 171 cycles after the last beat that the block
+kept if that is later, because the swap also waits for the curve path to
+empty.
 
 Before the first solve_done after reset there is no base and s_pix_tready is
 low.
@@ -254,7 +257,8 @@ Where requests meet
        frame, which get gains for the wrong positions, and discards the rest
        of that frame. The frame after them is exact. A source that waits
        after the short frame leaves the block frozen inside its frame.
-   * - Pixel frame that starts after a cycle without a pixel transfer
+   * - Pixel frame that starts after a cycle in which no pixel beat was kept
+       (no transfer, or a discarded beat)
      - The block stalls for one cycle after its first beat.
    * - A solve finishes while a pixel frame is in progress
      - The frame finishes on the old base. s_pix_tready falls in the cycle
@@ -315,6 +319,9 @@ rst_n is asynchronous and active low, with a minimum low time of 8 cycles.
 The block is in reset from the fourth rising edge after rst_n falls to the
 third rising edge after rst_n rises. In that time s_grid_tready,
 s_pix_tready, m_gain_tvalid and solve_done are low, so no transfer happens.
+s_grid_tready and s_pix_tready fall only at the edge at which reset acts, so
+a beat can still be transferred at that edge. It is lost, with the rest of
+its frame.
 s_grid_tready rises at the fourth rising edge after rst_n rises, or one edge
 later where rst_n rises inside the synchronizer's capture window.
 

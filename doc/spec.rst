@@ -282,8 +282,10 @@ lanes). A solve, from the last grid beat to solve_done, must take fewer than
 data. With two lanes, the grid frame sent without a gap and nothing
 stalling, a solve takes exactly 18,383 cycles from the edge that accepts the
 300th grid beat to solve_done, and one more for each pixel frame that starts
-after a cycle without a pixel transfer during the solve. The first solve
-after reset takes 18,381 cycles, because s_pix_tready is then already low.
+after a cycle in which no pixel beat was kept during the solve. The first
+solve after reset takes 18,381 cycles, because s_pix_tready is then already
+low. A swap that waits for a pixel frame, or for the curve path to empty,
+takes longer (doc/interface.rst, Solve and base swap).
 
 Base copy
 ---------
@@ -441,8 +443,8 @@ cycle ahead when its beat buffer will run dry with the frame still open. The
 pixel term uses the pixel buffer's empty and one-beat flags and the curve
 path's last-column and last-line flags, each decoded a cycle ahead. The
 pixel term does not see a beat accepted in the same cycle, so a frame whose
-first beat follows a cycle without a pixel transfer stalls the block for one
-cycle after that beat.
+first beat follows a cycle in which no pixel beat was kept (no transfer, or a
+discarded beat) stalls the block for one cycle after that beat.
 
 Beats already buffered are always used, so a stream that ends while the block
 is stalled never leaves it frozen. Outside a frame an idle stream never
@@ -458,7 +460,7 @@ The pixel-to-gain latency is the number of cycles from the clock edge that
 accepts a pixel beat at s_pix to the edge that first presents its gain beat
 on m_gain with m_gain_tvalid high. Without back-pressure and with no pixel gap
 it is 14 cycles, and 15 for beats still in flight when a frame starts after a
-cycle without a pixel transfer. It must never exceed 16 cycles.
+cycle in which no pixel beat was kept. It must never exceed 16 cycles.
 
 Reset
 -----

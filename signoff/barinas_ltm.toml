@@ -21,6 +21,12 @@ sdc = ["constraints/barinas_ltm_func.sdc"]
 name = "shift"
 sdc = ["constraints/barinas_ltm_shift.sdc"]
 
+# pixel framing after a reset of the block alone, and assertions in scan shift
+[[extra_bench]]
+top = "barinas_ltm_ports_tb"
+files = ["tb/barinas_ltm_ports_tb.sv"]
+plusargs = ["+test=reset_frame +seed=1", "+test=reset_wait +seed=2", "+test=scan_idle +seed=3"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
@@ -34,14 +40,7 @@ reason = "scan flops replace the plain flops at the floorplan, and the chains ar
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
-modes = ["func"]
-reason = "rst_n may come from an unaligned source; ltm_reset_sync samples it twice before any logic sees it"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer's second stage takes its scan input, so the first stage drives nothing; rst_n is held inactive while the chains shift"
+reason = "rst_n may come from an unaligned source; ltm_reset_sync samples it twice before any logic sees it, in both modes"
 
 # Release 2.0 targets. Release 1.2's figures from full-14's sign-off: clock_power_mw 15.95 and
 # power_mw 89.57. The insertion plan is doc/spec.rst's for full-16 (Floorplan and clocking); the
