@@ -34,6 +34,11 @@ set fix_routing_adjustment 0.0
 # 13 ps on full-15 (runs/full-15.rst), so it aims 7 ps above the 10 ps hand-off.
 set last_hold_margin 17
 
+# Hold buffers of this repair, as a share of the instances. On full-16 the 1% of the first pass
+# (967 buffers) raised the worst hold at FF from 4.4 to 10.1 ps, with 3,405 endpoints still
+# under the 17 ps aim, and the repair stopped on its budget (RSZ-0060).
+set last_hold_buffer_percent 4
+
 # Slew aim of this repair, in this session only. Full-12's worst pins sit on BUFx24 nets of 19
 # to 53 loads that design repair reads inside the limit from its own estimate and no route
 # moves. Every net with a pin over 296 ps (7.5% under the 320 ps limit) is split, which leaves

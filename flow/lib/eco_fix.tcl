@@ -75,7 +75,11 @@ if {$label eq "fix"} {
   # Split under new names, since the first pass's buffer names are taken.
   repair_design -slew_margin 0 -cap_margin $route_cap_margin -max_wire_length $fix_max_wire_length
   puts "eco: [split_slow_nets $build/reports/6_last_slew.txt $fix_split_buffer last_split] buffers split slow nets"
-  repair_timing -hold -hold_margin $last_hold_margin -max_buffer_percent $fix_hold_buffer_percent
+  # Keep the buffers already inserted if the repair reaches its budget (RSZ-0060), since
+  # sign-off judges the hold that is left.
+  if {[catch {repair_timing -hold -hold_margin $last_hold_margin -max_buffer_percent $last_hold_buffer_percent} message]} {
+    puts "eco: hold repair stopped at its buffer budget: $message"
+  }
 }
 report_electrical after
 
