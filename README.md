@@ -17,17 +17,18 @@ blue, macros in dark red, M9 straps in green and clock wires in black.
 
 **The block is not signed off, and release 2.0 has not been released.**
 Release 2.0 is an all-layer revision of release 1.2 (commit 7e1ae47, run
-full-14). The grid frame realignment that release 1.2 made as a metal-only
-ECO is now in the RTL, and the clock tree is built again by the flow from the
-plan in doc/spec.rst (Floorplan and clocking). The RTL is frozen at commit
-f2627a1. Run full-15, one clean `make signoff` of commit 9ac0000 with `make
-handoff` after it, gives SIGNOFF FAIL: the double-width rule of the clock
-trunk breaks the kit's width rule on M6 and M7 (drc, and two spacing markers
-in routing), hold at FF is 7.3 ps against the 10 ps target, and the
-insertion is 18.2 ps under the plan against 15 ps allowed (runs/full-15.rst).
-Every other check and every own check passes, and the clock and power
-targets are met. Release 1.2 stays the latest release. Releases are named by
-commit, and doc/release.rst gives each one and how it rebuilds.
+full-14). The grid frame realignment is in the RTL, and the clock tree is
+built again by the flow from the plan in doc/spec.rst (Floorplan and
+clocking). The RTL is frozen at commit 5d9c79e, where the pixel input starts
+a frame only at a beat with s_pix_tuser, so that frames are found again
+after a reset of the block alone, and the RTL's assertions are off in scan
+shift. The shift mode now leaves scan_en free, so sign-off times every scan
+flop and scan_en itself (runs/shift-mode.rst). Run full-15, one clean `make
+signoff` of commit 9ac0000, is the last complete sign-off and gives SIGNOFF
+FAIL on routing, drc and goals (runs/full-15.rst). Run full-16 builds every
+layer again with the new RTL and the fixes of full-15's failures
+(runs/full-16.rst). Release 1.2 stays the latest release. Releases are named
+by commit, and doc/release.rst gives each one and how it rebuilds.
 
 ## Targets and measured results
 
@@ -61,7 +62,7 @@ runs/baseline-1.2.rst.
 | Stall path | positive slack at SS to every enable | +73.5 ps | +94.7 ps |
 | Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | 18,383 x 2 = 36,766 |
 | Level-0 sweep | 1,200 / LANES cycles | 600 | 600 |
-| Pixel-to-gain latency | 16 cycles at most | 14 | 14 |
+| Pixel-to-gain latency | 16 cycles at most | 14, and 15 for beats in flight when a frame starts after a cycle in which no pixel beat was kept | 14 |
 | Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items, RTL and both netlists | 15 of 15 bench items, RTL and both netlists |
 | Coverage | 90% of lines and branches | pass (99.3% lines, 98.8% branches) | pass |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 25 of 30 (open, 'tool:' row); control 18 of 20 | 25 of 30 (open, 'tool:' row); control 18 of 20 |
@@ -116,10 +117,19 @@ Conditions of using release 2.0 (doc/release.rst):
 
 Known weaknesses:
 
-- After a short frame or a reset of this block alone in mid-frame, the
-  block recovers only if the grid source sends its next frame at once, and
-  configuration beats dropped after the error are not applied. The bench
-  resets the block in mid-frame only while the pixel stream is idle.
+- After a short grid frame or a reset of this block alone in mid-frame,
+  the block recovers only if the grid source sends its next frame at once,
+  and configuration beats dropped after the error are not applied. A short
+  pixel frame likewise needs the next pixel frame at once, and the beats
+  that complete its count get gains for the wrong positions. The locked
+  bench resets the block only while the pixel stream is idle. The ports
+  bench (tb/barinas_ltm_ports_tb.sv) resets it inside a pixel frame with
+  the pixel source going on.
+- A beat that is transferred at the edge at which reset acts is lost with
+  its frame (doc/design_review.rst, case 36).
+- No committed test checks the extra stall at a pixel frame that follows
+  discarded beats, the solve_done delays after a swap, or a change of W or
+  H (cases 31 to 33). The ports bench holds the latency to 16 cycles only.
 - The tree's drivers are sized to their level's median arrival on
   estimated wires, so skew after extraction is known only from sign-off.
 - The first 30 um of the west end stay nearly empty (runs/west-end.rst).
@@ -127,9 +137,10 @@ Known weaknesses:
   repaired nets do not keep their extracted wires. The last ECO and the
   last repair each free about 1,000 untouched nets and route them again,
   and they read the nets that they split as ideal wires until routed.
-- Hold and slew margins rest on one repair after the last route. That
-  route moved hold by 0.4 ps on full-13 but by up to 16 ps on full-12
-  (runs/hold-margin.rst).
+- Hold and slew margins rest on one repair before the last route. That
+  route moved hold by 0.4 ps on full-13, by up to 16 ps on full-12 and by
+  about 6 ps on full-15 (runs/hold-margin.rst, runs/full-15.rst), and the
+  cause of the larger moves is not traced.
 - The overflow count reads a report that the router writes only when tiles
   overflow, and the congestion map counts route guides, which overstates
   use. Both detailed routes stop after 20 iterations, and a marker left
