@@ -167,11 +167,13 @@ load. The plan gives a mean register insertion of 378.7 ps at SS.
      - Release 2.0
    * - RTL
      - Freeze 4df8e6d with eco/rtl.patch applied to a copy
-     - Freeze f2627a1, with the drop register in ltm_grid_in and in a scan
-       chain
+     - Freeze 5d9c79e, with the drop register in ltm_grid_in and in a scan
+       chain, pixel frames that start only at s_pix_tuser, and assertions
+       off in scan shift
    * - Testbench
      - Release 1.1's bench with eco/tb.patch applied to a copy
-     - The same patched bench, now the locked testbench
+     - The same patched bench, now the locked testbench, and the ports
+       bench (tb/barinas_ltm_ports_tb.sv) beside it
    * - Clock tree
      - Release 1.1's tree: an H-tree below clkbuf_0_clk, 1,927 balance
        buffers and 379 dummy loads (runs/baseline-1.2.rst)
@@ -188,9 +190,14 @@ load. The plan gives a mean register insertion of 378.7 ps at SS.
      - signoff/barinas_ltm.toml alone, with the release's targets on
        insertion, skew, power, hold and setup as goals
 
-The RTL freeze moves from 4df8e6d to f2627a1, because release 1.2's grid
-frame realignment is now written into the RTL instead of a patch. The
-outline derived at the first freeze is kept.
+The RTL freeze moved from 4df8e6d to f2627a1, because release 1.2's grid
+frame realignment is now written into the RTL instead of a patch. It then
+moved to 5d9c79e: the pixel input counted frames from whatever beat came
+first after a reset of the block alone, so every later frame was offset
+when the pixel source was not reset with the block, and the curve path's
+starvation assertion fired in scan shift (runs/pixel-framing.rst). The
+shift mode's constraints leave scan_en free from 403bf96
+(runs/shift-mode.rst). The outline derived at the first freeze is kept.
 
 Run full-15 built commit 9ac0000 with one ``make signoff`` from a clean
 checkout and an empty build folder, followed by ``make handoff``. It gives
