@@ -21,25 +21,6 @@ step "loading the ECO database $from"
 set ::clock_tree_built 1
 load_stage $from
 
-# Route the wide-rule clock nets again with the freed nets. The router moves kept wires while it
-# routes the freed nets around them, and on full-16 it left clknet_trunk_1 open (DRT-0206).
-set wide {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    lappend wide $net
-  }
-}
-if {[llength $wide] > 0} {
-  step "global routing of [llength $wide] wide-rule clock nets"
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.0
-  foreach net $wide {
-    grt::add_net_to_route $net
-  }
-  global_route -resistance_aware -verbose -congestion_iterations 50
-}
-
 set unrouted [unrouted_nets]
 puts "eco: $unrouted nets to route"
 if {$unrouted == 0} {
