@@ -18,8 +18,9 @@ its ports do. Both describe the latest release.
      - Verdict
    * - 2.0 (not released)
      - none yet
-     - full-15 (commit 9ac0000)
-     - SIGNOFF FAIL on routing, drc and goals; mutants open
+     - full-15 (commit 9ac0000); full-16 (commits ed0bde6 to 0294ae8)
+     - full-15: SIGNOFF FAIL on routing, drc and goals; full-16: SIGNOFF
+       FAIL on slack, clocks and goals (runs/full-16.rst); mutants open
    * - 1.2
      - 7e1ae47
      - full-14 (commit 50c21d1), the ECO on full-13's database
@@ -208,7 +209,15 @@ an even multiple of the minimum width (36 markers of M6.W.3 and M7.W.3 in
 drc, and two spacing markers in routing). Hold at FF is 7.3 ps against the
 10 ps target, on paths into SRAM inputs. The mean insertion is 18.2 ps under
 the plan against 15 ps allowed. runs/full-15.rst gives the causes and the
-fixes, which have not run yet.
+fixes.
+
+Run full-16 built every layer again with the RTL frozen at 5d9c79e, the
+shift mode with scan_en free, the wider trunk rule and the SRAM clock lead.
+Its drc and routing checks pass, but a change to the last routes
+(0294ae8, reverted since) moved the trunk and H-tree to M2 to M5 after the
+last hold repair, so it gives SIGNOFF FAIL on slack, clocks and goals
+(runs/full-16.rst). The hand-off views of full-16 were not written, and the
+figures below are full-15's.
 
 .. list-table:: Sign-off figures
    :header-rows: 1

@@ -442,3 +442,14 @@ cts.rst.
      - 80,353 / 90,028
      - 52.7%
      - SIGNOFF FAIL on routing, drc and goals (hold at FF 7.3 ps, insertion 18.2 ps under the plan); clock power 8.18 mW, power 81.66 mW, skew 61.4 ps, abstract equal to release 1.2's (full-15.rst)
+   * - full-16 (RTL freeze 5d9c79e, shift mode with scan_en free, trunk at three times the width)
+     - ed0bde6 to 0294ae8
+     - make gds, make signoff
+     - -31.0
+     - -31.2
+     - -18.8
+     - 0 tiles
+     - 0 router markers; sign-off drc passes
+     - 80,932 / 94,126
+     - 53.6%
+     - SIGNOFF FAIL: the last routes of 0294ae8 moved the trunk and H-tree to M2 to M5 after the last hold repair (insertion 375.0 to 443.7 ps, skew 92.7 ps); reverted (full-16.rst)

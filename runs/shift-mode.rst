@@ -75,6 +75,13 @@ over every endpoint, the SDC of 22c2de2 against that of 403bf96):
      - 1
      - 1
 
+On full-16's final database (6_final, with its SPEF and the propagated
+tree, SS) the shift mode times 4,335 endpoints with scan_en held on the
+port and 45,768 with it free. The tree stage split the 53 clock gates into
+878 gate copies, and with scan_en held only their ENA pins were timed; free,
+their SE pins are timed as well (878 and 878), with 14,407 each of D, SI and
+SE on the SDFH cells, 740 SRAM pins and 50 output ports.
+
 The count script is not part of the project: it reads the database, the SDC
 and the parasitics into OpenROAD and counts the rows of report_checks
 -format end at SS.

@@ -10,9 +10,9 @@ every pixel, two pixels per clock, through bilinear upsampling and an
 fixed die of 464.4 x 92.88 um between the statistics block to the north and
 the tone-apply block to the south.
 
-![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-15-route.png)
+![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-16-route.png)
 
-Run full-15's routed block (scripts/layout_png.py on 6_final.def): cells in
+Run full-16's routed block (scripts/layout_png.py on 6_final.def): cells in
 blue, macros in dark red, M9 straps in green and clock wires in black.
 
 **The block is not signed off, and release 2.0 has not been released.**
@@ -24,11 +24,17 @@ a frame only at a beat with s_pix_tuser, so that frames are found again
 after a reset of the block alone, and the RTL's assertions are off in scan
 shift. The shift mode now leaves scan_en free, so sign-off times every scan
 flop and scan_en itself (runs/shift-mode.rst). Run full-15, one clean `make
-signoff` of commit 9ac0000, is the last complete sign-off and gives SIGNOFF
-FAIL on routing, drc and goals (runs/full-15.rst). Run full-16 builds every
-layer again with the new RTL and the fixes of full-15's failures
-(runs/full-16.rst). Release 1.2 stays the latest release. Releases are named
-by commit, and doc/release.rst gives each one and how it rebuilds.
+signoff` of commit 9ac0000, gave SIGNOFF FAIL on routing, drc and goals
+(runs/full-15.rst). Run full-16 built every
+layer again with the new RTL and the fixes of full-15's failures, and its
+`make signoff` gives SIGNOFF FAIL on slack, clocks and goals
+(runs/full-16.rst). The wider trunk rule
+cleared drc, but a change to the last routes (0294ae8, since reverted)
+rerouted the trunk and H-tree nets on M2 to M5 after the last hold repair:
+the mean insertion at SS rose from 375.0 ps at the routed stage to 443.7 ps
+and the skew to 92.7 ps, which left setup at -31.0 ps, hold at FF at
+-18.8 ps and the port registers 56.0 ps from the mean. Release 1.2 stays
+the latest release. Releases are named by commit, and doc/release.rst gives each one and how it rebuilds.
 
 ## Targets and measured results
 
@@ -38,36 +44,36 @@ The release 2.0 targets on the clock and power are goals in
 signoff/barinas_ltm.toml, and release 1.2's clock figures come from
 runs/baseline-1.2.rst.
 
-| Target | Specification | Measured (full-15) | Release 1.2 (full-14) |
-|---|---|---|---|
-| Setup at SS, 1.0 GHz, 30 ps uncertainty | slack 0 or more; a loss over 10 ps from +27.8 ps traced to its cause | +44.9 ps | +27.8 ps |
-| Hold, 8 ps uncertainty | slack 0 or more; 10 ps at FF | **+7.3 ps at FF (missed)**, +17.6 ps at TT, +18.7 ps at SS | +10.4 ps at FF, +18.0 ps at TT, +18.9 ps at SS |
-| Slew, capacitance | 5% under every limit at every corner | slew 9.1% and capacitance 24.2% under the limits at FF, the worst corner | slew 285.9 ps against 320 (10.7% under), 16.62 fF against 23.04 |
-| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift) | pass (sdc, constrained) | pass |
-| Port registers | within 50 ps of the mean arrival | 41.1 ps at SS, 23.0 ps at FF | 20.9 ps at SS |
-| Mean register insertion at SS | at most 430 ps, and within 15 ps of the plan's 378.7 ps | 360.5 ps; **18.2 ps under the plan (missed)** | 471.4 ps |
-| Mean register insertion at TT and FF | reported, with the ratio to SS | 278.6 ps (0.77), 231.9 ps (0.64) | 359.5 ps (0.76), 295.6 ps (0.63) |
-| Mean arrival behind the clk pin | reported at SS, TT and FF for the SoC's tree | see doc/integration.rst (hand-off of full-15) | 448.2, 343.9, 284.3 ps |
-| Register skew | 80 ps at SS and FF | 61.4 ps at SS, 38.4 ps at FF | 60.6 ps at SS, 44.8 ps at FF |
-| SRAM clock arrival | within 25 ps of the plan at SS (full-15: the register mean; from then on 15 ps before it) | 20.4 ps early to 20.0 ps late | 28 to 65 ps early |
-| Clock slew | 60 ps | 53.4 ps at TT | 37.7 ps at TT |
-| Clock power | at most 12.76 mW (20% under release 1.2) | 8.18 mW (-48.7%) | 15.95 mW |
-| Power | at most 86.38 mW | 81.66 mW (estimate) | 89.57 mW (estimate) |
-| Static IR drop | 2% per rail, 1.8 mW per macro | 1.34% VDD, 1.51% VSS (estimate) | 1.43% VDD, 1.59% VSS (estimate) |
-| Utilization | 53% +/- 2 | 52.7% routed | 54.2% routed |
-| SLVT share | 28% of cells at most | 1.2% | 1.7% |
-| Routing, DRC, LVS | no marker, open or short | **routing: 2 spacing markers; DRC: 36 M6.W.3 and M7.W.3 markers (fail)**; LVS pass | pass |
-| Equivalence, gate-level simulation | final netlist equal to synthesis and RTL | pass | pass |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 80,353 synthesized, 90,028 routed | 80,791 synthesized, 95,627 routed |
-| Stall path | positive slack at SS to every enable | +73.5 ps | +94.7 ps |
-| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | 18,383 x 2 = 36,766 |
-| Level-0 sweep | 1,200 / LANES cycles | 600 | 600 |
-| Pixel-to-gain latency | 16 cycles at most | 14, and 15 for beats in flight when a frame starts after a cycle in which no pixel beat was kept | 14 |
-| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items, RTL and both netlists | 15 of 15 bench items, RTL and both netlists |
-| Coverage | 90% of lines and branches | pass (99.3% lines, 98.8% branches) | pass |
-| Mutants | 26 of 30 overall, 14 of 20 in control | 25 of 30 (open, 'tool:' row); control 18 of 20 | 25 of 30 (open, 'tool:' row); control 18 of 20 |
-| Reset simulation | no unknown control output after reset | pass, 20,084 cycles from an all-X start | pass, 20,084 cycles from an all-X start |
-| Scan shift | 12 chains within one flop; a pattern through every chain | 1,200 to 1,201 flops a chain, pass | 1,200 to 1,201 flops a chain, pass |
+| Target | Specification | Measured (full-16) | Full-15 | Release 1.2 (full-14) |
+|---|---|---|---|---|
+| Setup at SS, 1.0 GHz, 30 ps uncertainty | slack 0 or more; a loss over 10 ps from +27.8 ps traced to its cause | **-31.0 ps (missed)**, s_grid_tuser to the grid count | +44.9 ps | +27.8 ps |
+| Hold, 8 ps uncertainty | slack 0 or more; 10 ps at FF | **-18.8 ps at FF, -9.4 ps at TT (missed)**, +1.0 ps at SS | **+7.3 ps at FF (missed)**, +17.6 ps at TT, +18.7 ps at SS | +10.4 ps at FF, +18.0 ps at TT, +18.9 ps at SS |
+| Slew, capacitance | 5% under every limit at every corner | **slew 4.6% under the limit at FF (5% missed)**, 7.4% at TT, 8.2% at SS; capacitance 22.7% under | slew 9.1% and capacitance 24.2% under the limits at FF, the worst corner | slew 285.9 ps against 320 (10.7% under), 16.62 fF against 23.04 |
+| Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift) | pass (sdc, constrained) | pass (sdc, constrained) | pass |
+| Port registers | within 50 ps of the mean arrival | **56.0 ps at SS (missed)**, 37.8 ps at FF | 41.1 ps at SS, 23.0 ps at FF | 20.9 ps at SS |
+| Mean register insertion at SS | at most 430 ps, and within 15 ps of the plan (343.0 ps for full-16, 378.7 ps for full-15) | 443.7 ps; **100.7 ps over the plan of 343.0 ps (missed)** | 360.5 ps; **18.2 ps under the plan (missed)** | 471.4 ps |
+| Mean register insertion at TT and FF | reported, with the ratio to SS | 355.2 ps (0.80), 304.5 ps (0.69) | 278.6 ps (0.77), 231.9 ps (0.64) | 359.5 ps (0.76), 295.6 ps (0.63) |
+| Mean arrival behind the clk pin | reported at SS, TT and FF for the SoC's tree | not written (hand-off not run) | see doc/integration.rst (hand-off of full-15) | 448.2, 343.9, 284.3 ps |
+| Register skew | 80 ps at SS and FF | **92.7 ps at SS (missed)**, 65.4 ps at FF | 61.4 ps at SS, 38.4 ps at FF | 60.6 ps at SS, 44.8 ps at FF |
+| SRAM clock arrival | within 25 ps of the plan at SS (full-15: the register mean; from then on 15 ps before it) | **34.4 ps from the plan (missed)** | 20.4 ps early to 20.0 ps late | 28 to 65 ps early |
+| Clock slew | 60 ps | 54.2 ps at TT | 53.4 ps at TT | 37.7 ps at TT |
+| Clock power | at most 12.76 mW (20% under release 1.2) | 8.08 mW (-49.3%) | 8.18 mW (-48.7%) | 15.95 mW |
+| Power | at most 86.38 mW | 82.11 mW (estimate) | 81.66 mW (estimate) | 89.57 mW (estimate) |
+| Static IR drop | 2% per rail, 1.8 mW per macro | 1.34% VDD, 1.51% VSS (estimate) | 1.34% VDD, 1.51% VSS (estimate) | 1.43% VDD, 1.59% VSS (estimate) |
+| Utilization | 53% +/- 2 | 53.6% routed | 52.7% routed | 54.2% routed |
+| SLVT share | 28% of cells at most | 1.2% | 1.2% | 1.7% |
+| Routing, DRC, LVS | no marker, open or short | routing pass; DRC pass; LVS pass | **routing: 2 spacing markers; DRC: 36 M6.W.3 and M7.W.3 markers (fail)**; LVS pass | pass |
+| Equivalence, gate-level simulation | final netlist equal to synthesis and RTL | pass | pass | pass |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 80,932 synthesized, 94,126 routed | 80,353 synthesized, 90,028 routed | 80,791 synthesized, 95,627 routed |
+| Stall path | positive slack at SS to every enable | +118.6 ps | +73.5 ps | +94.7 ps |
+| Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | 18,383 x 2 = 36,766 | 18,383 x 2 = 36,766 |
+| Level-0 sweep | 1,200 / LANES cycles | 600 | 600 | 600 |
+| Pixel-to-gain latency | 16 cycles at most | 14, and 15 for beats in flight when a frame starts after a cycle in which no pixel beat was kept | 14, and 15 for beats in flight when a frame starts after a cycle in which no pixel beat was kept | 14 |
+| Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items, RTL and both netlists; 3 of 3 ports-bench runs on the RTL | 15 of 15 bench items, RTL and both netlists | 15 of 15 bench items, RTL and both netlists |
+| Coverage | 90% of lines and branches | pass (99.3% lines, 98.8% branches) | pass (99.3% lines, 98.8% branches) | pass |
+| Mutants | 26 of 30 overall, 14 of 20 in control | 25 of 30 (open, 'tool:' row); control 18 of 20 | 25 of 30 (open, 'tool:' row); control 18 of 20 | 25 of 30 (open, 'tool:' row); control 18 of 20 |
+| Reset simulation | no unknown control output after reset | pass | pass, 20,084 cycles from an all-X start | pass, 20,084 cycles from an all-X start |
+| Scan shift | 12 chains within one flop; a pattern through every chain | 1,200 to 1,201 flops a chain, pass | 1,200 to 1,201 flops a chain, pass | 1,200 to 1,201 flops a chain, pass |
 
 ## Closed and open
 
