@@ -79,6 +79,16 @@ runs/baseline-1.2.rst.
 
 Closed for release 2.0:
 
+- Pixel frames start only at s_pix_tuser, so that frames are found again
+  after a reset of the block alone, and the RTL's assertions are off in
+  scan shift (RTL freeze 5d9c79e, runs/pixel-framing.rst). The ports bench
+  checks both, and the locked bench passes on the new RTL.
+- The shift mode times every scan flop and scan_en itself
+  (runs/shift-mode.rst). The rst_n crossing is verified as a synchroniser
+  in both modes.
+- The clock trunk rule at three times the minimum width passes drc and
+  routing (full-16).
+
 - The frame realignment in ltm_grid_in, with drop in a scan chain and the
   same port behaviour as release 1.2 (doc/interface.rst, Frame
   realignment). Its unit test and bad case run in CI.
@@ -91,27 +101,26 @@ Closed for release 2.0:
 - Spare cells fixed from placement, and the flow's spare check requires it.
 - Review cases 27 to 30 of the change (doc/design_review.rst).
 
-Open (the first two on signoff/pending):
+Open (all on signoff/pending):
 
 - Mutants, on a 'tool:' row. The check's proof runs under a CPU limit of
   20 s, too short to show the reciprocal and edge-weight survivors
   equivalent, so it can't replace them with new draws
   (runs/mutant-proofs.rst). `make mutant-equiv` stands in for that proof.
-- The timing ECO still routes every net again (eco-incremental). Its
-  freed-net route has not yet run to sign-off (runs/eco-incremental.rst).
-- Full-15's sign-off fails on routing, drc and goals (above and
-  runs/full-15.rst). The flow now gives the clock trunk three times the
-  minimum width and the LEF's 0.072 um wide spacing, which passed the deck
-  on a rerouted copy of full-15 (0.096 um is not in the LEF's width table,
-  which the deck does not check). For hold at FF the flow now
-  hangs the SRAM buffers on the taps and clocks the SRAMs 15 ps ahead of
-  the registers (runs/tree-2.0.rst, trial F: 1,817 hold buffers at the tree
-  stage against 2,547). Neither fix has run through sign-off.
-- The insertion misses the plan published before the build by 18.2 ps
-  (15 ps allowed). The plan applied the late derate, where the checks take
-  the midpoint of early and late, and its port-driver and wire terms err by
-  about 20 ps each way (doc/spec.rst). A new plan counts only if it is made
-  before a new build; this was the first attempt.
+  Tried again on the RTL of 5d9c79e with the ports bench: the same result.
+- The timing ECO still routes every net again (eco-incremental).
+- Full-16's slack, clocks and goals (runs/full-16.rst). The reroute of the
+  wide-rule clock nets in the last routes (0294ae8) moved the tree after
+  the last hold repair and is reverted. Without it, the last route of
+  full-16's database stops on an open clknet_trunk_1 (DRT-0206), and no
+  fix for that stop has run yet.
+- The insertion plan, attempt 2 of 3: 343.0 ps, written before full-16's
+  tree, against 375.0 ps at its routed stage. The second trunk stretch
+  runs on the line of the root's west branch and detours, and the wider
+  rule saved no wire delay (runs/full-16.rst).
+- Full-16's hand-off views were not written, so doc/integration.rst still
+  gives full-15's port tables, which do not cover the new logic on
+  s_pix_tuser.
 
 Conditions of using release 2.0 (doc/release.rst):
 
