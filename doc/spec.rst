@@ -608,9 +608,10 @@ builder, so that every leaf driver sits at the same depth:
      - Cell
      - Drives
    * - trunk
-     - 2 BUFx16f
-     - 116 um of wire each, from the clk pin to the root at the middle of
-       the core
+     - 3 BUFx16f
+     - 128 and 116 um of wire, from the clk pin to a line 12 um north of the
+       core's middle line and along it, then a 12 um drop to the root at the
+       middle of the core
    * - root and H-tree levels 1 to 3
      - BUFx16f
      - two branches of 115, 57.5, 28.8 and 14.4 um, along the core's length
@@ -627,7 +628,7 @@ builder, so that every leaf driver sits at the same depth:
      - BUFx6f
      - one SRAM clock pin
 
-Every register thus sees nine stages from the clk pin. A dense slice gets
+Every register thus sees ten stages from the clk pin. A dense slice gets
 more taps rather than slower ones. The trunk and the H-tree nets have a
 wide rule on M6 and M7: three times the minimum width, and 0.072 um of
 spacing, the LEF's spacing for any wire wider than the minimum. Double
@@ -782,39 +783,39 @@ middle of its branch buffers, up to 44 um off the H-tree's line. The cell
 delays come within 8 ps of the plan at each level and about 17 ps under it
 in all (per-level figures of the routed stage in runs/full-15.rst).
 
-The plan for the next build (full-16) therefore starts from full-15's routed
-tree, level by level, on the checks' basis, and changes only what the new
-rule changes. Full-15's routed stage gives 356.5 ps for the register mean and
-sign-off 4.0 ps more. The trunk and H-tree wires carried about 72 ps of it:
-18.4 ps on a root branch and 8.6 ps from a level-3 node to its taps, as
-measured, and 18.9, 18.9, 5.5 and 1.9 ps on the two trunk stretches and
-levels 1 and 2, which are the Elmore figures above scaled by the 2.2 that the
-root branch shows. At three times the minimum width the wire resistance is
-two thirds of double width's, with the capacitance taken as unchanged, since
-the wider spacing offsets the wider plate. If the whole 72 ps scales, the
-wires lose 24 ps. If only the straight-wire part scales (72 / 2.2 ps), and
-the vias and detours that make up the rest do not, they lose 11 ps. The plan
-takes the midpoint:
+Full-16 built the tree with the trunk at three times the minimum width and
+read 375.0 ps at the routed stage, against a plan of 343.0 ps. The wider
+rule saved nothing, and the trunk's second stretch took 27.4 ps where the
+first, of the same length, took 11.2 ps. It ran on the middle line, as does
+every level of the H-tree, and the router detoured it around the root's
+west branch (runs/full-16.rst).
 
-.. list-table:: Plan for full-16 at SS, on the checks' basis (ps)
+The trunk therefore runs 12 um north of the middle line. Its first buffer
+stands at the clk pin, the second halfway along the offset line, and a third
+directly above the root, from where a 12 um drop reaches the root. The plan
+for full-17 starts from full-16's routed tree, level by level, and changes
+only the trunk:
+
+.. list-table:: Plan for full-17 at SS, on the checks' basis (ps)
    :header-rows: 1
 
    * - Term
      - Figure
-   * - full-15, register mean at the routed stage
-     - 356.5
-   * - full-15, routed stage to sign-off
+   * - full-16, register mean at the routed stage
+     - 375.0
+   * - second stretch on its own line, 116 um at the first stretch's 11.2 ps for 115 um
+     - -16.1
+   * - first stretch 13 um longer, to the offset line
+     - +1.3
+   * - corner buffer (BUFx16f into the drop and the root's input, about 5 fF, 40 ps input slew)
+     - +27.3
+   * - routed stage to sign-off, as on full-15
      - +4.0
-   * - trunk and H-tree wires at three times the minimum width
-     - -17.5 (-11 to -24)
-   * - SRAM buffers moved from the branches to the taps
-     - 0
    * - plan
-     - 343.0
+     - 391.5
 
-The sizing holds each level to its median, so the SRAM buffers on the taps
-change the register mean by less than a picosecond. The goal is 343.0 ps
-within 15 ps, which covers both ends of the wire term.
+The root's own delay is taken as unchanged, although its input now comes
+from a short net. The goal is 391.5 ps within 15 ps.
 
 The plan also sets the clock power. In release 1.2's sign-off, the clock
 group drew 15.95 mW at TT: 8.42 mW in the 1,927 balance buffers, 5.20 mW in

@@ -51,7 +51,7 @@ max = 0.430
 
 [[goal]]
 figure = "insertion_from_plan_ps"
-value = "clock_arrival_clk_func_SS_ns * 1000 - 343.0"
+value = "clock_arrival_clk_func_SS_ns * 1000 - 391.5"
 min = -15
 max = 15
 

@@ -26,6 +26,7 @@ set tap_span 100.0
 # Trunk from the clock pin to the root
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_stretch 120.0
+set trunk_offset 12.0
 set trunk_layers {M6 M7}
 set trunk_width_factor 3
 # spacing of a wire wider than 0.033 um on M6 and M7 (the technology LEF's spacing table)

@@ -218,23 +218,28 @@ for {set level [expr {$htree_levels - 1}]} {$level >= 0} {incr level -1} {
 }
 set root [lindex [dict get $level_nodes 0 0] 0]
 
-# Trunk from the clock pin to the root, repeated in equal stretches, the first buffer at the pin
+# Trunk from the clock pin to the root. Every level of the H-tree runs along the core's middle
+# line, and so does the clock pin, so the trunk runs trunk_offset north of that line: its first
+# buffer stands at the pin, the others in equal stretches along the offset line, and the last
+# directly above the root, from where it drops to the root. On full-16 the trunk shared the
+# root's west branch's line, and the router detoured it by 30 um with hops down to M4.
 set box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
 set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
 set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 lassign [$root getLocation] root_x root_y
-set length [ord::dbu_to_microns [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]]
+set trunk_y [expr {$root_y + [ord::microns_to_dbu $trunk_offset]}]
+set length [ord::dbu_to_microns [expr {abs($root_x - $pin_x)}]]
 set stretches [expr {max(1, int(ceil($length / $trunk_stretch)))}]
 set previous $root
-for {set index [expr {$stretches - 1}]} {$index >= 0} {incr index -1} {
+for {set index $stretches} {$index >= 0} {incr index -1} {
   set x [expr {$pin_x + ($root_x - $pin_x) * $index / double($stretches)}]
-  set y [expr {$pin_y + ($root_y - $pin_y) * $index / double($stretches)}]
+  set y [expr {$index == 0 ? $pin_y : $trunk_y}]
   set trunk [add_buffer $trunk_buffer clkbuf_trunk_$index $x $y]
   [$previous findITerm A] connect [output_net $trunk]
   set previous $trunk
 }
 [$previous findITerm A] connect $clock_net
-puts [format "clock: trunk of %.1f um in %d stretches (%s), root at (%.1f, %.1f)" $length $stretches $trunk_buffer \
+puts [format "clock: trunk of %.1f um in %d stretches and a drop of %.1f um (%s), root at (%.1f, %.1f)" $length $stretches $trunk_offset $trunk_buffer \
   [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y]]
 
 # Give the trunk and the H-tree above the taps a wide rule on the upper layers, where the global

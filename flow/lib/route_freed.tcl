@@ -21,6 +21,22 @@ step "loading the ECO database $from"
 set ::clock_tree_built 1
 load_stage $from
 
+# A retry session (below) first removes the wires of the nets that the last attempt left open.
+# Each keeps its stored global route, so the router takes it along the layers and with the rule
+# that it had.
+set block [ord::get_db_block]
+set open_names [expr {[info exists ::env(FLOW_OPEN_NETS)] ? $::env(FLOW_OPEN_NETS) : {}}]
+foreach name $open_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![llength [$net getGuides]]} {
+    fail "open net $name is not in the block or has no global route"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: wire of the open net $name removed"
+}
+
 set unrouted [unrouted_nets]
 puts "eco: $unrouted nets to route"
 if {$unrouted == 0} {
@@ -28,10 +44,31 @@ if {$unrouted == 0} {
   exit 0
 }
 
+# The router moves kept wires while it routes the freed nets around them, and can leave a kept
+# net open. It then stops with DRT-0206 after naming each open net in the stage's log. The
+# stage is then run once more in a session of its own, with those nets' wires removed.
 step "detailed routing of the freed nets"
 set_thread_count $detail_route_threads
 if {[catch {detailed_route -output_drc $build/reports/6_${label}_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1} message]} {
-  fail "ECO routing stopped: $message"
+  set names {}
+  set log $build/logs/$to.log
+  if {[file exists $log]} {
+    after 2000
+    set stream [open $log]
+    foreach {-> name} [regexp -all -inline {checkConnectivity break, net (\S+)} [read $stream]] {
+      lappend names $name
+    }
+    close $stream
+  }
+  set names [lsort -unique $names]
+  if {[llength $open_names] || ![llength $names]} {
+    fail "ECO routing stopped: $message"
+  }
+  puts "eco: routing stopped with open nets $names, routing again in a new session"
+  if {[catch {exec env FLOW_OPEN_NETS=$names openroad -exit -no_init -threads 4 [info script] >@ stdout 2>@ stderr} message]} {
+    fail "ECO routing stopped again: $message"
+  }
+  exit 0
 }
 set_thread_count $threads
 puts "route_markers [count_route_markers $build/reports/6_${label}_drc.rpt]"
