@@ -206,10 +206,14 @@ before the solve_done that follows it, and no frame of the old size after
 it. Frames that start after that solve_done are counted in the new size.
 
 Without back-pressure on m_gain and with no gap in s_pix, the gain beat of a
-pixel beat appears 14 cycles after the edge that accepted the pixel beat, and
-15 cycles for beats still in flight when a frame starts after a cycle in
-which no pixel beat was kept (Where requests meet). It never takes more than
-16.
+pixel beat appears 14 cycles after the edge that accepted the pixel beat. A
+stall of the gain or grid term (back-pressure on m_gain for two cycles or
+more, or a pause of s_grid inside a grid frame) while the pixel source goes
+on sending leaves one more beat in the pixel buffer, so every later beat
+takes one cycle more until s_pix pauses. A frame that starts after a cycle
+in which no pixel beat was kept stalls the block (Where requests meet), and
+earlier beats whose gain beats are due at or after the stalled edge take one
+cycle more. The latency never exceeds 16 cycles.
 
 Solve and base swap
 -------------------
@@ -220,11 +224,12 @@ base (150 cycles, during which s_pix_tready is low), makes the frame's curve
 settings active, and asserts solve_done for one cycle. s_pix_tready rises in
 the cycle after solve_done. solve_done is not held by back-pressure on
 m_gain. With nothing stalling, solve_done comes 171 cycles after the last
-beat of the frame that the swap waited for, with s_pix_tready low from the
-cycle after that beat. When no frame is in progress, it comes 158 cycles
-after s_pix_tready falls, or 171 cycles after the last beat that the block
-kept if that is later, because the swap also waits for the curve path to
-empty.
+beat of the frame that the swap waited for, or 172 after such a stall that
+left one more beat in the pixel buffer, with s_pix_tready low from the cycle
+after that beat. When no frame is in progress, it comes 158 cycles after
+s_pix_tready falls, or 171 cycles (172 after such a stall) after the last
+beat that the block kept if that is later, because the swap also waits for
+the curve path to empty.
 
 Before the first solve_done after reset there is no base and s_pix_tready is
 low.
@@ -259,7 +264,8 @@ Where requests meet
        after the short frame leaves the block frozen inside its frame.
    * - Pixel frame that starts after a cycle in which no pixel beat was kept
        (no transfer, or a discarded beat)
-     - The block stalls for one cycle after its first beat.
+     - The block stalls at the second rising edge after the edge that
+       accepts its first beat.
    * - A solve finishes while a pixel frame is in progress
      - The frame finishes on the old base. s_pix_tready falls in the cycle
        after the frame's last beat is accepted, so no beat of the next frame

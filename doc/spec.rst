@@ -444,7 +444,8 @@ pixel term uses the pixel buffer's empty and one-beat flags and the curve
 path's last-column and last-line flags, each decoded a cycle ahead. The
 pixel term does not see a beat accepted in the same cycle, so a frame whose
 first beat follows a cycle in which no pixel beat was kept (no transfer, or a
-discarded beat) stalls the block for one cycle after that beat.
+discarded beat) stalls the block at the second rising edge after the edge
+that accepts that beat.
 
 Beats already buffered are always used, so a stream that ends while the block
 is stalled never leaves it frozen. Outside a frame an idle stream never
@@ -459,8 +460,10 @@ starts and hands it on at release.
 The pixel-to-gain latency is the number of cycles from the clock edge that
 accepts a pixel beat at s_pix to the edge that first presents its gain beat
 on m_gain with m_gain_tvalid high. Without back-pressure and with no pixel gap
-it is 14 cycles, and 15 for beats still in flight when a frame starts after a
-cycle in which no pixel beat was kept. It must never exceed 16 cycles.
+it is 14 cycles. It is one cycle more after a stall of the gain or grid term
+while the pixel source goes on sending, until s_pix pauses, and one cycle
+more for earlier beats whose gain beats are due at or after the edge that a
+frame start stalls. It must never exceed 16 cycles.
 
 Reset
 -----

@@ -68,7 +68,7 @@ runs/baseline-1.2.rst.
 | Stall path | positive slack at SS to every enable | +118.6 ps | +73.5 ps | +94.7 ps |
 | Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | 18,383 x 2 = 36,766 | 18,383 x 2 = 36,766 |
 | Level-0 sweep | 1,200 / LANES cycles | 600 | 600 | 600 |
-| Pixel-to-gain latency | 16 cycles at most | 14, and 15 for beats in flight when a frame starts after a cycle in which no pixel beat was kept | 14, and 15 for beats in flight when a frame starts after a cycle in which no pixel beat was kept | 14 |
+| Pixel-to-gain latency | 16 cycles at most | 14; one more after a stall of the gain or grid term while s_pix goes on sending, until s_pix pauses, and one more for beats due at or after the edge that a frame start stalls; 16 at most | 14, and 15 for beats in flight when a frame starts after a cycle in which no pixel beat was kept | 14 |
 | Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items, RTL and both netlists; 3 of 3 ports-bench runs on the RTL | 15 of 15 bench items, RTL and both netlists | 15 of 15 bench items, RTL and both netlists |
 | Coverage | 90% of lines and branches | pass (99.3% lines, 98.8% branches) | pass (99.3% lines, 98.8% branches) | pass |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 25 of 30 (open, 'tool:' row); control 18 of 20 | 25 of 30 (open, 'tool:' row); control 18 of 20 | 25 of 30 (open, 'tool:' row); control 18 of 20 |
