@@ -206,14 +206,16 @@ before the solve_done that follows it, and no frame of the old size after
 it. Frames that start after that solve_done are counted in the new size.
 
 Without back-pressure on m_gain and with no gap in s_pix, the gain beat of a
-pixel beat appears 14 cycles after the edge that accepted the pixel beat. A
-stall of the gain or grid term (back-pressure on m_gain for two cycles or
-more, or a pause of s_grid inside a grid frame) while the pixel source goes
-on sending leaves one more beat in the pixel buffer, so every later beat
-takes one cycle more until s_pix pauses. A frame that starts after a cycle
-in which no pixel beat was kept stalls the block (Where requests meet), and
-earlier beats whose gain beats are due at or after the stalled edge take one
-cycle more. The latency never exceeds 16 cycles.
+pixel beat appears 14 cycles after the edge that accepted the pixel beat.
+The block stalls on back-pressure on m_gain, on a pause of s_grid inside a
+grid frame, and at some frame starts (Where requests meet). A stall freezes
+the curve path too, so a beat in flight takes one cycle more for each
+stalled cycle. A stall from m_gain or s_grid while the pixel source goes on
+sending also leaves one more beat in the pixel buffer, so every later beat
+takes one cycle more until s_pix pauses. At a frame start, earlier beats
+whose gain beats are due at or after the stalled edge take one cycle more.
+A beat that is not in flight during a stall of m_gain or s_grid thus takes
+14 to 16 cycles.
 
 Solve and base swap
 -------------------
@@ -224,8 +226,8 @@ base (150 cycles, during which s_pix_tready is low), makes the frame's curve
 settings active, and asserts solve_done for one cycle. s_pix_tready rises in
 the cycle after solve_done. solve_done is not held by back-pressure on
 m_gain. With nothing stalling, solve_done comes 171 cycles after the last
-beat of the frame that the swap waited for, or 172 after such a stall that
-left one more beat in the pixel buffer, with s_pix_tready low from the cycle
+beat of the frame that the swap waited for, or 172 after a stall that left
+one more beat in the pixel buffer, with s_pix_tready low from the cycle
 after that beat. When no frame is in progress, it comes 158 cycles after
 s_pix_tready falls, or 171 cycles (172 after such a stall) after the last
 beat that the block kept if that is later, because the swap also waits for
