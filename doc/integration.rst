@@ -11,11 +11,11 @@ specified in doc/interface.rst. This page covers how you place, connect,
 power and time the block.
 
 This page describes release 2.0 as it stands before its release. Its
-figures come from run full-15 (commit 9ac0000), which built every layer of
-the block in one ``make signoff`` from a clean checkout and then ran ``make
-handoff``, unless a table or paragraph names another run. Figures of
-release 1.2, given for comparison, come from run full-14 (commit 50c21d1).
-Full-15's sign-off fails (runs/full-15.rst), so release 2.0 has not been
+figures come from run full-17 (commit a9b8581), which built the layout of
+the RTL frozen at 5d9c79e, ran ``make signoff`` and then ``make handoff``,
+unless a table or paragraph names another run. Figures of release 1.2,
+given for comparison, come from run full-14 (commit 50c21d1). Full-17's
+sign-off fails on routing (runs/full-17.rst), so release 2.0 has not been
 released and release 1.2 (commit 7e1ae47) is the one to integrate. Use
 this page to plan the SoC's side of release 2.0, and the README for what is
 open.
@@ -262,21 +262,21 @@ generated from (by the checksum of 6_final.odb). The clock is propagated in
 every file, so time the block with its netlist and SPEF or with its model,
 never with an ideal clock.
 
-.. list-table:: Mean clock arrival at the registers (full-15, commit 9ac0000)
+.. list-table:: Mean clock arrival at the registers (full-17, commit a9b8581)
    :header-rows: 1
 
    * - Corner
      - Functional (ps)
      - Scan shift (ps)
    * - SS
-     - 360.5
-     - 358.8
+     - 386.4
+     - 386.4
    * - TT
-     - 278.6
-     - 276.6
+     - 299.6
+     - 299.6
    * - FF
-     - 231.9
-     - 229.7
+     - 250.2
+     - 250.2
 
 Each mode's files hold the mean arrival of that mode.
 
@@ -315,31 +315,31 @@ The ratios give each corner's arrival as a fraction of the arrival at SS.
 
    * - Corner
      - Release 1.2, full-14 (ps)
-     - Release 2.0, full-15 (ps)
+     - Release 2.0, full-17 (ps)
      - Shift (ps)
      - Ratio to SS, 1.2
      - Ratio to SS, 2.0
    * - SS
      - 448.2
-     - 356.3
-     - 91.9
+     - 382.2
+     - 66.0
      - 1.000
      - 1.000
    * - TT
      - 343.9
-     - 275.5
-     - 68.4
+     - 296.5
+     - 47.4
      - 0.767
-     - 0.773
+     - 0.776
    * - FF
      - 284.3
-     - 229.5
-     - 54.8
+     - 247.8
+     - 36.5
      - 0.634
-     - 0.644
+     - 0.648
 
-Full-15 moves the mean arrival behind the clk pin 91.9 ps earlier at SS,
-68.4 ps at TT and 54.8 ps at FF. The shift is smaller at FF because most of
+Full-17 moves the mean arrival behind the clk pin 66.0 ps earlier at SS,
+47.4 ps at TT and 36.5 ps at FF. The shift is smaller at FF because most of
 the delay that the new tree saves is cell delay, which scales by about 0.6
 from SS to FF while wire delay does not.
 
@@ -360,8 +360,8 @@ setup margin grows by it. Each input is captured earlier, so its setup
 margin shrinks and its hold margin grows. Output hold at FF is the tightest
 case. In release 1.2, m_gain_tdata[3] had a hold margin of 53.1 ps at FF
 and scan_out[1] one of 52.4 ps. In release 2.0 the tightest bit of
-m_gain_tdata is bit 27, at 29.9 ps with the rebalance and -24.9 ps without
-it:
+m_gain_tdata is bit 25, at 25.5 ps with the rebalance and -11.0 ps without
+it (full-17):
 
 .. list-table:: Hold margin at FF, the two tightest outputs of release 1.2
    :header-rows: 1
@@ -372,12 +372,12 @@ it:
      - Release 2.0, not rebalanced (ps)
    * - m_gain_tdata[3]
      - 53.1
-     - 29.9 (m_gain_tdata[27])
-     - -24.9 (m_gain_tdata[27])
+     - 25.5 (m_gain_tdata[25])
+     - -11.0 (m_gain_tdata[25])
    * - scan_out[1]
      - 52.4
-     - 74.2
-     - 19.4
+     - 76.1
+     - 39.6
 
 ``make handoff`` ends with ``make port-compare``, which writes
 barinas_ltm_port_compare.rst into the hand-off folder with
@@ -397,7 +397,7 @@ Release 2.0 may be used only when both of these conditions are met:
   acceptance of release 1.2's port timing does not carry over.
 
 The abstract keeps its pins and obstructions, so the acceptance of the
-abstract stands if full-15's abstract equals release 1.2's (Hand-off views).
+abstract stands if release 2.0's abstract equals release 1.2's (Hand-off views).
 
 Timing models
 -------------
@@ -437,7 +437,7 @@ arrival less the driver's delay) and include the clock uncertainty of 30 ps
 for setup and 8 ps for hold, without on-chip variation. Full-15's tables
 follow.
 
-.. list-table:: Port timing at SS (full-15, commit 9ac0000): insertion delay 309.9 to 385.4 ps, mean register arrival 356.3 ps behind the clk pin
+.. list-table:: Port timing at SS (full-17, commit a9b8581): insertion delay 336.6 to 425.1 ps, mean register arrival 382.2 ps behind the clk pin
    :header-rows: 1
 
    * - Port
@@ -448,256 +448,126 @@ follow.
      - Hold margin (ps)
    * - m_gain_tdata[31:0]
      - out
-     - 601.3 [18]
-     - 433.7 [27]
-     - 325.0
-     - 69.4
+     - 614.5 [21]
+     - 457.0 [25]
+     - 337.7
+     - 66.8
    * - m_gain_tlast
      - out
-     - 463.3
-     - 442.0
-     - 463.0
-     - 77.7
+     - 546.2
+     - 521.6
+     - 406.0
+     - 131.4
    * - m_gain_tready
      - in
-     - 23.5
-     - 248.5
-     - 210.2
-     - 99.8
+     - -5.6
+     - 262.7
+     - 213.4
+     - 111.5
    * - m_gain_tuser
      - out
-     - 520.4
-     - 499.2
-     - 405.9
-     - 134.9
+     - 530.6
+     - 504.2
+     - 421.6
+     - 114.0
    * - m_gain_tvalid
      - out
-     - 508.8
-     - 485.0
-     - 417.5
-     - 120.7
+     - 559.5
+     - 536.3
+     - 392.7
+     - 146.1
    * - rst_n
      - in
-     - -209.0
-     - 242.7
-     - 442.7
-     - 105.6
+     - -232.8
+     - 267.6
+     - 440.6
+     - 106.6
    * - s_grid_tdata[63:0]
      - in
-     - -176.8 [51]
-     - 249.4 [24]
-     - 410.5
-     - 98.9
+     - -199.4 [41]
+     - 272.4 [14]
+     - 407.2
+     - 101.8
    * - s_grid_tlast
-     - in
-     - -184.7
-     - 248.7
-     - 418.4
-     - 99.6
-   * - s_grid_tready
-     - out
-     - 533.4
-     - 506.1
-     - 392.9
-     - 141.8
-   * - s_grid_tuser
-     - in
-     - 105.6
-     - 251.4
-     - 128.1
-     - 96.9
-   * - s_grid_tvalid
-     - in
-     - 94.8
-     - 245.8
-     - 138.9
-     - 102.5
-   * - s_pix_tdata[31:0]
-     - in
-     - -184.5 [17]
-     - 258.6 [27]
-     - 418.2
-     - 89.7
-   * - s_pix_tlast
-     - in
-     - -170.1
-     - 249.7
-     - 403.8
-     - 98.6
-   * - s_pix_tready
-     - out
-     - 552.2
-     - 523.1
-     - 374.1
-     - 158.8
-   * - s_pix_tuser
      - in
      - -193.9
-     - 255.7
-     - 427.6
-     - 92.6
-   * - s_pix_tvalid
-     - in
-     - -36.6
-     - 236.9
-     - 270.3
-     - 111.4
-   * - scan_en (estimate)
-     - in
-     - 749.0
-     - 84.1
-     - 8484.7
-     - 264.2
-   * - scan_in[11:0]
-     - in
-     - -76.8 [11]
-     - 285.0 [4]
-     - 310.5
-     - 63.3
-   * - scan_out[11:0]
+     - 256.1
+     - 401.7
+     - 118.1
+   * - s_grid_tready
      - out
-     - 762.3 [11]
-     - 495.2 [0]
-     - 164.0
-     - 130.9
-   * - solve_done
-     - out
-     - 477.8
-     - 459.5
-     - 448.5
-     - 95.2
-
-.. list-table:: Port timing at TT (full-15, commit 9ac0000): insertion delay 242.1 to 298.2 ps, mean register arrival 275.5 ps behind the clk pin
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Setup or clock-to-output, max (ps)
-     - Hold or clock-to-output, min (ps)
-     - Setup margin (ps)
-     - Hold margin (ps)
-   * - m_gain_tdata[31:0]
-     - out
-     - 438.8 [18]
-     - 328.9 [27]
+     - 546.5
+     - 517.3
+     - 405.7
+     - 127.1
+   * - s_grid_tuser
+     - in
+     - 8.4
+     - 287.3
+     - 199.4
+     - 86.9
+   * - s_grid_tvalid
+     - in
+     - 10.2
+     - 271.4
+     - 197.6
+     - 102.8
+   * - s_pix_tdata[31:0]
+     - in
+     - -186.3 [8]
+     - 278.1 [13]
+     - 394.1
+     - 96.1
+   * - s_pix_tlast
+     - in
+     - -198.9
+     - 272.8
      - 406.7
-     - 45.4
-   * - m_gain_tlast
-     - out
-     - 347.7
-     - 333.5
-     - 497.8
-     - 50.0
-   * - m_gain_tready
-     - in
-     - -2.4
-     - 199.0
-     - 316.9
-     - 68.5
-   * - m_gain_tuser
-     - out
-     - 382.7
-     - 370.6
-     - 462.8
-     - 87.1
-   * - m_gain_tvalid
-     - out
-     - 381.0
-     - 364.2
-     - 464.5
-     - 80.7
-   * - rst_n
-     - in
-     - -172.5
-     - 195.9
-     - 487.0
-     - 71.6
-   * - s_grid_tdata[63:0]
-     - in
-     - -148.3 [51]
-     - 200.9 [24]
-     - 462.8
-     - 66.6
-   * - s_grid_tlast
-     - in
-     - -153.5
-     - 197.7
-     - 468.0
-     - 69.8
-   * - s_grid_tready
-     - out
-     - 398.3
-     - 378.0
-     - 447.2
-     - 94.5
-   * - s_grid_tuser
-     - in
-     - 48.9
-     - 197.7
-     - 265.6
-     - 69.8
-   * - s_grid_tvalid
-     - in
-     - 41.5
-     - 195.2
-     - 273.0
-     - 72.3
-   * - s_pix_tdata[31:0]
-     - in
-     - -154.6 [17]
-     - 208.8 [27]
-     - 469.1
-     - 58.7
-   * - s_pix_tlast
-     - in
-     - -146.5
-     - 201.9
-     - 461.0
-     - 65.6
+     - 101.4
    * - s_pix_tready
      - out
-     - 412.1
-     - 391.4
-     - 433.4
-     - 107.9
+     - 564.7
+     - 536.5
+     - 387.5
+     - 146.3
    * - s_pix_tuser
      - in
-     - -161.3
-     - 206.4
-     - 475.8
-     - 61.1
+     - -39.5
+     - 269.9
+     - 247.3
+     - 104.3
    * - s_pix_tvalid
      - in
-     - -39.1
-     - 188.6
-     - 353.6
-     - 78.9
+     - -68.3
+     - 261.0
+     - 276.1
+     - 113.2
    * - scan_en (estimate)
      - in
-     - 628.0
-     - 62.0
-     - 8686.5
-     - 205.5
+     - 712.3
+     - 90.4
+     - 8495.5
+     - 283.8
    * - scan_in[11:0]
      - in
-     - -32.0 [11]
-     - 212.0 [4]
-     - 346.5
-     - 55.5
+     - -100.1 [10]
+     - 297.2 [4]
+     - 307.9
+     - 77.0
    * - scan_out[11:0]
      - out
-     - 608.6 [11]
-     - 379.2 [0]
-     - 236.9
-     - 95.7
+     - 760.5 [11]
+     - 523.5 [0]
+     - 191.7
+     - 133.3
    * - solve_done
      - out
-     - 357.2
-     - 343.7
-     - 488.3
-     - 60.2
+     - 519.8
+     - 498.6
+     - 432.4
+     - 108.4
 
-.. list-table:: Port timing at FF (full-15, commit 9ac0000): insertion delay 203.2 to 250.5 ps, mean register arrival 229.5 ps behind the clk pin
+.. list-table:: Port timing at TT (full-17, commit a9b8581): insertion delay 262.4 to 332.0 ps, mean register arrival 296.5 ps behind the clk pin
    :header-rows: 1
 
    * - Port
@@ -708,124 +578,254 @@ follow.
      - Hold margin (ps)
    * - m_gain_tdata[31:0]
      - out
-     - 346.6 [18]
-     - 267.4 [27]
-     - 452.9
-     - 29.9
+     - 450.4 [21]
+     - 345.7 [25]
+     - 416.1
+     - 41.2
    * - m_gain_tlast
      - out
-     - 281.6
-     - 270.9
-     - 517.9
-     - 33.4
+     - 407.0
+     - 389.4
+     - 459.5
+     - 84.9
    * - m_gain_tready
      - in
-     - -14.2
-     - 170.0
-     - 374.7
-     - 51.5
+     - -24.5
+     - 208.8
+     - 318.0
+     - 79.7
    * - m_gain_tuser
      - out
-     - 305.4
-     - 295.3
-     - 494.1
-     - 57.8
+     - 397.8
+     - 379.5
+     - 468.7
+     - 75.0
    * - m_gain_tvalid
      - out
-     - 308.2
-     - 294.9
-     - 491.3
-     - 57.4
+     - 417.5
+     - 401.5
+     - 449.0
+     - 97.0
    * - rst_n
      - in
-     - -149.6
-     - 169.9
-     - 510.1
-     - 51.6
+     - -191.4
+     - 215.7
+     - 484.9
+     - 72.8
    * - s_grid_tdata[63:0]
      - in
-     - -130.1 [51]
-     - 173.7 [24]
-     - 490.6
-     - 47.8
+     - -166.7 [41]
+     - 218.7 [14]
+     - 460.2
+     - 69.8
    * - s_grid_tlast
      - in
-     - -133.2
-     - 168.6
-     - 493.7
-     - 52.9
+     - -160.8
+     - 204.1
+     - 454.3
+     - 84.4
    * - s_grid_tready
      - out
-     - 320.1
-     - 304.5
-     - 479.4
-     - 67.0
+     - 408.0
+     - 390.1
+     - 458.5
+     - 85.6
    * - s_grid_tuser
      - in
-     - 18.7
-     - 169.5
-     - 341.8
-     - 52.0
+     - -14.8
+     - 223.2
+     - 308.3
+     - 65.3
    * - s_grid_tvalid
      - in
-     - 12.8
-     - 166.1
-     - 347.7
-     - 55.4
+     - -14.6
+     - 212.3
+     - 308.1
+     - 76.2
    * - s_pix_tdata[31:0]
      - in
-     - -135.4 [17]
-     - 179.0 [13]
-     - 495.9
-     - 42.5
+     - -158.9 [8]
+     - 224.1 [15]
+     - 452.4
+     - 64.4
    * - s_pix_tlast
      - in
-     - -130.3
-     - 173.3
-     - 490.8
-     - 48.2
+     - -168.5
+     - 220.8
+     - 462.0
+     - 67.7
    * - s_pix_tready
      - out
-     - 332.1
-     - 316.2
-     - 467.4
-     - 78.7
+     - 424.5
+     - 403.2
+     - 442.0
+     - 98.7
    * - s_pix_tuser
      - in
-     - -140.9
-     - 176.9
-     - 501.4
-     - 44.6
+     - -48.6
+     - 216.1
+     - 342.1
+     - 72.4
    * - s_pix_tvalid
      - in
-     - -36.2
-     - 160.3
-     - 396.7
-     - 61.2
+     - -68.4
+     - 210.0
+     - 361.9
+     - 78.5
    * - scan_en (estimate)
      - in
-     - 560.9
-     - 48.1
-     - 8799.6
-     - 173.4
+     - 627.0
+     - 66.7
+     - 8666.5
+     - 221.8
    * - scan_in[11:0]
      - in
-     - -10.1 [11]
-     - 176.7 [1]
-     - 370.6
-     - 44.8
+     - -50.9 [11]
+     - 226.1 [4]
+     - 344.4
+     - 62.4
    * - scan_out[11:0]
      - out
-     - 517.8 [11]
-     - 311.7 [0]
-     - 281.7
-     - 74.2
+     - 597.7 [11]
+     - 402.0 [0]
+     - 268.8
+     - 97.5
    * - solve_done
      - out
-     - 287.6
-     - 277.4
-     - 511.9
-     - 39.9
+     - 386.5
+     - 372.4
+     - 480.0
+     - 67.9
+
+.. list-table:: Port timing at FF (full-17, commit a9b8581): insertion delay 218.3 to 279.1 ps, mean register arrival 247.8 ps behind the clk pin
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Setup or clock-to-output, max (ps)
+     - Hold or clock-to-output, min (ps)
+     - Setup margin (ps)
+     - Hold margin (ps)
+   * - m_gain_tdata[31:0]
+     - out
+     - 357.4 [21]
+     - 281.3 [25]
+     - 460.4
+     - 25.5
+   * - m_gain_tlast
+     - out
+     - 327.8
+     - 314.0
+     - 490.0
+     - 58.2
+   * - m_gain_tready
+     - in
+     - -31.3
+     - 182.0
+     - 373.5
+     - 57.8
+   * - m_gain_tuser
+     - out
+     - 321.7
+     - 308.1
+     - 496.1
+     - 52.3
+   * - m_gain_tvalid
+     - out
+     - 336.6
+     - 324.3
+     - 481.2
+     - 68.5
+   * - rst_n
+     - in
+     - -166.0
+     - 187.0
+     - 508.2
+     - 52.8
+   * - s_grid_tdata[63:0]
+     - in
+     - -146.6 [41]
+     - 188.9 [14]
+     - 488.8
+     - 50.9
+   * - s_grid_tlast
+     - in
+     - -139.2
+     - 174.5
+     - 481.4
+     - 65.3
+   * - s_grid_tready
+     - out
+     - 330.1
+     - 315.2
+     - 487.7
+     - 59.4
+   * - s_grid_tuser
+     - in
+     - -22.7
+     - 190.6
+     - 364.9
+     - 49.2
+   * - s_grid_tvalid
+     - in
+     - -24.0
+     - 181.6
+     - 366.2
+     - 58.2
+   * - s_pix_tdata[31:0]
+     - in
+     - -141.3 [19]
+     - 191.2 [15]
+     - 483.5
+     - 48.6
+   * - s_pix_tlast
+     - in
+     - -148.0
+     - 190.5
+     - 490.2
+     - 49.3
+   * - s_pix_tready
+     - out
+     - 343.6
+     - 326.9
+     - 474.2
+     - 71.1
+   * - s_pix_tuser
+     - in
+     - -50.2
+     - 184.5
+     - 392.4
+     - 55.3
+   * - s_pix_tvalid
+     - in
+     - -64.1
+     - 181.9
+     - 406.3
+     - 57.9
+   * - scan_en (estimate)
+     - in
+     - 576.9
+     - 52.5
+     - 8765.3
+     - 187.3
+   * - scan_in[11:0]
+     - in
+     - -26.0 [11]
+     - 189.6 [1]
+     - 368.2
+     - 50.2
+   * - scan_out[11:0]
+     - out
+     - 502.3 [11]
+     - 331.9 [0]
+     - 315.5
+     - 76.1
+   * - solve_done
+     - out
+     - 310.3
+     - 298.9
+     - 507.5
+     - 43.1
 
 Context check
 -------------
@@ -869,7 +869,9 @@ both.
      - -0.6 (s_grid_tready)
 
 On full-15 every port agrees within 4.8 ps at every corner (10 ps
-allowed), and the check passes. Release 1.2's views agreed within 5.1 ps, with
+allowed), and the check passes. On full-17 it passes within 5.0 ps at SS,
+3.2 ps at TT and 2.1 ps at FF, each on s_grid_tdata
+(barinas_ltm_context.rst). Release 1.2's views agreed within 5.1 ps, with
 the largest differences on s_grid_tlast, whose path then ran through spare
 buffers and gates to the drop register. On full-7's views output hold did
 not agree (14 to 23 ps, the single late arc above), and the early models
@@ -882,9 +884,10 @@ Hand-off views
 build/barinas_ltm/handoff/ and then runs the constraint writer, the context
 check, the port table and the comparison with release 1.2's port timing
 (``make port-compare``). A failing check fails the target. The views of
-release 2.0 were written from full-15's final database (commit 9ac0000),
+release 2.0 were written from full-17's final database (commit a9b8581),
 and ``make handoff`` passed on them with all 19 views. The abstract equals
-release 1.2's byte for byte. The views of releases 1.0 to 1.2 are built from
+full-16's byte for byte. Full-15's equalled release 1.2's, and full-16's was
+not compared with either. The views of releases 1.0 to 1.2 are built from
 their own commits (doc/release.rst).
 
 .. list-table::

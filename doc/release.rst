@@ -18,9 +18,11 @@ its ports do. Both describe the latest release.
      - Verdict
    * - 2.0 (not released)
      - none yet
-     - full-15 (commit 9ac0000); full-16 (commits ed0bde6 to 0294ae8)
+     - full-15 (commit 9ac0000); full-16 (commits ed0bde6 to 0294ae8);
+       full-17 (commit a9b8581)
      - full-15: SIGNOFF FAIL on routing, drc and goals; full-16: SIGNOFF
-       FAIL on slack, clocks and goals (runs/full-16.rst); mutants open
+       FAIL on slack, clocks and goals (runs/full-16.rst); full-17: SIGNOFF
+       FAIL on routing (runs/full-17.rst); mutants open
    * - 1.2
      - 7e1ae47
      - full-14 (commit 50c21d1), the ECO on full-13's database
@@ -216,8 +218,13 @@ shift mode with scan_en free, the wider trunk rule and the SRAM clock lead.
 Its drc and routing checks pass, but a change to the last routes
 (0294ae8, reverted since) moved the trunk and H-tree to M2 to M5 after the
 last hold repair, so it gives SIGNOFF FAIL on slack, clocks and goals
-(runs/full-16.rst). The hand-off views of full-16 were not written, and the
-figures below are full-15's.
+(runs/full-16.rst). The hand-off views of full-16 were not written.
+
+Run full-17 built the layout again with the clock trunk on a line of its
+own (a9b8581). Its sign-off fails only on routing: 119 spacing markers
+between signal wires and the wide-rule clock wires on M6 and M7, which the
+flow's router did not report (runs/full-17.rst). Setup, hold, skew, the port
+registers and the insertion plan pass.
 
 .. list-table:: Sign-off figures
    :header-rows: 1
@@ -225,40 +232,53 @@ figures below are full-15's.
    * - Item
      - Release 1.2 (full-14)
      - Release 2.0 (full-15)
+     - Release 2.0 (full-17)
    * - Setup at SS, 1.0 GHz
      - +27.8 ps
      - +44.9 ps
+     - +33.2 ps
    * - Hold at FF
      - +10.4 ps
      - +7.3 ps (target 10 ps, missed)
+     - +14.0 ps
    * - Worst slew, capacitance
      - 285.9 ps, 16.62 fF
      - 9.1% and 24.2% under the limits at FF
+     - 11.6% and 20.0% under the limits at the worst corners
    * - Mean register insertion at SS, TT, FF
      - 471.4, 359.5, 295.6 ps
      - 360.5, 278.6, 231.9 ps
+     - 386.4, 299.6, 250.2 ps
    * - Register skew at SS, FF
      - 60.6, 44.8 ps
      - 61.4, 38.4 ps
+     - 73.7, 49.6 ps
    * - SRAM clock arrival at SS, from the register mean
      - 28 to 65 ps early
      - 20.4 ps early to 20.0 ps late
+     - 32.6 to 11.0 ps early
    * - Clock power (estimate)
      - 15.95 mW
      - 8.18 mW
+     - 8.04 mW
    * - Power in the sign-off analysis (estimate)
      - 89.57 mW
      - 81.66 mW
+     - 81.80 mW
    * - Static IR drop (estimate)
      - 1.43% VDD, 1.59% VSS
      - 1.34% VDD, 1.51% VSS
+     - 1.51% at the worse rail
    * - Cells, synthesized and routed
      - 80,791, 95,627
      - 80,353, 90,028
+     - 80,922, 93,170
    * - Utilization, routed
      - 54.2%
      - 52.7%
+     - 53.3%
    * - Mutants
+     - 25 of 30 caught (26 needed), open
      - 25 of 30 caught (26 needed), open
      - 25 of 30 caught (26 needed), open
 
@@ -274,20 +294,20 @@ from that mean. The new tree moves it earlier at every corner:
 
    * - Corner
      - Release 1.2 (full-14)
-     - Release 2.0 (full-15)
+     - Release 2.0 (full-17)
      - Change
    * - SS
      - 448.2
-     - 356.3
-     - -91.9
+     - 382.2
+     - -66.0
    * - TT
      - 343.9
-     - 275.5
-     - -68.4
+     - 296.5
+     - -47.4
    * - FF
      - 284.3
-     - 229.5
-     - -54.8
+     - 247.8
+     - -36.5
 
 The block's own constraints and context check move with the mean, so no
 check of the block shows what the neighbours see. Release 2.0 may therefore
@@ -296,8 +316,8 @@ be used only under two conditions:
 * The SoC rebalances its clock tree at every corner, so that the
   statistics and tone-apply registers on the shared pins meet this
   release's mean arrival. Without that, a neighbour's hold margin at FF
-  shrinks by the change at FF. On full-15, m_gain_tdata[27] then has -24.9 ps
-  of hold margin at FF, against 29.9 ps with the rebalance
+  shrinks by the change at FF. On full-17, m_gain_tdata[25] then has -11.0 ps
+  of hold margin at FF, against 25.5 ps with the rebalance
   (doc/design_review.rst, case 27).
 * The tone-apply and statistics owners accept the new port timing.
   doc/integration.rst gives the port tables at SS, TT and FF, with the

@@ -820,7 +820,8 @@ only the trunk:
      - 391.5
 
 The root's own delay is taken as unchanged, although its input now comes
-from a short net. The goal is 391.5 ps within 15 ps.
+from a short net. The goal is 391.5 ps within 15 ps. Full-17's sign-off
+reads 386.4 ps, 5.1 ps under the plan (runs/full-17.rst).
 
 The plan also sets the clock power. In release 1.2's sign-off, the clock
 group drew 15.95 mW at TT: 8.42 mW in the 1,927 balance buffers, 5.20 mW in

@@ -453,3 +453,14 @@ cts.rst.
      - 80,932 / 94,126
      - 53.6%
      - SIGNOFF FAIL: the last routes of 0294ae8 moved the trunk and H-tree to M2 to M5 after the last hold repair (insertion 375.0 to 443.7 ps, skew 92.7 ps); reverted (full-16.rst)
+   * - full-17 (trunk on its own line, plan attempt 3, DRT-0206 retry)
+     - a9b8581
+     - make gds, make signoff, make handoff
+     - +33.2
+     - 0
+     - +14.0
+     - 0 tiles
+     - 0 router markers; sign-off: 95 M6 and 24 M7 spacing markers beside the wide-rule clock wires; drc passes
+     - 80,922 / 93,170
+     - 53.3%
+     - SIGNOFF FAIL on routing only (and three stale pending rows); insertion 386.4 ps against the plan's 391.5 ps, skew 73.7 ps, port registers 39.9 ps (full-17.rst)
