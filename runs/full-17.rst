@@ -115,7 +115,13 @@ Every other check passes: drc (3 of 3), lvs, crossings, equiv, gatesim
 (24 of 24), bench (15 of 15), coverage, electrical, power, ir, sdc,
 constrained and exceptions. The slack, clocks and goals checks failed only
 on full-16's pending rows, which nothing failed under, and the rows are
-removed. The ports bench's three runs (reset_frame, reset_wait, scan_idle)
+removed. With the rows removed, ``signoff run --only slack,clocks,goals``
+on the same database (own output folder) passed slack (36 of 36) and clocks
+(10 of 10). Its goals check passed the six goals whose figures those checks
+measure (insertion from the plan, the arrival ratios, setup and hold) and
+stopped with an error on the seven whose figures come from checks that it
+did not run (bench, placement, power and ir), so goals rests on the whole
+run above. The ports bench's three runs (reset_frame, reset_wait, scan_idle)
 passed on the RTL as the mutant check's control runs, each with a latency
 of at most 14 cycles. All eleven own checks pass.
 
