@@ -118,7 +118,7 @@ on full-16's pending rows, which nothing failed under, and the rows are
 removed. With the rows removed, ``signoff run --only slack,clocks,goals``
 on the same database (own output folder) passed slack (36 of 36) and clocks
 (10 of 10). Its goals check passed the six goals whose figures those checks
-measure (insertion from the plan, the arrival ratios, setup and hold) and
+measure (from clock arrival, skew, setup and hold) and
 stopped with an error on the seven whose figures come from checks that it
 did not run (bench, placement, power and ir), so goals rests on the whole
 run above. The ports bench's three runs (reset_frame, reset_wait, scan_idle)
