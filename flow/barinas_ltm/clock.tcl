@@ -29,8 +29,14 @@ set trunk_stretch 120.0
 set trunk_offset 12.0
 set trunk_layers {M6 M7}
 set trunk_width_factor 3
-# spacing of a wire wider than 0.033 um on M6 and M7 (the technology LEF's spacing table)
-set trunk_wide_spacing 0.072
+# Spacing of the rule: the technology LEF asks 0.072 um beside a wire wider than 0.033 um on M6
+# and M7, and 0.104 um is that plus the wide wire's extra half-width ((0.096 - 0.032) / 2).
+# The routes of freed nets around kept wires (route_freed.tcl) put signal wires on the second
+# track beside a kept wide wire, 0.064 um from it, and reported no marker, as if they measured
+# the rule's spacing from a minimum-width wire on its centre line. At 0.104 um the second track
+# stays free there too. A whole route measures from the wide wire, and there 0.072 and 0.104
+# both free the third track and block the second.
+set trunk_wide_spacing 0.104
 
 # Sizes that each level may take to bring its arrivals within the tolerance of the level's median
 set tap_masters {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
