@@ -11,12 +11,12 @@ specified in doc/interface.rst. This page covers how you place, connect,
 power and time the block.
 
 This page describes release 2.0 as it stands before its release. Its
-figures come from run full-17 (commit a9b8581), which built the layout of
-the RTL frozen at 5d9c79e, ran ``make signoff`` and then ``make handoff``,
-unless a table or paragraph names another run. Figures of release 1.2,
-given for comparison, come from run full-14 (commit 50c21d1). Full-17's
-sign-off fails on routing (runs/full-17.rst), so release 2.0 has not been
-released and release 1.2 (commit 7e1ae47) is the one to integrate. Use
+figures come from run full-18 (layout at commit daba62d, sign-off at
+43d7151), which built the layout of the RTL frozen at 5d9c79e, ran ``make
+signoff`` and ``make handoff``, unless a table or paragraph names another
+run. Figures of release 1.2, given for comparison, come from run full-14
+(commit 50c21d1). Release 2.0 has not been released (runs/full-18.rst), and
+release 1.2 (commit 7e1ae47) is the one to integrate. Use
 this page to plan the SoC's side of release 2.0, and the README for what is
 open.
 
@@ -262,21 +262,21 @@ generated from (by the checksum of 6_final.odb). The clock is propagated in
 every file, so time the block with its netlist and SPEF or with its model,
 never with an ideal clock.
 
-.. list-table:: Mean clock arrival at the registers (full-17, commit a9b8581)
+.. list-table:: Mean clock arrival at the registers (full-18, commit daba62d)
    :header-rows: 1
 
    * - Corner
      - Functional (ps)
      - Scan shift (ps)
    * - SS
-     - 386.4
-     - 386.4
+     - 378.9
+     - 378.9
    * - TT
-     - 299.6
-     - 299.6
+     - 292.9
+     - 292.9
    * - FF
-     - 250.2
-     - 250.2
+     - 244.0
+     - 244.0
 
 Each mode's files hold the mean arrival of that mode.
 
@@ -315,31 +315,31 @@ The ratios give each corner's arrival as a fraction of the arrival at SS.
 
    * - Corner
      - Release 1.2, full-14 (ps)
-     - Release 2.0, full-17 (ps)
+     - Release 2.0, full-18 (ps)
      - Shift (ps)
      - Ratio to SS, 1.2
      - Ratio to SS, 2.0
    * - SS
      - 448.2
-     - 382.2
-     - 66.0
+     - 374.7
+     - 73.5
      - 1.000
      - 1.000
    * - TT
      - 343.9
-     - 296.5
-     - 47.4
+     - 289.8
+     - 54.1
      - 0.767
-     - 0.776
+     - 0.773
    * - FF
      - 284.3
-     - 247.8
-     - 36.5
+     - 241.6
+     - 42.7
      - 0.634
-     - 0.648
+     - 0.645
 
-Full-17 moves the mean arrival behind the clk pin 66.0 ps earlier at SS,
-47.4 ps at TT and 36.5 ps at FF. The shift is smaller at FF because most of
+Full-18 moves the mean arrival behind the clk pin 73.5 ps earlier at SS,
+54.1 ps at TT and 42.7 ps at FF. The shift is smaller at FF because most of
 the delay that the new tree saves is cell delay, which scales by about 0.6
 from SS to FF while wire delay does not.
 
@@ -360,8 +360,8 @@ setup margin grows by it. Each input is captured earlier, so its setup
 margin shrinks and its hold margin grows. Output hold at FF is the tightest
 case. In release 1.2, m_gain_tdata[3] had a hold margin of 53.1 ps at FF
 and scan_out[1] one of 52.4 ps. In release 2.0 the tightest bit of
-m_gain_tdata is bit 25, at 25.5 ps with the rebalance and -11.0 ps without
-it (full-17):
+m_gain_tdata is bit 26, at 25.5 ps with the rebalance and -17.2 ps without
+it (full-18):
 
 .. list-table:: Hold margin at FF, the two tightest outputs of release 1.2
    :header-rows: 1
@@ -372,12 +372,12 @@ it (full-17):
      - Release 2.0, not rebalanced (ps)
    * - m_gain_tdata[3]
      - 53.1
-     - 25.5 (m_gain_tdata[25])
-     - -11.0 (m_gain_tdata[25])
-   * - scan_out[1]
+     - 25.5 (m_gain_tdata[26])
+     - -17.2 (m_gain_tdata[26])
+   * - scan_out[11:0], worst bit
      - 52.4
-     - 76.1
-     - 39.6
+     - 83.5
+     - 40.8
 
 ``make handoff`` ends with ``make port-compare``, which writes
 barinas_ltm_port_compare.rst into the hand-off folder with
@@ -437,7 +437,7 @@ arrival less the driver's delay) and include the clock uncertainty of 30 ps
 for setup and 8 ps for hold, without on-chip variation. Full-15's tables
 follow.
 
-.. list-table:: Port timing at SS (full-17, commit a9b8581): insertion delay 336.6 to 425.1 ps, mean register arrival 382.2 ps behind the clk pin
+.. list-table:: Port timing at SS (full-18, commit daba62d): insertion delay 334.7 to 411.3 ps, mean register arrival 374.7 ps behind the clk pin
    :header-rows: 1
 
    * - Port
@@ -448,256 +448,126 @@ follow.
      - Hold margin (ps)
    * - m_gain_tdata[31:0]
      - out
-     - 614.5 [21]
-     - 457.0 [25]
-     - 337.7
-     - 66.8
+     - 596.3 [21]
+     - 450.5 [26]
+     - 348.4
+     - 67.8
    * - m_gain_tlast
      - out
-     - 546.2
-     - 521.6
-     - 406.0
-     - 131.4
+     - 540.5
+     - 516.1
+     - 404.2
+     - 133.4
    * - m_gain_tready
      - in
-     - -5.6
-     - 262.7
-     - 213.4
-     - 111.5
+     - 3.3
+     - 253.2
+     - 212.0
+     - 113.5
    * - m_gain_tuser
      - out
-     - 530.6
-     - 504.2
-     - 421.6
-     - 114.0
+     - 523.5
+     - 497.3
+     - 421.2
+     - 114.6
    * - m_gain_tvalid
      - out
-     - 559.5
-     - 536.3
-     - 392.7
-     - 146.1
+     - 552.7
+     - 529.5
+     - 392.0
+     - 146.8
    * - rst_n
      - in
-     - -232.8
-     - 267.6
-     - 440.6
-     - 106.6
+     - -230.9
+     - 265.7
+     - 446.2
+     - 101.0
    * - s_grid_tdata[63:0]
      - in
-     - -199.4 [41]
-     - 272.4 [14]
-     - 407.2
-     - 101.8
+     - -200.9 [33]
+     - 265.7 [32]
+     - 416.2
+     - 101.0
    * - s_grid_tlast
      - in
-     - -193.9
-     - 256.1
-     - 401.7
-     - 118.1
+     - -196.0
+     - 257.8
+     - 411.3
+     - 108.9
    * - s_grid_tready
      - out
-     - 546.5
-     - 517.3
-     - 405.7
-     - 127.1
+     - 545.1
+     - 515.8
+     - 399.6
+     - 133.1
    * - s_grid_tuser
      - in
-     - 8.4
-     - 287.3
-     - 199.4
-     - 86.9
+     - 33.1
+     - 264.6
+     - 182.2
+     - 102.1
    * - s_grid_tvalid
      - in
-     - 10.2
-     - 271.4
-     - 197.6
-     - 102.8
+     - 11.8
+     - 272.7
+     - 203.5
+     - 94.0
    * - s_pix_tdata[31:0]
      - in
-     - -186.3 [8]
-     - 278.1 [13]
-     - 394.1
-     - 96.1
+     - -180.9 [8]
+     - 269.6 [24]
+     - 396.2
+     - 97.1
    * - s_pix_tlast
      - in
-     - -198.9
-     - 272.8
-     - 406.7
-     - 101.4
+     - -194.5
+     - 266.6
+     - 409.8
+     - 100.1
    * - s_pix_tready
      - out
-     - 564.7
-     - 536.5
-     - 387.5
-     - 146.3
-   * - s_pix_tuser
-     - in
-     - -39.5
-     - 269.9
-     - 247.3
-     - 104.3
-   * - s_pix_tvalid
-     - in
-     - -68.3
-     - 261.0
-     - 276.1
-     - 113.2
-   * - scan_en (estimate)
-     - in
-     - 712.3
-     - 90.4
-     - 8495.5
-     - 283.8
-   * - scan_in[11:0]
-     - in
-     - -100.1 [10]
-     - 297.2 [4]
-     - 307.9
-     - 77.0
-   * - scan_out[11:0]
-     - out
-     - 760.5 [11]
-     - 523.5 [0]
-     - 191.7
-     - 133.3
-   * - solve_done
-     - out
-     - 519.8
-     - 498.6
-     - 432.4
-     - 108.4
-
-.. list-table:: Port timing at TT (full-17, commit a9b8581): insertion delay 262.4 to 332.0 ps, mean register arrival 296.5 ps behind the clk pin
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Setup or clock-to-output, max (ps)
-     - Hold or clock-to-output, min (ps)
-     - Setup margin (ps)
-     - Hold margin (ps)
-   * - m_gain_tdata[31:0]
-     - out
-     - 450.4 [21]
-     - 345.7 [25]
-     - 416.1
-     - 41.2
-   * - m_gain_tlast
-     - out
-     - 407.0
-     - 389.4
-     - 459.5
-     - 84.9
-   * - m_gain_tready
-     - in
-     - -24.5
-     - 208.8
-     - 318.0
-     - 79.7
-   * - m_gain_tuser
-     - out
-     - 397.8
-     - 379.5
-     - 468.7
-     - 75.0
-   * - m_gain_tvalid
-     - out
-     - 417.5
-     - 401.5
-     - 449.0
-     - 97.0
-   * - rst_n
-     - in
-     - -191.4
-     - 215.7
-     - 484.9
-     - 72.8
-   * - s_grid_tdata[63:0]
-     - in
-     - -166.7 [41]
-     - 218.7 [14]
-     - 460.2
-     - 69.8
-   * - s_grid_tlast
-     - in
-     - -160.8
-     - 204.1
-     - 454.3
-     - 84.4
-   * - s_grid_tready
-     - out
-     - 408.0
+     - 554.6
+     - 526.4
      - 390.1
-     - 458.5
-     - 85.6
-   * - s_grid_tuser
-     - in
-     - -14.8
-     - 223.2
-     - 308.3
-     - 65.3
-   * - s_grid_tvalid
-     - in
-     - -14.6
-     - 212.3
-     - 308.1
-     - 76.2
-   * - s_pix_tdata[31:0]
-     - in
-     - -158.9 [8]
-     - 224.1 [15]
-     - 452.4
-     - 64.4
-   * - s_pix_tlast
-     - in
-     - -168.5
-     - 220.8
-     - 462.0
-     - 67.7
-   * - s_pix_tready
-     - out
-     - 424.5
-     - 403.2
-     - 442.0
-     - 98.7
+     - 143.7
    * - s_pix_tuser
      - in
-     - -48.6
-     - 216.1
-     - 342.1
-     - 72.4
+     - -26.9
+     - 262.8
+     - 242.2
+     - 103.9
    * - s_pix_tvalid
      - in
-     - -68.4
-     - 210.0
-     - 361.9
-     - 78.5
+     - -55.3
+     - 255.7
+     - 270.6
+     - 111.0
    * - scan_en (estimate)
      - in
-     - 627.0
-     - 66.7
-     - 8666.5
-     - 221.8
+     - 694.8
+     - 82.8
+     - 8520.5
+     - 283.9
    * - scan_in[11:0]
      - in
-     - -50.9 [11]
-     - 226.1 [4]
-     - 344.4
-     - 62.4
+     - -38.5 [10]
+     - 283.8 [4]
+     - 253.8
+     - 82.9
    * - scan_out[11:0]
      - out
-     - 597.7 [11]
-     - 402.0 [0]
-     - 268.8
-     - 97.5
+     - 727.1 [11]
+     - 525.2 [0]
+     - 217.6
+     - 142.5
    * - solve_done
      - out
-     - 386.5
-     - 372.4
-     - 480.0
-     - 67.9
+     - 512.1
+     - 491.7
+     - 432.6
+     - 109.0
 
-.. list-table:: Port timing at FF (full-17, commit a9b8581): insertion delay 218.3 to 279.1 ps, mean register arrival 247.8 ps behind the clk pin
+.. list-table:: Port timing at TT (full-18, commit daba62d): insertion delay 260.7 to 318.2 ps, mean register arrival 289.8 ps behind the clk pin
    :header-rows: 1
 
    * - Port
@@ -708,124 +578,254 @@ follow.
      - Hold margin (ps)
    * - m_gain_tdata[31:0]
      - out
-     - 357.4 [21]
-     - 281.3 [25]
-     - 460.4
+     - 437.0 [16]
+     - 339.8 [26]
+     - 422.8
+     - 42.0
+   * - m_gain_tlast
+     - out
+     - 401.8
+     - 384.5
+     - 458.0
+     - 86.7
+   * - m_gain_tready
+     - in
+     - -17.1
+     - 200.8
+     - 317.3
+     - 81.0
+   * - m_gain_tuser
+     - out
+     - 391.6
+     - 373.5
+     - 468.2
+     - 75.7
+   * - m_gain_tvalid
+     - out
+     - 411.5
+     - 395.6
+     - 448.3
+     - 97.8
+   * - rst_n
+     - in
+     - -189.6
+     - 214.3
+     - 489.8
+     - 67.5
+   * - s_grid_tdata[63:0]
+     - in
+     - -167.5 [33]
+     - 215.4 [32]
+     - 467.7
+     - 66.4
+   * - s_grid_tlast
+     - in
+     - -162.8
+     - 205.9
+     - 463.0
+     - 75.9
+   * - s_grid_tready
+     - out
+     - 406.9
+     - 388.4
+     - 452.9
+     - 90.6
+   * - s_grid_tuser
+     - in
+     - 2.5
+     - 206.9
+     - 297.7
+     - 74.9
+   * - s_grid_tvalid
+     - in
+     - -13.4
+     - 213.6
+     - 313.6
+     - 68.2
+   * - s_pix_tdata[31:0]
+     - in
+     - -153.4 [19]
+     - 216.5 [24]
+     - 453.6
+     - 65.3
+   * - s_pix_tlast
+     - in
+     - -164.2
+     - 214.8
+     - 464.4
+     - 67.0
+   * - s_pix_tready
+     - out
+     - 416.3
+     - 395.1
+     - 443.5
+     - 97.3
+   * - s_pix_tuser
+     - in
+     - -39.1
+     - 209.9
+     - 339.3
+     - 71.9
+   * - s_pix_tvalid
+     - in
+     - -58.1
+     - 205.2
+     - 358.3
+     - 76.6
+   * - scan_en (estimate)
+     - in
+     - 600.3
+     - 60.4
+     - 8699.9
+     - 221.4
+   * - scan_in[11:0]
+     - in
+     - 0.9 [10]
+     - 217.9 [0]
+     - 299.3
+     - 63.9
+   * - scan_out[11:0]
+     - out
+     - 570.1 [11]
+     - 403.3 [0]
+     - 289.7
+     - 105.5
+   * - solve_done
+     - out
+     - 379.7
+     - 365.9
+     - 480.1
+     - 68.1
+
+.. list-table:: Port timing at FF (full-18, commit daba62d): insertion delay 216.4 to 265.8 ps, mean register arrival 241.6 ps behind the clk pin
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Setup or clock-to-output, max (ps)
+     - Hold or clock-to-output, min (ps)
+     - Setup margin (ps)
+     - Hold margin (ps)
+   * - m_gain_tdata[31:0]
+     - out
+     - 346.8 [16]
+     - 275.1 [26]
+     - 464.8
      - 25.5
    * - m_gain_tlast
      - out
-     - 327.8
-     - 314.0
-     - 490.0
-     - 58.2
+     - 322.9
+     - 309.2
+     - 488.7
+     - 59.6
    * - m_gain_tready
      - in
-     - -31.3
-     - 182.0
-     - 373.5
-     - 57.8
+     - -24.6
+     - 174.5
+     - 373.0
+     - 59.1
    * - m_gain_tuser
      - out
-     - 321.7
-     - 308.1
-     - 496.1
-     - 52.3
+     - 316.0
+     - 302.5
+     - 495.6
+     - 52.9
    * - m_gain_tvalid
      - out
-     - 336.6
-     - 324.3
-     - 481.2
-     - 68.5
+     - 331.0
+     - 318.8
+     - 480.6
+     - 69.2
    * - rst_n
      - in
-     - -166.0
-     - 187.0
-     - 508.2
-     - 52.8
+     - -164.4
+     - 185.8
+     - 512.8
+     - 47.8
    * - s_grid_tdata[63:0]
      - in
-     - -146.6 [41]
-     - 188.9 [14]
-     - 488.8
-     - 50.9
+     - -146.6 [33]
+     - 186.5 [32]
+     - 495.0
+     - 47.1
    * - s_grid_tlast
      - in
-     - -139.2
-     - 174.5
-     - 481.4
-     - 65.3
+     - -141.1
+     - 176.3
+     - 489.5
+     - 57.3
    * - s_grid_tready
      - out
-     - 330.1
-     - 315.2
-     - 487.7
-     - 59.4
+     - 328.8
+     - 313.9
+     - 482.8
+     - 64.3
    * - s_grid_tuser
      - in
-     - -22.7
-     - 190.6
-     - 364.9
-     - 49.2
+     - -9.6
+     - 177.9
+     - 358.0
+     - 55.7
    * - s_grid_tvalid
      - in
-     - -24.0
-     - 181.6
-     - 366.2
-     - 58.2
+     - -23.1
+     - 182.5
+     - 371.5
+     - 51.1
    * - s_pix_tdata[31:0]
      - in
-     - -141.3 [19]
-     - 191.2 [15]
-     - 483.5
-     - 48.6
+     - -134.3 [19]
+     - 184.5 [24]
+     - 482.7
+     - 49.1
    * - s_pix_tlast
      - in
-     - -148.0
-     - 190.5
-     - 490.2
-     - 49.3
+     - -143.8
+     - 184.8
+     - 492.2
+     - 48.8
    * - s_pix_tready
      - out
-     - 343.6
-     - 326.9
-     - 474.2
-     - 71.1
+     - 336.7
+     - 320.0
+     - 474.9
+     - 70.4
    * - s_pix_tuser
      - in
-     - -50.2
-     - 184.5
-     - 392.4
-     - 55.3
+     - -42.6
+     - 178.8
+     - 391.0
+     - 54.8
    * - s_pix_tvalid
      - in
-     - -64.1
-     - 181.9
-     - 406.3
-     - 57.9
+     - -56.1
+     - 177.6
+     - 404.5
+     - 56.0
    * - scan_en (estimate)
      - in
-     - 576.9
-     - 52.5
-     - 8765.3
-     - 187.3
+     - 545.3
+     - 48.5
+     - 8803.1
+     - 185.1
    * - scan_in[11:0]
      - in
-     - -26.0 [11]
-     - 189.6 [1]
-     - 368.2
-     - 50.2
+     - 19.5 [10]
+     - 186.3 [0]
+     - 328.9
+     - 47.3
    * - scan_out[11:0]
      - out
-     - 502.3 [11]
-     - 331.9 [0]
-     - 315.5
-     - 76.1
+     - 478.3 [11]
+     - 333.1 [0]
+     - 333.3
+     - 83.5
    * - solve_done
      - out
-     - 310.3
-     - 298.9
-     - 507.5
-     - 43.1
+     - 304.0
+     - 292.8
+     - 507.6
+     - 43.2
 
 Context check
 -------------
@@ -869,7 +869,7 @@ both.
      - -0.6 (s_grid_tready)
 
 On full-15 every port agrees within 4.8 ps at every corner (10 ps
-allowed), and the check passes. On full-17 it passes within 5.0 ps at SS,
+allowed), and the check passes. On full-18 it passes within 5.0 ps at SS,
 3.2 ps at TT and 2.1 ps at FF, each on s_grid_tdata
 (barinas_ltm_context.rst). Release 1.2's views agreed within 5.1 ps, with
 the largest differences on s_grid_tlast, whose path then ran through spare
@@ -884,9 +884,9 @@ Hand-off views
 build/barinas_ltm/handoff/ and then runs the constraint writer, the context
 check, the port table and the comparison with release 1.2's port timing
 (``make port-compare``). A failing check fails the target. The views of
-release 2.0 were written from full-17's final database (commit a9b8581),
+release 2.0 were written from full-18's final database (commit daba62d),
 and ``make handoff`` passed on them with all 19 views. The abstract equals
-full-16's byte for byte. Full-15's equalled release 1.2's, and full-16's was
+full-17's and full-16's byte for byte. Full-15's equalled release 1.2's, and full-16's was
 not compared with either. The views of releases 1.0 to 1.2 are built from
 their own commits (doc/release.rst).
 

@@ -19,10 +19,11 @@ its ports do. Both describe the latest release.
    * - 2.0 (not released)
      - none yet
      - full-15 (commit 9ac0000); full-16 (commits ed0bde6 to 0294ae8);
-       full-17 (commit a9b8581)
+       full-17 (commit a9b8581); full-18 (layout daba62d, sign-off 43d7151)
      - full-15: SIGNOFF FAIL on routing, drc and goals; full-16: SIGNOFF
        FAIL on slack, clocks and goals (runs/full-16.rst); full-17: SIGNOFF
-       FAIL on routing (runs/full-17.rst); mutants open
+       FAIL on routing (runs/full-17.rst); full-18: SIGNOFF OPEN on mutants
+       alone (runs/full-18.rst); no release run
    * - 1.2
      - 7e1ae47
      - full-14 (commit 50c21d1), the ECO on full-13's database
@@ -226,37 +227,44 @@ between signal wires and the wide-rule clock wires on M6 and M7, which the
 flow's router did not report (runs/full-17.rst). Setup, hold, skew, the port
 registers and the insertion plan pass.
 
+Run full-18 built every layer again with the clock rule's spacing at
+0.104 um (daba62d), and its ``make signoff`` at 43d7151, which changes only
+the pending list, gives SIGNOFF OPEN on mutants alone, on its 'tool:' row
+(runs/full-18.rst). Routing passes with 0 markers. ``make handoff`` passed
+with all 19 views. The release bars (``signoff run --release``) allow
+nothing open, so release 2.0 is not released on it.
+
 .. list-table:: Sign-off figures
    :header-rows: 1
 
    * - Item
      - Release 1.2 (full-14)
      - Release 2.0 (full-15)
-     - Release 2.0 (full-17)
+     - Release 2.0 (full-18)
    * - Setup at SS, 1.0 GHz
      - +27.8 ps
      - +44.9 ps
-     - +33.2 ps
+     - +37.0 ps
    * - Hold at FF
      - +10.4 ps
      - +7.3 ps (target 10 ps, missed)
-     - +14.0 ps
+     - +13.3 ps
    * - Worst slew, capacitance
      - 285.9 ps, 16.62 fF
      - 9.1% and 24.2% under the limits at FF
-     - 11.6% and 20.0% under the limits at the worst corners
+     - 8.5% and 18.4% under the limits at FF
    * - Mean register insertion at SS, TT, FF
      - 471.4, 359.5, 295.6 ps
      - 360.5, 278.6, 231.9 ps
-     - 386.4, 299.6, 250.2 ps
+     - 378.9, 292.9, 244.0 ps
    * - Register skew at SS, FF
      - 60.6, 44.8 ps
      - 61.4, 38.4 ps
-     - 73.7, 49.6 ps
+     - 61.4, 38.6 ps
    * - SRAM clock arrival at SS, from the register mean
      - 28 to 65 ps early
      - 20.4 ps early to 20.0 ps late
-     - 32.6 to 11.0 ps early
+     - 26.3 to 10.7 ps early
    * - Clock power (estimate)
      - 15.95 mW
      - 8.18 mW
@@ -264,7 +272,7 @@ registers and the insertion plan pass.
    * - Power in the sign-off analysis (estimate)
      - 89.57 mW
      - 81.66 mW
-     - 81.80 mW
+     - 81.79 mW
    * - Static IR drop (estimate)
      - 1.43% VDD, 1.59% VSS
      - 1.34% VDD, 1.51% VSS
@@ -272,7 +280,7 @@ registers and the insertion plan pass.
    * - Cells, synthesized and routed
      - 80,791, 95,627
      - 80,353, 90,028
-     - 80,922, 93,170
+     - 80,922, 93,316
    * - Utilization, routed
      - 54.2%
      - 52.7%
@@ -294,20 +302,20 @@ from that mean. The new tree moves it earlier at every corner:
 
    * - Corner
      - Release 1.2 (full-14)
-     - Release 2.0 (full-17)
+     - Release 2.0 (full-18)
      - Change
    * - SS
      - 448.2
-     - 382.2
-     - -66.0
+     - 374.7
+     - -73.5
    * - TT
      - 343.9
-     - 296.5
-     - -47.4
+     - 289.8
+     - -54.1
    * - FF
      - 284.3
-     - 247.8
-     - -36.5
+     - 241.6
+     - -42.7
 
 The block's own constraints and context check move with the mean, so no
 check of the block shows what the neighbours see. Release 2.0 may therefore
@@ -316,7 +324,7 @@ be used only under two conditions:
 * The SoC rebalances its clock tree at every corner, so that the
   statistics and tone-apply registers on the shared pins meet this
   release's mean arrival. Without that, a neighbour's hold margin at FF
-  shrinks by the change at FF. On full-17, m_gain_tdata[25] then has -11.0 ps
+  shrinks by the change at FF. On full-18, m_gain_tdata[26] then has -17.2 ps
   of hold margin at FF, against 25.5 ps with the rebalance
   (doc/design_review.rst, case 27).
 * The tone-apply and statistics owners accept the new port timing.

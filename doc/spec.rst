@@ -638,8 +638,9 @@ more taps rather than slower ones. The trunk and the H-tree nets have a
 wide rule on M6 and M7: three times the minimum width, and 0.104 um of
 spacing. The LEF asks 0.072 um beside any wire wider than the minimum; the
 rule adds the wide wire's extra half-width, because the routes of freed
-nets around kept wires measure the rule's spacing as if from a
-minimum-width wire on the wide wire's centre line. Double
+nets around kept wires were seen to place signal wires as if they measured
+the rule's spacing from a minimum-width wire on the wide wire's centre
+line (runs/full-18.rst). Double
 width, which full-15 used, breaks the kit's rule that a wire shorter than
 0.64 um may not be an even multiple of the minimum width (M6.W.3 and
 M7.W.3): the via stacks from M5 to M7 land offset, because M5 and M7 run on

@@ -464,3 +464,14 @@ cts.rst.
      - 80,922 / 93,170
      - 53.3%
      - SIGNOFF FAIL on routing only (and three stale pending rows); insertion 386.4 ps against the plan's 391.5 ps, skew 73.7 ps, port registers 39.9 ps (full-17.rst)
+   * - full-18 (clock rule's spacing 0.104 um)
+     - daba62d (sign-off at 43d7151)
+     - make gds, make signoff, make handoff-views
+     - +37.0
+     - 0
+     - +13.3
+     - 0 tiles
+     - 0 router markers; sign-off routing and drc pass
+     - 80,922 / 93,316
+     - 53.3%
+     - SIGNOFF OPEN on mutants alone ('tool:' row); insertion 378.9 ps against the plan's 391.5 ps, skew 61.4 ps, port registers 34.3 ps (full-18.rst)

@@ -10,9 +10,9 @@ every pixel, two pixels per clock, through bilinear upsampling and an
 fixed die of 464.4 x 92.88 um between the statistics block to the north and
 the tone-apply block to the south.
 
-![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-17-route.png)
+![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-18-route.png)
 
-Run full-17's routed block (scripts/layout_png.py on 6_final.def): cells in
+Run full-18's routed block (scripts/layout_png.py on 6_final.def): cells in
 blue, macros in dark red, M9 straps in green and clock wires in black.
 
 **The block is not signed off, and release 2.0 has not been released.**
@@ -25,19 +25,19 @@ after a reset of the block alone, and the RTL's assertions are off in scan
 shift. The shift mode now leaves scan_en free, so sign-off times every scan
 flop and scan_en itself (runs/shift-mode.rst). Run full-15, one clean `make
 signoff` of commit 9ac0000, gave SIGNOFF FAIL on routing, drc and goals
-(runs/full-15.rst). Run full-16 built every
-layer again with the new RTL and gave SIGNOFF FAIL on slack, clocks and
-goals, after a flow change (since reverted) rerouted the clock trunk and
-H-tree on M2 to M5 (runs/full-16.rst). Run full-17 (a9b8581) built the
-layout again with the trunk on a line of its own, and its `make signoff`
-gives SIGNOFF FAIL on routing: 119 spacing markers between signal wires
-and the wide-rule clock wires on M6 and M7, which the flow's router did not
-report (runs/full-17.rst). Its slack, clocks and goals checks failed only
-on three pending rows left from full-16, which nothing failed under any
-more, and those rows are removed. Setup (+33.2 ps), hold (+14.0 ps at FF),
-skew (73.7 ps), the port registers (39.9 ps) and the insertion plan
-(386.4 ps against 391.5 ps) pass. Release 1.2 stays
-the latest release. Releases are named by commit, and doc/release.rst gives each one and how it rebuilds.
+(runs/full-15.rst). Run full-16 gave SIGNOFF FAIL on slack, clocks and
+goals (runs/full-16.rst), and run full-17 (a9b8581) SIGNOFF FAIL on
+routing, with 119 spacing markers beside the wide-rule clock wires on M6
+and M7 (runs/full-17.rst). Run full-18 built every layer again at daba62d,
+with the clock rule's spacing raised to 0.104 um so that the routes of
+freed nets keep signal wires off the second track beside a wide clock wire.
+Its `make signoff`, run at 43d7151 (the same stage inputs, full-17's routing
+rows taken off the pending list), gives SIGNOFF OPEN on mutants alone, the
+'tool:' row below: routing passes with 0 markers, setup +37.0 ps, hold
++13.3 ps at FF, skew 61.4 ps, port registers 34.3 ps and insertion 378.9 ps
+against the plan's 391.5 ps (runs/full-18.rst). SIGNOFF OPEN is not SIGNOFF
+PASS, so the block is not signed off. Release 1.2 stays the latest
+release. Releases are named by commit, and doc/release.rst gives each one and how it rebuilds.
 
 ## Targets and measured results
 
@@ -47,35 +47,35 @@ The release 2.0 targets on the clock and power are goals in
 signoff/barinas_ltm.toml, and release 1.2's clock figures come from
 runs/baseline-1.2.rst.
 
-| Target | Specification | Measured (full-17) | Full-16 | Release 1.2 (full-14) |
+| Target | Specification | Measured (full-18) | Full-17 | Release 1.2 (full-14) |
 |---|---|---|---|---|
-| Setup at SS, 1.0 GHz, 30 ps uncertainty | slack 0 or more; a loss over 10 ps from +27.8 ps traced to its cause | +33.2 ps | **-31.0 ps (missed)**, s_grid_tuser to the grid count | +27.8 ps |
-| Hold, 8 ps uncertainty | slack 0 or more; 10 ps at FF | +14.0 ps at FF, +23.2 ps at TT, +26.5 ps at SS | **-18.8 ps at FF, -9.4 ps at TT (missed)**, +1.0 ps at SS | +10.4 ps at FF, +18.0 ps at TT, +18.9 ps at SS |
-| Slew, capacitance | 5% under every limit at every corner | slew 11.6% under the limit at SS, 13.5% at TT, 11.7% at FF; capacitance 20.0% under at FF, the worst corner | **slew 4.6% under the limit at FF (5% missed)**, 7.4% at TT, 8.2% at SS; capacitance 22.7% under | slew 285.9 ps against 320 (10.7% under), 16.62 fF against 23.04 |
+| Setup at SS, 1.0 GHz, 30 ps uncertainty | slack 0 or more; a loss over 10 ps from +27.8 ps traced to its cause | +37.0 ps | +33.2 ps | +27.8 ps |
+| Hold, 8 ps uncertainty | slack 0 or more; 10 ps at FF | +13.3 ps at FF, +23.0 ps at TT, +30.7 ps at SS | +14.0 ps at FF, +23.2 ps at TT, +26.5 ps at SS | +10.4 ps at FF, +18.0 ps at TT, +18.9 ps at SS |
+| Slew, capacitance | 5% under every limit at every corner | slew 9.9% under the limit at SS, 10.4% at TT, 8.5% at FF; capacitance 18.4% under at FF, the worst corner | slew 11.6% under the limit at SS, 13.5% at TT, 11.7% at FF; capacitance 20.0% under at FF, the worst corner | slew 285.9 ps against 320 (10.7% under), 16.62 fF against 23.04 |
 | Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift) | pass (sdc, constrained) | pass (sdc, constrained) | pass |
-| Port registers | within 50 ps of the mean arrival | 39.9 ps at SS, 23.9 ps at FF | **56.0 ps at SS (missed)**, 37.8 ps at FF | 20.9 ps at SS |
-| Mean register insertion at SS | at most 430 ps, and within 15 ps of the plan (391.5 ps for full-17, 343.0 ps for full-16) | 386.4 ps; 5.1 ps under the plan of 391.5 ps | 443.7 ps; **100.7 ps over the plan of 343.0 ps (missed)** | 471.4 ps |
-| Mean register insertion at TT and FF | reported, with the ratio to SS | 299.6 ps (0.78), 250.2 ps (0.65) | 355.2 ps (0.80), 304.5 ps (0.69) | 359.5 ps (0.76), 295.6 ps (0.63) |
-| Mean arrival behind the clk pin | reported at SS, TT and FF for the SoC's tree | 382.2, 296.5, 247.8 ps (66.0, 47.4 and 36.5 ps earlier than release 1.2) | not written (hand-off not run) | 448.2, 343.9, 284.3 ps |
-| Register skew | 80 ps at SS and FF | 73.7 ps at SS, 49.6 ps at FF | **92.7 ps at SS (missed)**, 65.4 ps at FF | 60.6 ps at SS, 44.8 ps at FF |
-| SRAM clock arrival | within 25 ps of the plan at SS (full-15: the register mean; from then on 15 ps before it) | 17.6 ps early to 4.0 ps late of the plan | **34.4 ps from the plan (missed)** | 28 to 65 ps early |
-| Clock slew | 60 ps | 54.7 ps at TT | 54.2 ps at TT | 37.7 ps at TT |
-| Clock power | at most 12.76 mW (20% under release 1.2) | 8.04 mW (-49.6%) | 8.08 mW (-49.3%) | 15.95 mW |
-| Power | at most 86.38 mW | 81.80 mW (estimate) | 82.11 mW (estimate) | 89.57 mW (estimate) |
-| Static IR drop | 2% per rail, 1.8 mW per macro | 1.51% at the worse rail (estimate) | 1.34% VDD, 1.51% VSS (estimate) | 1.43% VDD, 1.59% VSS (estimate) |
-| Utilization | 53% +/- 2 | 53.3% routed | 53.6% routed | 54.2% routed |
-| SLVT share | 28% of cells at most | 1.1% | 1.2% | 1.7% |
-| Routing, DRC, LVS | no marker, open or short | **routing: 95 M6 and 24 M7 spacing markers beside the wide-rule clock nets (fail)**; DRC pass; LVS pass | routing pass; DRC pass; LVS pass | pass |
+| Port registers | within 50 ps of the mean arrival | 34.3 ps at SS, 19.1 ps at FF | 39.9 ps at SS, 23.9 ps at FF | 20.9 ps at SS |
+| Mean register insertion at SS | at most 430 ps, and within 15 ps of the plan (391.5 ps for full-17 and full-18) | 378.9 ps; 12.6 ps under the plan of 391.5 ps | 386.4 ps; 5.1 ps under the plan of 391.5 ps | 471.4 ps |
+| Mean register insertion at TT and FF | reported, with the ratio to SS | 292.9 ps (0.77), 244.0 ps (0.64) | 299.6 ps (0.78), 250.2 ps (0.65) | 359.5 ps (0.76), 295.6 ps (0.63) |
+| Mean arrival behind the clk pin | reported at SS, TT and FF for the SoC's tree | 374.7, 289.8, 241.6 ps (73.5, 54.1 and 42.7 ps earlier than release 1.2) | 382.2, 296.5, 247.8 ps (66.0, 47.4 and 36.5 ps earlier than release 1.2) | 448.2, 343.9, 284.3 ps |
+| Register skew | 80 ps at SS and FF | 61.4 ps at SS, 38.6 ps at FF | 73.7 ps at SS, 49.6 ps at FF | 60.6 ps at SS, 44.8 ps at FF |
+| SRAM clock arrival | within 25 ps of the plan at SS (full-15: the register mean; from then on 15 ps before it) | 11.3 ps early to 4.3 ps late of the plan | 17.6 ps early to 4.0 ps late of the plan | 28 to 65 ps early |
+| Clock slew | 60 ps | 53.6 ps at TT | 54.7 ps at TT | 37.7 ps at TT |
+| Clock power | at most 12.76 mW (20% under release 1.2) | 8.04 mW (-49.6%) | 8.04 mW (-49.6%) | 15.95 mW |
+| Power | at most 86.38 mW | 81.79 mW (estimate) | 81.80 mW (estimate) | 89.57 mW (estimate) |
+| Static IR drop | 2% per rail, 1.8 mW per macro | 1.51% at the worse rail (estimate) | 1.51% at the worse rail (estimate) | 1.43% VDD, 1.59% VSS (estimate) |
+| Utilization | 53% +/- 2 | 53.3% routed | 53.3% routed | 54.2% routed |
+| SLVT share | 28% of cells at most | 1.0% | 1.1% | 1.7% |
+| Routing, DRC, LVS | no marker, open or short | routing pass (0 markers); DRC pass; LVS pass | **routing: 95 M6 and 24 M7 spacing markers beside the wide-rule clock nets (fail)**; DRC pass; LVS pass | pass |
 | Equivalence, gate-level simulation | final netlist equal to synthesis and RTL | pass | pass | pass |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 80,922 synthesized, 93,170 routed | 80,932 synthesized, 94,126 routed | 80,791 synthesized, 95,627 routed |
-| Stall path | positive slack at SS to every enable | +93.5 ps | +118.6 ps | +94.7 ps |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 80,922 synthesized, 93,316 routed | 80,922 synthesized, 93,170 routed | 80,791 synthesized, 95,627 routed |
+| Stall path | positive slack at SS to every enable | +201.0 ps | +93.5 ps | +94.7 ps |
 | Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | 18,383 x 2 = 36,766 | 18,383 x 2 = 36,766 |
 | Level-0 sweep | 1,200 / LANES cycles | 600 | 600 | 600 |
 | Pixel-to-gain latency | 16 cycles at most without back-pressure | 14; one more after a stall of the gain or grid term while s_pix goes on sending, until s_pix pauses, and one more for beats due at or after the edge that a frame start stalls; 16 at most, except for beats in flight during a stall (one more for each stalled cycle) | 14; one more after a stall of the gain or grid term while s_pix goes on sending, until s_pix pauses, and one more for beats due at or after the edge that a frame start stalls; 16 at most, except for beats in flight during a stall (one more for each stalled cycle) | 14 |
 | Function | bit-exact to the model, also under back-pressure | 15 of 15 bench items, RTL and both netlists; 3 of 3 ports-bench runs on the RTL | 15 of 15 bench items, RTL and both netlists; 3 of 3 ports-bench runs on the RTL | 15 of 15 bench items, RTL and both netlists |
 | Coverage | 90% of lines and branches | pass (99.3% lines, 98.8% branches) | pass (99.3% lines, 98.8% branches) | pass |
 | Mutants | 26 of 30 overall, 14 of 20 in control | 25 of 30 (open, 'tool:' row); control 18 of 20 | 25 of 30 (open, 'tool:' row); control 18 of 20 | 25 of 30 (open, 'tool:' row); control 18 of 20 |
-| Reset simulation | no unknown control output after reset | pass, 20,084 cycles from an all-X start | pass | pass, 20,084 cycles from an all-X start |
+| Reset simulation | no unknown control output after reset | pass, 20,084 cycles from an all-X start | pass, 20,084 cycles from an all-X start | pass, 20,084 cycles from an all-X start |
 | Scan shift | 12 chains within one flop; a pattern through every chain | 1,200 to 1,201 flops a chain, pass | 1,200 to 1,201 flops a chain, pass | 1,200 to 1,201 flops a chain, pass |
 
 ## Closed and open
@@ -90,12 +90,15 @@ Closed for release 2.0:
   (runs/shift-mode.rst). The rst_n crossing is verified as a synchroniser
   in both modes.
 - The clock trunk rule at three times the minimum width passes drc
-  (full-16, full-17).
+  (full-16 to full-18), and with 0.104 um of spacing routing passes too
+  (full-18, runs/full-18.rst).
+- Full-18's sign-off: every check passes but mutants, which stays open on
+  its 'tool:' row, and all eleven own checks pass. `make handoff` passed
+  with all 19 views, written from a copy of the final database.
 - The clock trunk runs 12 um north of the H-tree's line, and the insertion
   plan's third attempt (391.5 ps) came within 5.1 ps of sign-off's 386.4 ps
-  (full-17). Setup, hold at every corner, port registers, skew, the SRAM
-  arrivals and the slew margin pass on full-17's sign-off, and so do the
-  project's own checks.
+  on full-17 and within 12.6 ps (378.9 ps) on full-18, against 15 ps
+  allowed.
 - A freed-net route that leaves a kept net open (DRT-0206) runs once more
   with only that net's wire removed, along its stored global route (tried
   on full-16's database, runs/full-17.rst).
@@ -118,19 +121,13 @@ Open (all on signoff/pending):
   20 s, too short to show the reciprocal and edge-weight survivors
   equivalent, so it can't replace them with new draws
   (runs/mutant-proofs.rst). `make mutant-equiv` stands in for that proof.
-  Tried again on the RTL of 5d9c79e with the ports bench, in full-16's and
-  full-17's sign-off: the same draw and the same survivors.
+  Tried again on the RTL of 5d9c79e with the ports bench, in full-16's to
+  full-18's sign-off: the same draw and the same survivors.
 - The timing ECO still routes every net again (eco-incremental).
-- Full-17's routing: 95 pairs on M6 and 24 on M7 in which a signal wire
-  lies on the track next to a trunk or H-tree wire of the clock_trunk rule,
-  0.064 um from it, where the LEF asks 0.072 um beside a wire wider than
-  0.033 um. The flow's router reported none, and the kit's deck passes.
-  The last routes of full-16 had moved those clock nets off M6 and M7,
-  which hid them (runs/full-17.rst). This is the only failing check of
-  full-17's sign-off, apart from three pending rows that it found stale.
-- Without the SoC's rebalance, m_gain_tdata[25] has -11.0 ps of hold
-  margin at FF and -6.2 ps at TT on full-17's views (25.5 ps at FF with
-  it), so the rebalance stays a condition of release 2.0.
+- Without the SoC's rebalance, m_gain_tdata[26] has -17.2 ps of hold
+  margin at FF, -12.1 ps at TT and -5.7 ps at SS on full-18's views
+  (25.5 ps at FF with it), so the rebalance stays a condition of release
+  2.0.
 Conditions of using release 2.0 (doc/release.rst):
 
 - The mean clock arrival behind the clk pin moves earlier at every corner,
@@ -173,6 +170,12 @@ Known weaknesses:
   route moved hold by 0.4 ps on full-13, by up to 16 ps on full-12 and by
   about 6 ps on full-15 (runs/hold-margin.rst, runs/full-15.rst), and the
   cause of the larger moves is not traced.
+- The clock rule's 0.104 um of spacing rests on how the routes of freed
+  nets were seen to measure it (runs/full-18.rst), not on the router's
+  documented behaviour; a run with markers beside a wide clock wire would
+  show it only in sign-off's routing check.
+- `make handoff` and `make signoff` must not run at once on one build
+  folder: the own checks extract 6_final.spef again and delete it first.
 - The overflow count reads a report that the router writes only when tiles
   overflow, and the congestion map counts route guides, which overstates
   use. Both detailed routes stop after 20 iterations, and a marker left
