@@ -207,15 +207,15 @@ it. Frames that start after that solve_done are counted in the new size.
 
 Without back-pressure on m_gain and with no gap in s_pix, the gain beat of a
 pixel beat appears 14 cycles after the edge that accepted the pixel beat.
-The block stalls on back-pressure on m_gain, on a pause of s_grid inside a
-grid frame, and at some frame starts (Where requests meet). A stall freezes
-the curve path too, so a beat in flight takes one cycle more for each
-stalled cycle. A stall from m_gain or s_grid while the pixel source goes on
-sending also leaves one more beat in the pixel buffer, so every later beat
-takes one cycle more until s_pix pauses. At a frame start, earlier beats
-whose gain beats are due at or after the stalled edge take one cycle more.
-A beat that is not in flight during a stall of m_gain or s_grid thus takes
-14 to 16 cycles.
+The block stalls on back-pressure on m_gain, on a gap in s_grid or s_pix
+inside a frame, and at some frame starts (Where requests meet). A stall from
+m_gain, s_grid or s_pix freezes the curve path too, so a beat in flight takes
+one cycle more for each stalled cycle. A stall from m_gain or s_grid while
+the pixel source goes on sending also leaves one more beat in the pixel
+buffer, so every later beat takes one cycle more until s_pix pauses. A frame
+start's stall delays only the earlier beats whose gain beats are due at or
+after the stalled edge, by one cycle. A beat that is not in flight during a
+stall from m_gain, s_grid or s_pix thus takes 14 to 16 cycles.
 
 Solve and base swap
 -------------------

@@ -463,9 +463,10 @@ on m_gain with m_gain_tvalid high. Without back-pressure and with no pixel gap
 it is 14 cycles. It is one cycle more after a stall of the gain or grid term
 while the pixel source goes on sending, until s_pix pauses, and one cycle
 more for earlier beats whose gain beats are due at or after the edge that a
-frame start stalls. Beats in flight during a stall of the gain or grid term
-take one cycle more for each stalled cycle, because the stall freezes the
-curve path. Every other beat takes at most 16 cycles.
+frame start stalls. Beats in flight during a stall of the gain or grid term,
+or of the pixel term at a gap in s_pix inside a frame, take one cycle more
+for each stalled cycle, because the stall freezes the curve path. Every
+other beat takes at most 16 cycles.
 
 Reset
 -----

@@ -146,14 +146,15 @@ Known weaknesses:
   bench resets the block only while the pixel stream is idle. The ports
   bench (tb/barinas_ltm_ports_tb.sv) resets it inside a pixel frame with
   the pixel source going on.
-- A pause of s_grid inside a grid frame stalls the whole block, the curve
-  path too, so the pixel beats in flight take 14 cycles plus the pause. A
-  simulation probe outside the repository measured 114 cycles for a
-  100-cycle pause, and 17 cycles for beats in flight during two cycles of
-  back-pressure on m_gain. The requirement of 16 cycles without
-  back-pressure is met only if a stall from the grid stream counts as
-  back-pressure. The single stall bit that freezes every stage makes this
-  so, and no committed test measures it.
+- A pause of s_grid inside a grid frame, or of s_pix inside a pixel frame,
+  stalls the whole block, the curve path too, so the pixel beats in flight
+  take 14 cycles plus the pause. A simulation probe outside the repository
+  measured 114 cycles for a 100-cycle pause of s_grid, and 17 cycles for
+  beats in flight during two cycles of back-pressure on m_gain. The
+  requirement of 16 cycles without back-pressure is met only if a stall
+  from the grid or pixel stream counts as back-pressure. The single stall
+  bit that freezes every stage makes this so, and no committed test
+  measures it.
 - A beat that is transferred at the edge at which reset acts is lost with
   its frame (doc/design_review.rst, case 36).
 - No committed test checks the extra stall at a pixel frame that follows
