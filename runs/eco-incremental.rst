@@ -580,3 +580,15 @@ Full-13 had started with the whole reroute before this trial could run, and
 release 1.1 is full-13, so ``eco_reroute`` stays at ``all`` at its commit
 and the eco-incremental row stays in signoff/pending. A full run with
 ``eco_reroute freed`` is the next step. Trial F2 was carried on beside full-13 at low priority through the last ECO (6_3_fix: 949 nets freed) and was stopped during that ECO's detailed route, to end the session between runs, so its last-repair and sign-off figures are not known.
+
+Full run
+--------
+
+``eco_reroute`` is ``freed`` from 05acf31. Run full-19 took full-18's
+5_2_route through the timing ECO with it, then through the last ECO, the
+last repair and sign-off (runs/full-19.rst). The ECO routed 3,398 nets
+again, with 0 router markers. Setup read -65.7 ps at 6_2 on one 71-load net
+with a 375 ps slew, which the last ECO's split repaired. Sign-off gives
+setup +41.7 ps and hold +14.0 ps at FF, against +37.0 and +13.3 ps for
+full-18's whole reroute of the same repair, with every check passing but
+mutants. The eco-incremental row has left signoff/pending.
