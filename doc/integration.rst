@@ -11,11 +11,12 @@ specified in doc/interface.rst. This page covers how you place, connect,
 power and time the block.
 
 This page describes release 2.0 as it stands before its release. Its
-figures come from run full-18 (layout at commit daba62d, sign-off at
-43d7151), which built the layout of the RTL frozen at 5d9c79e, ran ``make
-signoff`` and ``make handoff``, unless a table or paragraph names another
-run. Figures of release 1.2, given for comparison, come from run full-14
-(commit 50c21d1). Release 2.0 has not been released (runs/full-18.rst), and
+figures come from run full-19 (commit 05acf31), which took full-18's
+layout of the RTL frozen at 5d9c79e through the timing ECO with its
+freed-net route and ran ``make signoff`` and ``make handoff``, unless a
+table or paragraph names another run. Figures of release 1.2, given for
+comparison, come from run full-14 (commit 50c21d1). Release 2.0 has not
+been released (runs/full-19.rst), and
 release 1.2 (commit 7e1ae47) is the one to integrate. Use
 this page to plan the SoC's side of release 2.0, and the README for what is
 open.
@@ -262,21 +263,21 @@ generated from (by the checksum of 6_final.odb). The clock is propagated in
 every file, so time the block with its netlist and SPEF or with its model,
 never with an ideal clock.
 
-.. list-table:: Mean clock arrival at the registers (full-18, commit daba62d)
+.. list-table:: Mean clock arrival at the registers (full-19, commit 05acf31)
    :header-rows: 1
 
    * - Corner
      - Functional (ps)
      - Scan shift (ps)
    * - SS
-     - 378.9
-     - 378.9
+     - 393.5
+     - 393.5
    * - TT
-     - 292.9
-     - 292.9
+     - 305.4
+     - 305.4
    * - FF
-     - 244.0
-     - 244.0
+     - 255.5
+     - 255.5
 
 Each mode's files hold the mean arrival of that mode.
 
@@ -315,31 +316,31 @@ The ratios give each corner's arrival as a fraction of the arrival at SS.
 
    * - Corner
      - Release 1.2, full-14 (ps)
-     - Release 2.0, full-18 (ps)
+     - Release 2.0, full-19 (ps)
      - Shift (ps)
      - Ratio to SS, 1.2
      - Ratio to SS, 2.0
    * - SS
      - 448.2
-     - 374.7
-     - 73.5
+     - 389.3
+     - 58.9
      - 1.000
      - 1.000
    * - TT
      - 343.9
-     - 289.8
-     - 54.1
+     - 302.3
+     - 41.6
      - 0.767
-     - 0.773
+     - 0.777
    * - FF
      - 284.3
-     - 241.6
-     - 42.7
+     - 253.1
+     - 31.2
      - 0.634
-     - 0.645
+     - 0.650
 
-Full-18 moves the mean arrival behind the clk pin 73.5 ps earlier at SS,
-54.1 ps at TT and 42.7 ps at FF. The shift is smaller at FF because most of
+Full-19 moves the mean arrival behind the clk pin 58.9 ps earlier at SS,
+41.6 ps at TT and 31.2 ps at FF. The shift is smaller at FF because most of
 the delay that the new tree saves is cell delay, which scales by about 0.6
 from SS to FF while wire delay does not.
 
@@ -360,8 +361,8 @@ setup margin grows by it. Each input is captured earlier, so its setup
 margin shrinks and its hold margin grows. Output hold at FF is the tightest
 case. In release 1.2, m_gain_tdata[3] had a hold margin of 53.1 ps at FF
 and scan_out[1] one of 52.4 ps. In release 2.0 the tightest bit of
-m_gain_tdata is bit 26, at 25.5 ps with the rebalance and -17.2 ps without
-it (full-18):
+m_gain_tdata is bit 26, at 26.0 ps with the rebalance and -5.2 ps without
+it (full-19):
 
 .. list-table:: Hold margin at FF, the two tightest outputs of release 1.2
    :header-rows: 1
@@ -372,12 +373,12 @@ it (full-18):
      - Release 2.0, not rebalanced (ps)
    * - m_gain_tdata[3]
      - 53.1
-     - 25.5 (m_gain_tdata[26])
-     - -17.2 (m_gain_tdata[26])
+     - 26.0 (m_gain_tdata[26])
+     - -5.2 (m_gain_tdata[26])
    * - scan_out[11:0], worst bit
      - 52.4
-     - 83.5
-     - 40.8
+     - 72.1
+     - 40.9
 
 ``make handoff`` ends with ``make port-compare``, which writes
 barinas_ltm_port_compare.rst into the hand-off folder with
@@ -437,7 +438,7 @@ arrival less the driver's delay) and include the clock uncertainty of 30 ps
 for setup and 8 ps for hold, without on-chip variation. Full-15's tables
 follow.
 
-.. list-table:: Port timing at SS (full-18, commit daba62d): insertion delay 334.7 to 411.3 ps, mean register arrival 374.7 ps behind the clk pin
+.. list-table:: Port timing at SS (full-19, commit 05acf31): insertion delay 344.0 to 426.7 ps, mean register arrival 389.3 ps behind the clk pin
    :header-rows: 1
 
    * - Port
@@ -448,256 +449,126 @@ follow.
      - Hold margin (ps)
    * - m_gain_tdata[31:0]
      - out
-     - 596.3 [21]
-     - 450.5 [26]
-     - 348.4
-     - 67.8
-   * - m_gain_tlast
-     - out
-     - 540.5
-     - 516.1
-     - 404.2
-     - 133.4
-   * - m_gain_tready
-     - in
-     - 3.3
-     - 253.2
-     - 212.0
-     - 113.5
-   * - m_gain_tuser
-     - out
-     - 523.5
-     - 497.3
-     - 421.2
-     - 114.6
-   * - m_gain_tvalid
-     - out
-     - 552.7
-     - 529.5
-     - 392.0
-     - 146.8
-   * - rst_n
-     - in
-     - -230.9
-     - 265.7
-     - 446.2
-     - 101.0
-   * - s_grid_tdata[63:0]
-     - in
-     - -200.9 [33]
-     - 265.7 [32]
-     - 416.2
-     - 101.0
-   * - s_grid_tlast
-     - in
-     - -196.0
-     - 257.8
-     - 411.3
-     - 108.9
-   * - s_grid_tready
-     - out
-     - 545.1
-     - 515.8
-     - 399.6
-     - 133.1
-   * - s_grid_tuser
-     - in
-     - 33.1
-     - 264.6
-     - 182.2
-     - 102.1
-   * - s_grid_tvalid
-     - in
-     - 11.8
-     - 272.7
-     - 203.5
-     - 94.0
-   * - s_pix_tdata[31:0]
-     - in
-     - -180.9 [8]
-     - 269.6 [24]
-     - 396.2
-     - 97.1
-   * - s_pix_tlast
-     - in
-     - -194.5
-     - 266.6
-     - 409.8
-     - 100.1
-   * - s_pix_tready
-     - out
-     - 554.6
-     - 526.4
-     - 390.1
-     - 143.7
-   * - s_pix_tuser
-     - in
-     - -26.9
-     - 262.8
-     - 242.2
-     - 103.9
-   * - s_pix_tvalid
-     - in
-     - -55.3
-     - 255.7
-     - 270.6
-     - 111.0
-   * - scan_en (estimate)
-     - in
-     - 694.8
-     - 82.8
-     - 8520.5
-     - 283.9
-   * - scan_in[11:0]
-     - in
-     - -38.5 [10]
-     - 283.8 [4]
-     - 253.8
-     - 82.9
-   * - scan_out[11:0]
-     - out
-     - 727.1 [11]
-     - 525.2 [0]
-     - 217.6
-     - 142.5
-   * - solve_done
-     - out
-     - 512.1
-     - 491.7
-     - 432.6
-     - 109.0
-
-.. list-table:: Port timing at TT (full-18, commit daba62d): insertion delay 260.7 to 318.2 ps, mean register arrival 289.8 ps behind the clk pin
-   :header-rows: 1
-
-   * - Port
-     - Dir
-     - Setup or clock-to-output, max (ps)
-     - Hold or clock-to-output, min (ps)
-     - Setup margin (ps)
-     - Hold margin (ps)
-   * - m_gain_tdata[31:0]
-     - out
-     - 437.0 [16]
-     - 339.8 [26]
-     - 422.8
-     - 42.0
-   * - m_gain_tlast
-     - out
-     - 401.8
-     - 384.5
-     - 458.0
-     - 86.7
-   * - m_gain_tready
-     - in
-     - -17.1
-     - 200.8
-     - 317.3
-     - 81.0
-   * - m_gain_tuser
-     - out
-     - 391.6
-     - 373.5
-     - 468.2
-     - 75.7
-   * - m_gain_tvalid
-     - out
-     - 411.5
-     - 395.6
-     - 448.3
-     - 97.8
-   * - rst_n
-     - in
-     - -189.6
-     - 214.3
-     - 489.8
+     - 637.1 [16]
+     - 464.8 [25]
+     - 322.2
      - 67.5
+   * - m_gain_tlast
+     - out
+     - 560.3
+     - 535.8
+     - 399.0
+     - 138.5
+   * - m_gain_tready
+     - in
+     - -8.5
+     - 272.4
+     - 209.2
+     - 108.9
+   * - m_gain_tuser
+     - out
+     - 538.0
+     - 511.1
+     - 421.3
+     - 113.8
+   * - m_gain_tvalid
+     - out
+     - 563.7
+     - 540.6
+     - 395.6
+     - 143.3
+   * - rst_n
+     - in
+     - -240.1
+     - 275.3
+     - 440.8
+     - 106.0
    * - s_grid_tdata[63:0]
      - in
-     - -167.5 [33]
-     - 215.4 [32]
-     - 467.7
-     - 66.4
+     - -208.5 [41]
+     - 278.8 [27]
+     - 409.2
+     - 102.5
    * - s_grid_tlast
      - in
-     - -162.8
-     - 205.9
-     - 463.0
-     - 75.9
+     - -206.6
+     - 269.2
+     - 407.3
+     - 112.1
    * - s_grid_tready
      - out
-     - 406.9
-     - 388.4
-     - 452.9
-     - 90.6
+     - 557.4
+     - 527.9
+     - 401.9
+     - 130.6
    * - s_grid_tuser
      - in
-     - 2.5
-     - 206.9
-     - 297.7
-     - 74.9
+     - 71.0
+     - 290.5
+     - 129.7
+     - 90.8
    * - s_grid_tvalid
      - in
-     - -13.4
-     - 213.6
-     - 313.6
-     - 68.2
+     - 61.2
+     - 288.3
+     - 139.5
+     - 93.0
    * - s_pix_tdata[31:0]
      - in
-     - -153.4 [19]
-     - 216.5 [24]
-     - 453.6
-     - 65.3
+     - -196.7 [25]
+     - 286.2 [24]
+     - 397.4
+     - 95.1
    * - s_pix_tlast
      - in
-     - -164.2
-     - 214.8
-     - 464.4
-     - 67.0
+     - -188.8
+     - 264.9
+     - 389.5
+     - 116.4
    * - s_pix_tready
      - out
-     - 416.3
-     - 395.1
-     - 443.5
-     - 97.3
+     - 572.9
+     - 544.0
+     - 386.4
+     - 146.7
    * - s_pix_tuser
      - in
-     - -39.1
-     - 209.9
-     - 339.3
-     - 71.9
+     - -42.9
+     - 276.9
+     - 243.6
+     - 104.4
    * - s_pix_tvalid
      - in
-     - -58.1
-     - 205.2
-     - 358.3
-     - 76.6
+     - -72.2
+     - 272.2
+     - 272.9
+     - 109.1
    * - scan_en (estimate)
      - in
-     - 600.3
-     - 60.4
-     - 8699.9
-     - 221.4
+     - 530.7
+     - 121.5
+     - 8670.0
+     - 259.8
    * - scan_in[11:0]
      - in
-     - 0.9 [10]
-     - 217.9 [0]
-     - 299.3
-     - 63.9
+     - -127.6 [8]
+     - 312.7 [5]
+     - 328.3
+     - 68.6
    * - scan_out[11:0]
      - out
-     - 570.1 [11]
-     - 403.3 [0]
-     - 289.7
-     - 105.5
+     - 775.9 [11]
+     - 525.7 [0]
+     - 183.4
+     - 128.4
    * - solve_done
      - out
-     - 379.7
-     - 365.9
-     - 480.1
-     - 68.1
+     - 530.0
+     - 508.2
+     - 429.3
+     - 110.9
 
-.. list-table:: Port timing at FF (full-18, commit daba62d): insertion delay 216.4 to 265.8 ps, mean register arrival 241.6 ps behind the clk pin
+.. list-table:: Port timing at TT (full-19, commit 05acf31): insertion delay 268.9 to 331.4 ps, mean register arrival 302.3 ps behind the clk pin
    :header-rows: 1
 
    * - Port
@@ -708,124 +579,254 @@ follow.
      - Hold margin (ps)
    * - m_gain_tdata[31:0]
      - out
-     - 346.8 [16]
-     - 275.1 [26]
-     - 464.8
-     - 25.5
+     - 466.6 [16]
+     - 352.2 [25]
+     - 405.7
+     - 41.9
    * - m_gain_tlast
      - out
-     - 322.9
-     - 309.2
-     - 488.7
-     - 59.6
+     - 418.7
+     - 401.0
+     - 453.6
+     - 90.7
    * - m_gain_tready
      - in
-     - -24.6
-     - 174.5
-     - 373.0
-     - 59.1
+     - -26.6
+     - 217.2
+     - 314.3
+     - 77.1
    * - m_gain_tuser
      - out
-     - 316.0
-     - 302.5
-     - 495.6
-     - 52.9
+     - 404.5
+     - 385.9
+     - 467.8
+     - 75.6
    * - m_gain_tvalid
      - out
-     - 331.0
-     - 318.8
-     - 480.6
-     - 69.2
+     - 422.3
+     - 406.4
+     - 450.0
+     - 96.1
    * - rst_n
      - in
-     - -164.4
-     - 185.8
-     - 512.8
-     - 47.8
+     - -197.7
+     - 222.3
+     - 485.4
+     - 72.0
    * - s_grid_tdata[63:0]
      - in
-     - -146.6 [33]
-     - 186.5 [32]
-     - 495.0
-     - 47.1
+     - -174.2 [41]
+     - 224.5 [15]
+     - 461.9
+     - 69.8
    * - s_grid_tlast
      - in
-     - -141.1
-     - 176.3
-     - 489.5
-     - 57.3
+     - -172.3
+     - 215.2
+     - 460.0
+     - 79.1
    * - s_grid_tready
      - out
-     - 328.8
-     - 313.9
-     - 482.8
-     - 64.3
+     - 416.9
+     - 398.8
+     - 455.4
+     - 88.5
    * - s_grid_tuser
      - in
-     - -9.6
-     - 177.9
-     - 358.0
-     - 55.7
+     - 18.3
+     - 230.8
+     - 269.4
+     - 63.5
    * - s_grid_tvalid
      - in
-     - -23.1
-     - 182.5
-     - 371.5
-     - 51.1
+     - 12.2
+     - 226.8
+     - 275.5
+     - 67.5
    * - s_pix_tdata[31:0]
      - in
-     - -134.3 [19]
-     - 184.5 [24]
-     - 482.7
-     - 49.1
+     - -167.8 [25]
+     - 230.9 [24]
+     - 455.5
+     - 63.4
    * - s_pix_tlast
      - in
-     - -143.8
-     - 184.8
-     - 492.2
-     - 48.8
+     - -163.7
+     - 217.0
+     - 451.4
+     - 77.3
    * - s_pix_tready
      - out
-     - 336.7
-     - 320.0
-     - 474.9
-     - 70.4
+     - 431.9
+     - 410.4
+     - 440.4
+     - 100.1
    * - s_pix_tuser
      - in
-     - -42.6
-     - 178.8
-     - 391.0
+     - -52.0
+     - 222.3
+     - 339.7
+     - 72.0
+   * - s_pix_tvalid
+     - in
+     - -72.4
+     - 219.8
+     - 360.1
+     - 74.5
+   * - scan_en (estimate)
+     - in
+     - 434.2
+     - 96.4
+     - 8853.5
+     - 197.9
+   * - scan_in[11:0]
+     - in
+     - -75.7 [8]
+     - 232.5 [4]
+     - 363.4
+     - 61.8
+   * - scan_out[11:0]
+     - out
+     - 614.0 [11]
+     - 403.7 [0]
+     - 258.3
+     - 93.4
+   * - solve_done
+     - out
+     - 394.4
+     - 380.0
+     - 477.9
+     - 69.7
+
+.. list-table:: Port timing at FF (full-19, commit 05acf31): insertion delay 223.5 to 277.6 ps, mean register arrival 253.1 ps behind the clk pin
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Setup or clock-to-output, max (ps)
+     - Hold or clock-to-output, min (ps)
+     - Setup margin (ps)
+     - Hold margin (ps)
+   * - m_gain_tdata[31:0]
+     - out
+     - 369.8 [16]
+     - 287.1 [26]
+     - 453.3
+     - 26.0
+   * - m_gain_tlast
+     - out
+     - 338.1
+     - 324.5
+     - 485.0
+     - 63.4
+   * - m_gain_tready
+     - in
+     - -33.0
+     - 189.7
+     - 369.9
+     - 55.4
+   * - m_gain_tuser
+     - out
+     - 328.3
+     - 314.4
+     - 494.8
+     - 53.3
+   * - m_gain_tvalid
+     - out
+     - 342.1
+     - 329.4
+     - 481.0
+     - 68.3
+   * - rst_n
+     - in
+     - -171.9
+     - 193.0
+     - 508.8
+     - 52.1
+   * - s_grid_tdata[63:0]
+     - in
+     - -153.3 [41]
+     - 194.5 [32]
+     - 490.2
+     - 50.6
+   * - s_grid_tlast
+     - in
+     - -150.0
+     - 184.7
+     - 486.9
+     - 60.4
+   * - s_grid_tready
+     - out
+     - 337.8
+     - 322.9
+     - 485.3
+     - 61.8
+   * - s_grid_tuser
+     - in
+     - -8.3
+     - 198.4
+     - 345.2
+     - 46.7
+   * - s_grid_tvalid
+     - in
+     - -13.0
+     - 194.8
+     - 349.9
+     - 50.3
+   * - s_pix_tdata[31:0]
+     - in
+     - -148.0 [25]
+     - 197.9 [11]
+     - 484.9
+     - 47.2
+   * - s_pix_tlast
+     - in
+     - -146.2
+     - 189.4
+     - 483.1
+     - 55.7
+   * - s_pix_tready
+     - out
+     - 351.0
+     - 334.0
+     - 472.1
+     - 72.9
+   * - s_pix_tuser
+     - in
+     - -53.6
+     - 190.3
+     - 390.5
      - 54.8
    * - s_pix_tvalid
      - in
-     - -56.1
-     - 177.6
-     - 404.5
-     - 56.0
+     - -68.4
+     - 191.1
+     - 405.3
+     - 54.0
    * - scan_en (estimate)
      - in
-     - 545.3
-     - 48.5
-     - 8803.1
-     - 185.1
+     - 380.6
+     - 82.4
+     - 8956.3
+     - 162.7
    * - scan_in[11:0]
      - in
-     - 19.5 [10]
-     - 186.3 [0]
-     - 328.9
-     - 47.3
+     - -46.4 [8]
+     - 197.5 [1]
+     - 383.3
+     - 47.6
    * - scan_out[11:0]
      - out
-     - 478.3 [11]
-     - 333.1 [0]
-     - 333.3
-     - 83.5
+     - 518.8 [11]
+     - 333.2 [0]
+     - 304.3
+     - 72.1
    * - solve_done
      - out
-     - 304.0
-     - 292.8
-     - 507.6
-     - 43.2
+     - 317.1
+     - 305.4
+     - 506.0
+     - 44.3
 
 Context check
 -------------
@@ -869,8 +870,8 @@ both.
      - -0.6 (s_grid_tready)
 
 On full-15 every port agrees within 4.8 ps at every corner (10 ps
-allowed), and the check passes. On full-18 it passes within 5.0 ps at SS,
-3.2 ps at TT and 2.1 ps at FF, each on s_grid_tdata
+allowed), and the check passes. On full-19 it passes within 4.9 ps at SS
+(s_grid_tdata), 3.2 ps at TT and 2.2 ps at FF (s_grid_tuser)
 (barinas_ltm_context.rst). Release 1.2's views agreed within 5.1 ps, with
 the largest differences on s_grid_tlast, whose path then ran through spare
 buffers and gates to the drop register. On full-7's views output hold did
@@ -884,10 +885,11 @@ Hand-off views
 build/barinas_ltm/handoff/ and then runs the constraint writer, the context
 check, the port table and the comparison with release 1.2's port timing
 (``make port-compare``). A failing check fails the target. The views of
-release 2.0 were written from full-18's final database (commit daba62d),
-and ``make handoff`` passed on them with all 19 views. The abstract equals
-full-17's and full-16's byte for byte. Full-15's equalled release 1.2's, and full-16's was
-not compared with either. The views of releases 1.0 to 1.2 are built from
+release 2.0 were written from full-19's final database (commit 05acf31),
+and ``make handoff`` passed on them with all 19 views, run beside ``make
+signoff`` on the same build folder. The abstract equals full-18's, full-17's
+and full-16's byte for byte. Full-15's equalled release 1.2's, and
+full-16's was not compared with either. The views of releases 1.0 to 1.2 are built from
 their own commits (doc/release.rst).
 
 .. list-table::

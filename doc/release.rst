@@ -19,11 +19,13 @@ its ports do. Both describe the latest release.
    * - 2.0 (not released)
      - none yet
      - full-15 (commit 9ac0000); full-16 (commits ed0bde6 to 0294ae8);
-       full-17 (commit a9b8581); full-18 (layout daba62d, sign-off 43d7151)
+       full-17 (commit a9b8581); full-18 (layout daba62d, sign-off 43d7151);
+       full-19 (commit 05acf31)
      - full-15: SIGNOFF FAIL on routing, drc and goals; full-16: SIGNOFF
        FAIL on slack, clocks and goals (runs/full-16.rst); full-17: SIGNOFF
        FAIL on routing (runs/full-17.rst); full-18: SIGNOFF OPEN on mutants
-       alone (runs/full-18.rst); no release run
+       alone (runs/full-18.rst); full-19: SIGNOFF OPEN on mutants alone
+       (runs/full-19.rst); no release run
    * - 1.2
      - 7e1ae47
      - full-14 (commit 50c21d1), the ECO on full-13's database
@@ -193,6 +195,10 @@ load. The plan gives a mean register insertion of 378.7 ps at SS.
      - signoff/barinas_ltm.toml and signoff/barinas_ltm_eco.toml
      - signoff/barinas_ltm.toml alone, with the release's targets on
        insertion, skew, power, hold and setup as goals
+   * - Flow
+     - The timing ECO routes every signal net again
+     - The timing ECO routes only the nets that it frees, around every kept
+       wire, as the last ECO and the last repair do (full-19)
 
 The RTL freeze moved from 4df8e6d to f2627a1, because release 1.2's grid
 frame realignment is now written into the RTL instead of a patch. It then
@@ -234,45 +240,55 @@ the pending list, gives SIGNOFF OPEN on mutants alone, on its 'tool:' row
 with all 19 views. The release bars (``signoff run --release``) allow
 nothing open, so release 2.0 is not released on it.
 
+Run full-19 took full-18's routed database through the timing ECO again
+with the freed-net route (05acf31), so that every ECO of the flow routes
+only the nets that it frees. Its first ``make signoff``, run beside ``make
+handoff``, gave SIGNOFF FAIL on rtl alone: the check read the RTL a second
+time with Yosys's coarse optimisations, and 705 registers then had no
+partner. Run again alone on the same database, it gives SIGNOFF OPEN on
+mutants alone, on its 'tool:' row, with rtl passing (runs/full-19.rst).
+``make handoff`` passed with all 19 views. Release 2.0 is not released on
+it, for the same reason as full-18.
+
 .. list-table:: Sign-off figures
    :header-rows: 1
 
    * - Item
      - Release 1.2 (full-14)
      - Release 2.0 (full-15)
-     - Release 2.0 (full-18)
+     - Release 2.0 (full-19)
    * - Setup at SS, 1.0 GHz
      - +27.8 ps
      - +44.9 ps
-     - +37.0 ps
+     - +41.7 ps
    * - Hold at FF
      - +10.4 ps
      - +7.3 ps (target 10 ps, missed)
-     - +13.3 ps
+     - +14.0 ps
    * - Worst slew, capacitance
      - 285.9 ps, 16.62 fF
      - 9.1% and 24.2% under the limits at FF
-     - 8.5% and 18.4% under the limits at FF
+     - 7.4% and 13.9% under the limits at FF
    * - Mean register insertion at SS, TT, FF
      - 471.4, 359.5, 295.6 ps
      - 360.5, 278.6, 231.9 ps
-     - 378.9, 292.9, 244.0 ps
+     - 393.5, 305.4, 255.5 ps
    * - Register skew at SS, FF
      - 60.6, 44.8 ps
      - 61.4, 38.4 ps
-     - 61.4, 38.6 ps
+     - 67.2, 41.8 ps
    * - SRAM clock arrival at SS, from the register mean
      - 28 to 65 ps early
      - 20.4 ps early to 20.0 ps late
-     - 26.3 to 10.7 ps early
+     - 33.7 to 10.0 ps early
    * - Clock power (estimate)
      - 15.95 mW
      - 8.18 mW
-     - 8.04 mW
+     - 8.06 mW
    * - Power in the sign-off analysis (estimate)
      - 89.57 mW
      - 81.66 mW
-     - 81.79 mW
+     - 81.80 mW
    * - Static IR drop (estimate)
      - 1.43% VDD, 1.59% VSS
      - 1.34% VDD, 1.51% VSS
@@ -280,11 +296,11 @@ nothing open, so release 2.0 is not released on it.
    * - Cells, synthesized and routed
      - 80,791, 95,627
      - 80,353, 90,028
-     - 80,922, 93,316
+     - 80,922, 93,084
    * - Utilization, routed
      - 54.2%
      - 52.7%
-     - 53.3%
+     - 53.2%
    * - Mutants
      - 25 of 30 caught (26 needed), open
      - 25 of 30 caught (26 needed), open
@@ -302,20 +318,20 @@ from that mean. The new tree moves it earlier at every corner:
 
    * - Corner
      - Release 1.2 (full-14)
-     - Release 2.0 (full-18)
+     - Release 2.0 (full-19)
      - Change
    * - SS
      - 448.2
-     - 374.7
-     - -73.5
+     - 389.3
+     - -58.9
    * - TT
      - 343.9
-     - 289.8
-     - -54.1
+     - 302.3
+     - -41.6
    * - FF
      - 284.3
-     - 241.6
-     - -42.7
+     - 253.1
+     - -31.2
 
 The block's own constraints and context check move with the mean, so no
 check of the block shows what the neighbours see. Release 2.0 may therefore
@@ -324,8 +340,8 @@ be used only under two conditions:
 * The SoC rebalances its clock tree at every corner, so that the
   statistics and tone-apply registers on the shared pins meet this
   release's mean arrival. Without that, a neighbour's hold margin at FF
-  shrinks by the change at FF. On full-18, m_gain_tdata[26] then has -17.2 ps
-  of hold margin at FF, against 25.5 ps with the rebalance
+  shrinks by the change at FF. On full-19, m_gain_tdata[26] then has -5.2 ps
+  of hold margin at FF, against 26.0 ps with the rebalance
   (doc/design_review.rst, case 27).
 * The tone-apply and statistics owners accept the new port timing.
   doc/integration.rst gives the port tables at SS, TT and FF, with the
@@ -338,8 +354,6 @@ byte.
 Not run for release 2.0:
 
 * ``signoff run --release``, which is made only on a SIGNOFF PASS.
-* A run with the fixes of full-15's failures.
-* The timing ECO's freed-net route, which stays out of this release.
 
 Limits of release 2.0:
 
@@ -518,7 +532,6 @@ The other new paths are in doc/integration.rst (Grid frame end).
 Not run for release 1.2:
 
 * ``signoff run --release``, which is made only on a SIGNOFF PASS.
-* A run with the fixes of full-15's failures.
 * A source that waits after a short frame or a block reset in mid-frame.
   The patched bench always sends on, and such a source leaves the block
   frozen by design, as in release 1.1.

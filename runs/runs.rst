@@ -475,3 +475,14 @@ cts.rst.
      - 80,922 / 93,316
      - 53.3%
      - SIGNOFF OPEN on mutants alone ('tool:' row); insertion 378.9 ps against the plan's 391.5 ps, skew 61.4 ps, port registers 34.3 ps (full-18.rst)
+   * - full-19 (timing ECO's freed-net route)
+     - 05acf31, from full-18's 5_2_route
+     - make gds from 6_1_eco, make signoff (twice), make handoff
+     - +41.7
+     - 0
+     - +14.0
+     - 0 tiles
+     - 0 router markers; sign-off routing and drc pass
+     - 80,922 / 93,084
+     - 53.2%
+     - SIGNOFF OPEN on mutants alone ('tool:' row), in a second sign-off alone after a first one beside make handoff failed rtl on a second read of the RTL; insertion 393.5 ps against the plan's 391.5 ps, skew 67.2 ps, port registers 39.5 ps (full-19.rst)

@@ -10,9 +10,9 @@ every pixel, two pixels per clock, through bilinear upsampling and an
 fixed die of 464.4 x 92.88 um between the statistics block to the north and
 the tone-apply block to the south.
 
-![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-18-route.png)
+![Routed barinas_ltm: cells, macros, M9 straps and the clock nets' wires](runs/full-19-route.png)
 
-Run full-18's routed block (scripts/layout_png.py on 6_final.def): cells in
+Run full-19's routed block (scripts/layout_png.py on 6_final.def): cells in
 blue, macros in dark red, M9 straps in green and clock wires in black.
 
 **The block is not signed off, and release 2.0 has not been released.**
@@ -29,14 +29,16 @@ signoff` of commit 9ac0000, gave SIGNOFF FAIL on routing, drc and goals
 goals (runs/full-16.rst), and run full-17 (a9b8581) SIGNOFF FAIL on
 routing, with 119 spacing markers beside the wide-rule clock wires on M6
 and M7 (runs/full-17.rst). Run full-18 built every layer again at daba62d,
-with the clock rule's spacing raised to 0.104 um so that the routes of
-freed nets keep signal wires off the second track beside a wide clock wire.
-Its `make signoff`, run at 43d7151 (the same stage inputs, full-17's routing
-rows taken off the pending list), gives SIGNOFF OPEN on mutants alone, the
-'tool:' row below: routing passes with 0 markers, setup +37.0 ps, hold
-+13.3 ps at FF, skew 61.4 ps, port registers 34.3 ps and insertion 378.9 ps
-against the plan's 391.5 ps (runs/full-18.rst). SIGNOFF OPEN is not SIGNOFF
-PASS, so the block is not signed off. Release 1.2 stays the latest
+with the clock rule's spacing raised to 0.104 um, and its sign-off gave
+SIGNOFF OPEN on mutants alone (runs/full-18.rst). Run full-19 (05acf31)
+took full-18's routed database through the timing ECO again with the
+freed-net route, so that every ECO of the flow routes only the nets that it
+frees. Its `make signoff`, run alone after a first run beside `make
+handoff` had failed the rtl check (Known weaknesses), gives SIGNOFF OPEN on
+mutants alone, the 'tool:' row below: routing passes with 0 markers, setup
++41.7 ps, hold +14.0 ps at FF, skew 67.2 ps, port registers 39.5 ps and
+insertion 393.5 ps against the plan's 391.5 ps (runs/full-19.rst). SIGNOFF
+OPEN is not SIGNOFF PASS, so the block is not signed off. Release 1.2 stays the latest
 release. Releases are named by commit, and doc/release.rst gives each one and how it rebuilds.
 
 ## Targets and measured results
@@ -47,28 +49,28 @@ The release 2.0 targets on the clock and power are goals in
 signoff/barinas_ltm.toml, and release 1.2's clock figures come from
 runs/baseline-1.2.rst.
 
-| Target | Specification | Measured (full-18) | Full-17 | Release 1.2 (full-14) |
+| Target | Specification | Measured (full-19) | Full-18 | Release 1.2 (full-14) |
 |---|---|---|---|---|
-| Setup at SS, 1.0 GHz, 30 ps uncertainty | slack 0 or more; a loss over 10 ps from +27.8 ps traced to its cause | +37.0 ps | +33.2 ps | +27.8 ps |
-| Hold, 8 ps uncertainty | slack 0 or more; 10 ps at FF | +13.3 ps at FF, +23.0 ps at TT, +30.7 ps at SS | +14.0 ps at FF, +23.2 ps at TT, +26.5 ps at SS | +10.4 ps at FF, +18.0 ps at TT, +18.9 ps at SS |
-| Slew, capacitance | 5% under every limit at every corner | slew 9.9% under the limit at SS, 10.4% at TT, 8.5% at FF; capacitance 18.4% under at FF, the worst corner | slew 11.6% under the limit at SS, 13.5% at TT, 11.7% at FF; capacitance 20.0% under at FF, the worst corner | slew 285.9 ps against 320 (10.7% under), 16.62 fF against 23.04 |
+| Setup at SS, 1.0 GHz, 30 ps uncertainty | slack 0 or more; a loss over 10 ps from +27.8 ps traced to its cause | +41.7 ps | +37.0 ps | +27.8 ps |
+| Hold, 8 ps uncertainty | slack 0 or more; 10 ps at FF | +14.0 ps at FF, +21.9 ps at TT, +19.2 ps at SS | +13.3 ps at FF, +23.0 ps at TT, +30.7 ps at SS | +10.4 ps at FF, +18.0 ps at TT, +18.9 ps at SS |
+| Slew, capacitance | 5% under every limit at every corner | slew 10.5% under the limit at SS, 10.0% at TT, 7.4% at FF; capacitance 13.9% under at FF, the worst corner | slew 9.9% under the limit at SS, 10.4% at TT, 8.5% at FF; capacitance 18.4% under at FF, the worst corner | slew 285.9 ps against 320 (10.7% under), 16.62 fF against 23.04 |
 | Port budgets | 380 ps in, 400 ps out (func); 2.0 ns (shift) | pass (sdc, constrained) | pass (sdc, constrained) | pass |
-| Port registers | within 50 ps of the mean arrival | 34.3 ps at SS, 19.1 ps at FF | 39.9 ps at SS, 23.9 ps at FF | 20.9 ps at SS |
-| Mean register insertion at SS | at most 430 ps, and within 15 ps of the plan (391.5 ps for full-17 and full-18) | 378.9 ps; 12.6 ps under the plan of 391.5 ps | 386.4 ps; 5.1 ps under the plan of 391.5 ps | 471.4 ps |
-| Mean register insertion at TT and FF | reported, with the ratio to SS | 292.9 ps (0.77), 244.0 ps (0.64) | 299.6 ps (0.78), 250.2 ps (0.65) | 359.5 ps (0.76), 295.6 ps (0.63) |
-| Mean arrival behind the clk pin | reported at SS, TT and FF for the SoC's tree | 374.7, 289.8, 241.6 ps (73.5, 54.1 and 42.7 ps earlier than release 1.2) | 382.2, 296.5, 247.8 ps (66.0, 47.4 and 36.5 ps earlier than release 1.2) | 448.2, 343.9, 284.3 ps |
-| Register skew | 80 ps at SS and FF | 61.4 ps at SS, 38.6 ps at FF | 73.7 ps at SS, 49.6 ps at FF | 60.6 ps at SS, 44.8 ps at FF |
-| SRAM clock arrival | within 25 ps of the plan at SS (full-15: the register mean; from then on 15 ps before it) | 11.3 ps early to 4.3 ps late of the plan | 17.6 ps early to 4.0 ps late of the plan | 28 to 65 ps early |
-| Clock slew | 60 ps | 53.6 ps at TT | 54.7 ps at TT | 37.7 ps at TT |
-| Clock power | at most 12.76 mW (20% under release 1.2) | 8.04 mW (-49.6%) | 8.04 mW (-49.6%) | 15.95 mW |
-| Power | at most 86.38 mW | 81.79 mW (estimate) | 81.80 mW (estimate) | 89.57 mW (estimate) |
+| Port registers | within 50 ps of the mean arrival | 39.5 ps at SS, 23.2 ps at FF | 34.3 ps at SS, 19.1 ps at FF | 20.9 ps at SS |
+| Mean register insertion at SS | at most 430 ps, and within 15 ps of the plan (391.5 ps for full-17 to full-19) | 393.5 ps; 2.0 ps over the plan of 391.5 ps | 378.9 ps; 12.6 ps under the plan of 391.5 ps | 471.4 ps |
+| Mean register insertion at TT and FF | reported, with the ratio to SS | 305.4 ps (0.78), 255.5 ps (0.65) | 292.9 ps (0.77), 244.0 ps (0.64) | 359.5 ps (0.76), 295.6 ps (0.63) |
+| Mean arrival behind the clk pin | reported at SS, TT and FF for the SoC's tree | 389.3, 302.3, 253.1 ps (58.9, 41.6 and 31.2 ps earlier than release 1.2) | 374.7, 289.8, 241.6 ps (73.5, 54.1 and 42.7 ps earlier than release 1.2) | 448.2, 343.9, 284.3 ps |
+| Register skew | 80 ps at SS and FF | 67.2 ps at SS, 41.8 ps at FF | 61.4 ps at SS, 38.6 ps at FF | 60.6 ps at SS, 44.8 ps at FF |
+| SRAM clock arrival | within 25 ps of the plan at SS (full-15: the register mean; from then on 15 ps before it) | 18.7 ps early to 5.0 ps late of the plan | 11.3 ps early to 4.3 ps late of the plan | 28 to 65 ps early |
+| Clock slew | 60 ps | 56.2 ps at TT | 53.6 ps at TT | 37.7 ps at TT |
+| Clock power | at most 12.76 mW (20% under release 1.2) | 8.06 mW (-49.5%) | 8.04 mW (-49.6%) | 15.95 mW |
+| Power | at most 86.38 mW | 81.80 mW (estimate) | 81.79 mW (estimate) | 89.57 mW (estimate) |
 | Static IR drop | 2% per rail, 1.8 mW per macro | 1.51% at the worse rail (estimate) | 1.51% at the worse rail (estimate) | 1.43% VDD, 1.59% VSS (estimate) |
-| Utilization | 53% +/- 2 | 53.3% routed | 53.3% routed | 54.2% routed |
-| SLVT share | 28% of cells at most | 1.0% | 1.1% | 1.7% |
-| Routing, DRC, LVS | no marker, open or short | routing pass (0 markers); DRC pass; LVS pass | **routing: 95 M6 and 24 M7 spacing markers beside the wide-rule clock nets (fail)**; DRC pass; LVS pass | pass |
-| Equivalence, gate-level simulation | final netlist equal to synthesis and RTL | pass | pass | pass |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 80,922 synthesized, 93,316 routed | 80,922 synthesized, 93,170 routed | 80,791 synthesized, 95,627 routed |
-| Stall path | positive slack at SS to every enable | +201.0 ps | +93.5 ps | +94.7 ps |
+| Utilization | 53% +/- 2 | 53.2% routed | 53.3% routed | 54.2% routed |
+| SLVT share | 28% of cells at most | 0.9% | 1.0% | 1.7% |
+| Routing, DRC, LVS | no marker, open or short | routing pass (0 markers); DRC pass; LVS pass | routing pass (0 markers); DRC pass; LVS pass | pass |
+| Equivalence, gate-level simulation | final netlist equal to synthesis and RTL | pass; the first sign-off, beside make handoff, failed rtl on a second read of the RTL (runs/full-19.rst) | pass | pass |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 80,922 synthesized, 93,084 routed | 80,922 synthesized, 93,316 routed | 80,791 synthesized, 95,627 routed |
+| Stall path | positive slack at SS to every enable | +93.2 ps | +201.0 ps | +94.7 ps |
 | Solve time | solve cycles x lanes at most 47,999 | 18,383 x 2 = 36,766 | 18,383 x 2 = 36,766 | 18,383 x 2 = 36,766 |
 | Level-0 sweep | 1,200 / LANES cycles | 600 | 600 | 600 |
 | Pixel-to-gain latency | 16 cycles at most without back-pressure | 14; one more after a stall of the gain or grid term while s_pix goes on sending, until s_pix pauses, and one more for beats due at or after the edge that a frame start stalls; 16 at most, except for beats in flight during a stall (one more for each stalled cycle) | 14; one more after a stall of the gain or grid term while s_pix goes on sending, until s_pix pauses, and one more for beats due at or after the edge that a frame start stalls; 16 at most, except for beats in flight during a stall (one more for each stalled cycle) | 14 |
@@ -90,15 +92,24 @@ Closed for release 2.0:
   (runs/shift-mode.rst). The rst_n crossing is verified as a synchroniser
   in both modes.
 - The clock trunk rule at three times the minimum width passes drc
-  (full-16 to full-18), and with 0.104 um of spacing routing passes too
-  (full-18, runs/full-18.rst).
-- Full-18's sign-off: every check passes but mutants, which stays open on
+  (full-16 to full-19), and with 0.104 um of spacing routing passes too
+  (full-18 and full-19, runs/full-18.rst).
+- The timing ECO routes only the nets that its repair frees, around every
+  kept wire (eco_reroute freed, 05acf31), as the last ECO and the last
+  repair do. Full-19 took it through sign-off: 3,398 nets routed again in
+  place of every signal net, and 2 h 17 min from the routed stage to the
+  GDS in place of about 2 h 50 min (runs/full-19.rst).
+- Full-19's sign-off: every check passes but mutants, which stays open on
   its 'tool:' row, and all eleven own checks pass. `make handoff` passed
-  with all 19 views, written from a copy of the final database.
+  with all 19 views, run beside the sign-off on the same build folder now
+  that the own checks extract into files of their own (5fd1dc9).
 - The clock trunk runs 12 um north of the H-tree's line, and the insertion
   plan's third attempt (391.5 ps) came within 5.1 ps of sign-off's 386.4 ps
-  on full-17 and within 12.6 ps (378.9 ps) on full-18, against 15 ps
-  allowed.
+  on full-17, 12.6 ps (378.9 ps) on full-18 and 2.0 ps (393.5 ps) on
+  full-19, against 15 ps allowed. Full-18's move traced to its whole
+  reroute after the timing ECO, which routed the trunk and root nets again
+  with less of their length on M2 to M5 and M7 (runs/full-19.rst); the
+  freed route keeps them.
 - A freed-net route that leaves a kept net open (DRT-0206) runs once more
   with only that net's wire removed, along its stored global route (tried
   on full-16's database, runs/full-17.rst).
@@ -122,12 +133,12 @@ Open (all on signoff/pending):
   equivalent, so it can't replace them with new draws
   (runs/mutant-proofs.rst). `make mutant-equiv` stands in for that proof.
   Tried again on the RTL of 5d9c79e with the ports bench, in full-16's to
-  full-18's sign-off: the same draw and the same survivors.
-- The timing ECO still routes every net again (eco-incremental).
-- Without the SoC's rebalance, m_gain_tdata[26] has -17.2 ps of hold
-  margin at FF, -12.1 ps at TT and -5.7 ps at SS on full-18's views
-  (25.5 ps at FF with it), so the rebalance stays a condition of release
-  2.0.
+  full-19's sign-off and in a run of the check alone at c8b4315: the same
+  draw and the same survivors.
+- Without the SoC's rebalance, m_gain_tdata[26] has -5.2 ps of hold margin
+  at FF on full-19's views, and m_gain_tdata's worst bit 0.3 ps at TT and
+  8.6 ps at SS (26.0 ps at FF with it), so the rebalance stays a condition
+  of release 2.0.
 Conditions of using release 2.0 (doc/release.rst):
 
 - The mean clock arrival behind the clk pin moves earlier at every corner,
@@ -163,10 +174,12 @@ Known weaknesses:
 - The tree's drivers are sized to their level's median arrival on
   estimated wires, so skew after extraction is known only from sign-off.
 - The first 30 um of the west end stay nearly empty (runs/west-end.rst).
-- The timing ECO reroutes every net along a new global route, so the
-  repaired nets do not keep their extracted wires. The last ECO and the
-  last repair each free about 1,000 untouched nets and route them again,
-  and they read the nets that they split as ideal wires until routed.
+- Each ECO frees untouched nets besides those that it changes (3,398 in
+  all at the timing ECO, 964 at the last ECO and 7,131 at the last repair
+  on full-19) and routes them again, and it reads the nets that it splits
+  as ideal wires until routed. On full-19 the timing ECO's route left one
+  71-load net with a 375 ps slew and setup at -65.7 ps, which the last
+  ECO's split repaired (+44.1 ps), so the flow relies on that split.
 - Hold and slew margins rest on one repair before the last route. That
   route moved hold by 0.4 ps on full-13, by up to 16 ps on full-12 and by
   about 6 ps on full-15 (runs/hold-margin.rst, runs/full-15.rst), and the
@@ -175,8 +188,13 @@ Known weaknesses:
   nets were seen to measure it (runs/full-18.rst), not on the router's
   documented behaviour; a run with markers beside a wide clock wire would
   show it only in sign-off's routing check.
-- `make handoff` and `make signoff` must not run at once on one build
-  folder: the own checks extract 6_final.spef again and delete it first.
+- Full-19's first `make signoff`, run at 8 jobs beside `make handoff`,
+  failed the rtl check: 34 minutes in, the check read the RTL a second time
+  with Yosys's coarse optimisations, and 705 registers then found no
+  partner. Run again alone on the same database, the check passed in 24
+  minutes on its first read. What sent the first run to the second read is
+  not known; a sign-off that fails rtl that way should be run again alone
+  before the netlist is suspected (runs/full-19.rst).
 - The overflow count reads a report that the router writes only when tiles
   overflow, and the congestion map counts route guides, which overstates
   use. Both detailed routes stop after 20 iterations, and a marker left
