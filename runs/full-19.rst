@@ -279,5 +279,5 @@ Not run or not checked
 - Signal wires within 0.072 um of a wide clock wire were not counted on
   full-19's stages; sign-off's routing check passes with 0 markers.
 - The wires between the H-tree's levels, one by one, on full-19.
-- CI ran on a fresh clone of the commit that lands these records (see the
-  README's Build and test).
+- CI: 22 of 22 steps in 1,723 s on a fresh clone of eda50e1, the commit
+  of this record before this line. It runs no layout stage.
