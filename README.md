@@ -126,7 +126,7 @@ Closed for release 2.0:
 - Spare cells fixed from placement, and the flow's spare check requires it.
 - Review cases 27 to 30 of the change (doc/design_review.rst).
 
-Open (all on signoff/pending):
+Open (the mutants row is on signoff/pending):
 
 - Mutants, on a 'tool:' row. The check's proof runs under a CPU limit of
   20 s, too short to show the reciprocal and edge-weight survivors
